@@ -79,8 +79,8 @@ min    = 4000
 figure = "bench_sweep_cycles"
 max    = 1024
 
-# Outline of the 52% starting utilization at the RTL freeze of commit 934feec;
-# a ceiling until the outline of the next freeze replaces it
+# Outline of the 52% starting utilization at the RTL freeze with 8 bins a
+# sweep cycle: die 2,574.18 x 1,716.12 um
 [[goal]]
 figure = "die_area_um2"
-max    = 4655000
+max    = 4418000
