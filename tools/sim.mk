@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
 # sim.mk
-# Simulator command of the netlist reports
+# Simulator commands of the reports
 # ------------------------------------------------------------------------------
 
 # $(call sim_netlist,TOP,FILES,PLUSARGS) runs a testbench on a gate-level
@@ -9,3 +9,7 @@
 # tree could take its neighbour's new value; the shift simulation compares
 # each chain with its length, so such a lost bit shows as a miss.
 sim_netlist = $(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(2) --top $(1) $(3)
+
+# $(call sim_rtl,TOP,FILES,DEFINES) runs a unit testbench on the RTL in four
+# states with the kit's models. DEFINES lists macros that the bench reads.
+sim_rtl = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(2) --top $(1) $(addprefix -D,$(3))
