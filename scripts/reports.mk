@@ -154,10 +154,20 @@ selftest-scan-sim: $(SHIFT_NETLIST)
 	$(RUN_REPORT) --expect '^FAIL chain 3:' $(SELFTEST_DIR)/scan_sim.log \
 	    $(call sim_netlist,hse_scan_tb,$(SELFTEST_DIR)/scan_cut.v $(SHIFT_BENCH),$$lengths)
 
+# The self-test delays the bank requests by two cycles, one past the margin
+HIT_LATENCY_BENCH = tests/hit_latency/hse_hit_latency_tb.sv
+
+hit-latency: $(RTL_INPUTS) $(HIT_LATENCY_BENCH)
+	@$(RUN_REPORT) $(REPORT_DIR)/hit_latency.log $(call sim_rtl,hse_hit_latency_tb,$(HIT_LATENCY_BENCH),)
+
+selftest-hit-latency: $(RTL_INPUTS) $(HIT_LATENCY_BENCH)
+	@$(RUN_REPORT) --expect 'RESULT hit latency: FAIL' $(SELFTEST_DIR)/hit_latency.log \
+	    $(call sim_rtl,hse_hit_latency_tb,$(HIT_LATENCY_BENCH),EXTRA_STAGES=2)
+
 # ---- All ---------------------------------------------------------------------
 
 REPORTS_ALL = report-trunks report-padding report-tracks report-keepout report-tm2 report-clocks \
-              report-util reset-sim scan-sim
+              report-util reset-sim scan-sim hit-latency
 
 # Every report runs, and the summary names those that missed or could not run
 reports selftest-reports:

@@ -39,6 +39,10 @@ signoff_step() {
 step model        python3 model/test_model.py
 step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 
+# Hit path from the lanes to the counters, and its self-test
+step hit_latency  make hit-latency
+step hit_latency_selftest make selftest-hit-latency
+
 # Flow through placement
 step flow         make ci-flow
 step equiv        make equiv

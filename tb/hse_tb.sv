@@ -239,6 +239,8 @@ module hse_tb;
   longint lane_beats        [LANES];
   longint lane_hits         [LANES];
   longint lane_marker_cycle [LANES];
+  longint lane_hit_cycle    [LANES];
+  longint lane_marker_gap   [LANES];
   int     lane_after_marker [LANES];
 
   // Longest run of edges at which a lane presented a beat that was not taken
@@ -833,6 +835,7 @@ module hse_tb;
         hits_accepted++;
         lane_hits[lane]++;
         last_hit_cycle = hist_cycle;
+        lane_hit_cycle[lane] = hist_cycle;
         slot = window_slot(int'(beat.col));
         if (slot < 0) begin
           pend_drops[ring]++;
@@ -850,6 +853,7 @@ module hse_tb;
           pend_waves[ring]++;
         lane_frame[lane]++;
         lane_marker_cycle[lane] = hist_cycle;
+        lane_marker_gap[lane] = hist_cycle - lane_hit_cycle[lane];
         lane_after_marker[lane] = 0;
         if (lane_frame[lane] - frames_ended >= RING - 1)
           fail($sformatf("lane %0d ran %0d frames ahead", lane, lane_frame[lane] - frames_ended));
@@ -3300,6 +3304,7 @@ module hse_tb;
       for (int lane = 0; lane < LANES; lane++) begin
         for (int j = 0; j < 40 + 3 * lane; j++)
           push_hit(lane, LANES * random_below(256) + lane, random_below(ROWS));
+        push_idle(lane, 64);
         push_hit(lane, 32 * 31 + lane, 255 - lane);
         push_marker(lane, lane == 0 ? BEAT_FRAME_WAVE : BEAT_FRAME);
         for (int j = 0; j < 20; j++)
@@ -3307,6 +3312,10 @@ module hse_tb;
       end
       target = frames_ended + 1;
       wait_frames_ended(target, "last hit before the marker");
+      for (int lane = 0; lane < LANES; lane++)
+        check(lane_marker_gap[lane] == 1,
+              $sformatf("lane %0d frame-end beat taken %0d cycles after its last hit", lane,
+                        lane_marker_gap[lane]));
       check_lanes_blocked("last hit before the marker", RELEASE_SLACK);
       check_sweep("last hit before the marker");
 
