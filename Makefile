@@ -107,6 +107,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include flow/backend.mk
 -include flow/handoff.mk
 -include scripts/reports.mk
+-include eco/eco1/eco1.mk
 
 # Detailed placement is the last stage that CI runs
 PLACE_DEF  ?= $(BUILD)/3_2_dpl.def

@@ -143,9 +143,17 @@ SIGNOFF_CORES  = 8
 
 # The project's own reports run after the sign-off command, whatever its
 # verdict, and the target fails if either fails
-signoff: final
+signoff-hse: final
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) reports || status=1; \
+	exit $$status
+
+# The release is the 1.0 layout and its ECO, each signed off whatever the
+# other's verdict
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-hse || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
 	exit $$status
 
 signoff-quick: final
@@ -159,4 +167,4 @@ route: $(BUILD)/5_2_drt.odb
 eco:   $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png
 
-.PHONY: cts grt route eco final signoff signoff-quick
+.PHONY: cts grt route eco final signoff signoff-hse signoff-quick

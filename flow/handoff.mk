@@ -150,11 +150,13 @@ handoff: $(HANDOFF_VIEWS) $(REPORTS)/handoff_abstract.rpt $(REPORTS)/handoff_sdc
 
 # The abstract and the models are committed in views/, where sign-off holds
 # them equal to the ones just built, so a sign-off run builds the views first
-handoff-views: $(TOP_VIEW).lef $(HANDOFF_MODELS)
-	@mkdir -p views
-	cp $^ views/
+HANDOFF_VIEWS_DIR ?= views
 
-signoff: handoff
+handoff-views: $(TOP_VIEW).lef $(HANDOFF_MODELS)
+	@mkdir -p $(HANDOFF_VIEWS_DIR)
+	cp $^ $(HANDOFF_VIEWS_DIR)/
+
+signoff-hse: handoff
 
 # Each check must fail a spoiled input: the abstract in six ways, and the
 # constraints with the input delay of the lanes raised
