@@ -16,6 +16,12 @@ publishes 128 result words, which software reads over AHB-Lite. This document
 gives everything that is visible at the ports and registers. The design behind
 it is described in the Lisieux-HSE Specification.
 
+This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1 adds
+bit 1 of IRQ_STATUS and IRQ_ENABLE, SATURATED, which tells software that a sweep
+found a counter at 65,535 (section 8.2), and makes irq the OR of both enabled
+status bits. In release 1.0 bit 1 of both registers read 0 and ignored writes.
+Nothing else at the ports or registers changed.
+
 2. Ports
 --------
 
@@ -45,7 +51,7 @@ hwdata          in   32     hclk      Write data
 hrdata          out  32     hclk      Read data
 hreadyout       out  1      hclk      Transfer done
 hresp           out  1      hclk      Error response
-irq             out  1      hclk      Sweep-done interrupt, active high, from a register
+irq             out  1      hclk      Interrupt, active high, from a register
 scan_en         in   1      shift     Scan shift enable
 scan_mode       in   1      static    Scan mode, bypasses the reset synchronizers
 scan_in         in   8      shift     Scan chain inputs
@@ -165,7 +171,7 @@ raised. If HOLD is 1, the swap is deferred and STATUS.SWAP_PENDING is 1. When HO
 is cleared while the back buffer is still complete, the deferred swap and its
 SWEEP_DONE are taken then. When the next sweep writes its first result word into
 the back buffer, a deferred swap is dropped, SWAP_PENDING returns to 0 and no
-SWEEP_DONE is raised for that frame.
+SWEEP_DONE or SATURATED is raised for that frame.
 
 A consistent set of 128 words can be read by setting HOLD, reading the words and
 clearing HOLD. A swap that came between the interrupt and the setting of HOLD
@@ -256,8 +262,8 @@ Address                 Name              Domain  Access  Content
 ======================  ================  ======  ======  =====================================================
 0x000                   CTRL              hist    RW      Control (section 7.2)
 0x004                   STATUS            hist    RO      Status (section 7.3)
-0x008                   IRQ_STATUS        hclk    W1C     [0] SWEEP_DONE
-0x00C                   IRQ_ENABLE        hclk    RW      [0] SWEEP_DONE enable
+0x008                   IRQ_STATUS        hclk    W1C     [0] SWEEP_DONE, [1] SATURATED
+0x00C                   IRQ_ENABLE        hclk    RW      [0] SWEEP_DONE enable, [1] SATURATED enable
 0x010                   LINK_STATUS       hclk    RO      [0] HIST_RESET
 0x014                   FRAME_COUNT       hist    RO      Frames ended
 0x018                   WAVE_COUNT        hist    RO      Lane-0 waveform ends in the last ended frame
@@ -371,11 +377,30 @@ states of a hist access.
 8.2 Interrupt
 ^^^^^^^^^^^^^
 
-irq is a register that holds IRQ_STATUS.SWEEP_DONE AND IRQ_ENABLE[0], so it
-follows them one hclk cycle later. IRQ_STATUS.SWEEP_DONE is set when a swap is
-taken, 2 to 3 hclk cycles after the swap. Writing 1 clears it, and writing 0 has
-no effect. When a new SWEEP_DONE arrives in the cycle of a clearing write, the
-bit stays set, so that no sweep is lost.
+The bits of IRQ_STATUS are given in the following table. Each bit is set by the
+hardware and cleared by writing 1 to it. Writing 0 has no effect, and a write
+clears only the bits that it holds at 1.
+
+===  ==========  ===========================================================================
+Bit  Field       Set when
+===  ==========  ===========================================================================
+0    SWEEP_DONE  A swap of the result buffers is taken (section 5.2)
+1    SATURATED   A swap is taken and the buffer that becomes the front holds a slot whose
+                 word 0 has SATURATED = 1
+===  ==========  ===========================================================================
+
+Both bits are set 2 to 3 hclk cycles after the swap, and SATURATED in the same
+hclk cycle as SWEEP_DONE. A swap that HOLD defers sets both at the deferred swap,
+from the words of the buffer that it publishes, and a dropped swap sets neither.
+A clear pass writes no result words and sets neither. While CTRL.CLEAR is 0, a
+counter that stays at 65,535 sets SATURATED at every swap. When a swap comes in
+the cycle of a clearing write, each bit that the swap sets stays set, so that no
+sweep is lost, and a bit that only the write names is cleared.
+
+irq is a register that holds the OR of IRQ_STATUS[1:0] AND IRQ_ENABLE[1:0], so it
+follows both registers one hclk cycle later. An IRQ_ENABLE write in the cycle in
+which a status bit is set takes effect with it, and irq follows both one cycle
+later.
 
 9. Resets
 ---------
@@ -401,8 +426,12 @@ LINK_STATUS.HIST_RESET                 1 from assertion until the release has   
                                        passed the hclk synchronizer
 Pending hist transfer                  Ends with ERROR                            Abandoned without response
 Register crossing                      Both halves reset                          Both halves reset
-SWEEP_DONE in flight to hclk           Lost                                       Lost
+SWEEP_DONE, SATURATED in flight        Lost                                       Lost
 =====================================  =========================================  =====================================
+
+A swap is in flight from the swap until its bits are set in IRQ_STATUS. A reset
+that asserts in the hclk cycle in which they are set may leave each of the two
+bits set or not, because the reset and the setting edge are not ordered.
 
 9.2 Release
 ^^^^^^^^^^^
@@ -417,7 +446,10 @@ release is not accepted, because hit_ready is still 0.
 
 After hresetn is released, a transfer in the first hclk cycle is served. A
 transfer cut by hresetn receives no response, and a write among them may or may
-not have taken effect. No transfer is replayed after either reset.
+not have taken effect. No transfer is replayed after either reset. A swap taken
+within 3 hist_clk cycles after the release of hresetn can set neither
+SWEEP_DONE nor SATURATED, because the hist_clk half of the register crossing
+leaves reset through its synchronizer.
 
 9.3 Minimum Length
 ^^^^^^^^^^^^^^^^^^
@@ -467,7 +499,12 @@ AHB access to a hist register and hist_rst_n                   ERROR, pending or
 AHB access to an hclk register and hist_rst_n                  Served with zero wait states
 AHB transfer and hresetn                                       No response, effect free, and the first transfer after the
                                                                release is served
-A new SWEEP_DONE and a clearing write of IRQ_STATUS            SWEEP_DONE stays set
+A swap and a clearing write of IRQ_STATUS in one hclk cycle    Each bit that the swap sets stays set, and a bit that only
+                                                               the write names is cleared
+A swap and an IRQ_ENABLE write in one hclk cycle               Both take effect, and irq follows both one cycle later
+HOLD and SATURATED                                             SATURATED follows the swap: set at a deferred swap from the
+                                                               published buffer, not set for a dropped swap
+CLEAR_REQ and IRQ_STATUS                                       No bit is set by a clear pass
 hist_rst_n between the frame-end beats of the lanes            Markers lost, and the rasterizer must restart all lanes at
                                                                a frame start
 =============================================================  ==============================================================

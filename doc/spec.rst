@@ -12,6 +12,8 @@ Lisieux-HSE builds per-slot row histograms of rasterized oscilloscope traces and
 reduces them to statistics at each frame end. The oscilloscope ASIC carries four
 of these blocks, one per channel. Each is one flat block (top module ``hse``) on
 IHP SG13G2 with about 41,000 synthesized standard cells and ten SRAM macros.
+This specification describes release 1.1, which is release 1.0 with ECO 1, the
+saturation interrupt of section 18. Sections 1 to 17 hold for both releases.
 
 While traces rasterize, hits arrive on four valid/ready lanes. Each hit carries a
 10-bit column and an 8-bit row, and marker beats end waveforms and frames. A slot
@@ -933,4 +935,102 @@ simulator's initial state, and the run then checks STATUS, IRQ_STATUS, irq and
 the RESULT words. It also resets each domain in every cycle of a register write,
 a register read and a RESULT read, and checks each response and the data and the
 wait states (5 to 7) of the accesses that follow.
+
+18. ECO 1, Saturation Interrupt
+-------------------------------
+
+18.1 Change
+^^^^^^^^^^^
+
+Firmware must learn that a counter saturated without reading the 128 result
+words of every frame. Release 1.1 therefore adds bit 1 of IRQ_STATUS and
+IRQ_ENABLE, SATURATED, which is set with SWEEP_DONE when the published buffer
+holds a slot whose word 0 has SATURATED = 1 (Interface Specification, section
+8.2). It was made as an ECO on the routed 1.0 database. The 1.0 RTL and scripts
+are kept, so that make still builds the 1.0 database, and the RTL and testbench
+changes are patches in ``eco/eco1`` that make applies to a copy.
+
+The added registers are given in the following table.
+
+==============================  ========  ==============================================================
+Register                        Clock     Function
+==============================  ========  ==============================================================
+u_result_buf.saturated_seen     hist_clk  Set by a word-0 write with SATURATED = 1, cleared when slot 31's
+                                          last word completes the back buffer
+u_result_buf.sweep_saturated    hist_clk  Takes saturated_seen at that completing write, so it belongs to
+                                          the buffer that the next swap publishes, deferred or not
+u_cdc.held_saturated            hist_clk  Takes sweep_saturated with each flip of the sweep-done toggle,
+                                          without a reset
+u_ahb.saturated_status          hclk      IRQ_STATUS[1], set by the sweep-done pulse and held_saturated
+u_ahb.saturated_enable          hclk      IRQ_ENABLE[1]
+==============================  ========  ==============================================================
+
+sweep_done is registered one hist_clk cycle after the completing write, so the
+toggle flips after sweep_saturated has loaded, and an immediate swap carries its
+own sweep's flag. The next sweep's first word-0 write can only follow the
+completing write, and no word-0 write comes in its cycle, which the result
+buffer asserts. irq becomes the OR of both enabled status bits, and hrdata[1]
+reads bit 1 of both registers.
+
+18.2 Crossing
+^^^^^^^^^^^^^
+
+held_saturated crosses to hclk as data that the sweep-done toggle qualifies.
+hclk samples it only in the cycle of the synchronized toggle's pulse, 2 to 3 hclk
+cycles (at most 60 ns) after the flip. The next flip follows at least 63
+hist_clk cycles (548 ns) later, since a sweep writes 64 result words after the
+first write that drops a deferred swap. The path is bounded by the existing
+set_max_delay of 8.70 ns from hist_clk to hclk. held_saturated has no reset, so
+a hist reset cannot change it while hclk samples it. Every flip loads it first,
+and a reset that clears the toggle loses the sweep's SWEEP_DONE with it.
+
+18.3 Method
+^^^^^^^^^^^
+
+The ECO script ``eco/eco1/eco1.tcl`` runs on the routed 1.0 database in these
+steps:
+
+1. Timing of every mode and corner on the extracted start database.
+2. The logic of the patched RTL, gate by gate, on the output nets of the 1.0
+   registers, found by their register names. The new registers take the
+   instance names that synthesis of the patched RTL gives them, so that the
+   equivalence check pairs them.
+3. Placement of each new cell at the mean of the pins that it joins. Fill within
+   8 um gives way, and the new cells are legalized with every start cell locked.
+4. Clock, reset and scan enable from the nearest net of the reference
+   register's tree that has fewer than 8 loads within 50 um, or else from a new
+   buffer like that net's driver, on the driver's own input net.
+5. The new flops go into the scan chains in front of the nearest flop of their
+   clock whose predecessor has that clock too. While two chains differ by two
+   flops or more, the longest gives a flop of hist_clk to a shorter chain at the
+   closest pair.
+6. Repair of fanout and of hold up to the worst hold slack of the start database
+   less 5 ps, so that paths that the change did not touch stay as they are.
+7. Fill again, and global and detailed routing of the nets whose pins changed.
+8. The checks of the flow (reserved tracks, top layers, clock trunks, placement,
+   supply pins), a check that no start cell moved, and timing of every mode and
+   corner again.
+
+18.4 Plan and Targets
+^^^^^^^^^^^^^^^^^^^^^
+
+The plan counts 35 cells of logic (five scan flops, 29 gates and one tie cell)
+and up to ten tree buffers, two for each flop, so 45 cells. The nets whose pins
+change are the 35 outputs of the new cells, up to ten outputs of tree buffers,
+27 register outputs and one port buffer that the logic reads, the D net of irq
+and the input of the hrdata[1] port buffer, about 20 nets of the scan chain
+edits and about six tree nets that gain a load, about 100 in all. The targets of
+``signoff/hse_eco1.toml`` are given in the following table.
+
+===================  ======  ===================================================
+Figure               Target  Basis
+===================  ======  ===================================================
+cells_moved          0       Start cells are locked
+cells_added          <= 90   Twice the 45 cells of the plan
+nets_rerouted        <= 200  Twice the 100 nets of the plan
+===================  ======  ===================================================
+
+The other limits are those of release 1.0. Ports, pins, pin order, outline and
+placement of the start database are kept, and sign-off compares them with the
+1.0 final DEF.
 
