@@ -35,9 +35,15 @@ signoff_step() {
     signoff run signoff/hse.toml -j 8 --out "$out" "$@"
 }
 
+# ECO 1 applies its patches to a copy of the RTL and testbench
+eco1_step() {
+    make eco1-src && signoff run signoff/hse_eco1.toml -j 8 --out "$1" "${@:2}"
+}
+
 # Specification side
 step model        python3 model/test_model.py
 step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step eco1_function eco1_step build/ci/eco1_function --only lock,design,bench,coverage,mutants
 
 # Hit path from the lanes to the counters, and its self-test
 step hit_latency  make hit-latency
