@@ -372,3 +372,30 @@ endpoints compared in six scenes (``reports/handoff_sdc.rpt``, same layout).
 
 The Liberty views rest partly on the kit's SRAM views, so the macro timing in
 them is an estimate, as the Lisieux-HSE Specification (section 16.7) explains.
+
+10. Release 1.1
+---------------
+
+Release 1.1 is release 1.0 with ECO 1, which adds the SATURATED interrupt. For
+the chip it changes the following, and nothing else.
+
+- Registers. IRQ_STATUS and IRQ_ENABLE gain bit 1, SATURATED, which is set
+  with SWEEP_DONE when a swap publishes a buffer with a saturated slot
+  (Interface Specification, section 8.2). In release 1.0 the bit read 0.
+- irq. The line is the OR of both enabled status bits, still from a register
+  in the hclk domain. It rises 3 to 4 hclk cycles after a swap, as in 1.0, and
+  software that never sets IRQ_ENABLE[1] sees the irq of release 1.0.
+- Views. The views of 1.1 are built from the ECO database into
+  ``build/eco1/handoff`` by ``make eco1-handoff``, and the abstract and timing
+  models are kept in ``views/eco1``, beside those of 1.0 in ``views``. The LEF
+  abstract of 1.1 is the same file as that of 1.0, because ports, pins and
+  outline are frozen. The abstract and constraint checks passed on the ECO
+  layout with the same figures as on 1.0 (197 signal pins, 2,412 slacks of 6
+  scenes).
+- Timing. Hold at the fast corner is +0.039 ns against +0.041 ns in 1.0, on the
+  same scan input path. The port budgets of section 2.1 are unchanged.
+
+Power on the workload is 47.40 mW against 47.36 mW, so the IR figures of
+section 6.5 stand. The figures of this section come from the full sign-off run
+of ``signoff/hse_eco1.toml`` on the layout of commit 97e7ef1 and the hand-off
+reports of ``make eco1-handoff``.

@@ -96,15 +96,6 @@ proc gate {master_name name args} {
     return [output_of $inst]
 }
 
-proc driver_pin {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return $iterm
-        }
-    }
-    return ""
-}
-
 proc load_count {net} {
     set count 0
     foreach iterm [$net getITerms] {
@@ -168,7 +159,7 @@ proc port_output_buffer {name} {
     if {$bterm eq "NULL"} {
         fail "no port $name"
     }
-    set driver [driver_pin [$bterm getNet]]
+    set driver [driver_of [$bterm getNet]]
     if {$driver eq "" || ![is_buffer [$driver getInst]]} {
         fail "port $name is not driven by a buffer"
     }
@@ -283,7 +274,7 @@ proc legalize_new_cells {} {
 # a synchronizer or a register
 proc tree_top {net} {
     for {set depth 0} {$depth < 32} {incr depth} {
-        set driver [driver_pin $net]
+        set driver [driver_of $net]
         if {$driver eq "" || ![is_buffer [$driver getInst]]} {
             return $net
         }
@@ -318,7 +309,7 @@ proc tree_tap {reference_pin x y reach max_fanout sinks_only} {
     set nearest ""
     set nearest_distance 0
     foreach net [tree_nets [tree_top [$reference_pin getNet]]] {
-        set driver [driver_pin $net]
+        set driver [driver_of $net]
         if {$driver eq ""} {
             continue
         }
@@ -350,7 +341,7 @@ proc tree_tap {reference_pin x y reach max_fanout sinks_only} {
     if {$nearest eq ""} {
         fail "the tree of [[$reference_pin getNet] getName] has no buffer to copy"
     }
-    set model [[driver_pin $nearest] getInst]
+    set model [[driver_of $nearest] getInst]
     set parent [[buffer_input $model] getNet]
     if {[load_count $parent] >= $max_fanout} {
         fail "no net of the tree of [[$reference_pin getNet] getName] can take another load near the new cell"
@@ -478,7 +469,7 @@ proc chain_remove {flop next_pin} {
     $scd disconnect
     set q_net [[$flop findITerm Q] getNet]
     while {$old ne $q_net && [load_count $old] == 0} {
-        set driver [driver_pin $old]
+        set driver [driver_of $old]
         if {$driver eq "" || ![is_repeater [$driver getInst]]} {
             break
         }
