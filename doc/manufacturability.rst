@@ -34,6 +34,26 @@ TopMetal2                        No shape of the block on TopMetal2 or TopVia2, 
                                  TM2.bR on every TopMetal2 line
 ===============================  ===============================================  ===========================================
 
+Release 1.1, the layout of ECO 1 in build/eco1 (runs/eco1.rst), holds the same
+rules. The same reports, run on its final DEF by ``make eco1-reports``, gave the
+results in the following table.
+
+===============================  ===========================================
+Rule                             Result on the layout of release 1.1
+===============================  ===========================================
+Clock trunks on Metal4 and       318 trunk nets, no wire outside the two
+Metal5                           layers, 144.7 um of pin access
+Padding                          33,292 flagged cells, no miss
+Reserved Metal5 tracks           83,546 Metal5 shapes, no miss
+Keep-out                         No cell, no shape of 1,720,676
+TopMetal2                        No shape, no TopMetal2 line
+===============================  ===========================================
+
+The padding flags 34 cells more than in 1.0, all of them cells that the ECO
+added, and each of them keeps its free sites. The ECO script also runs the
+flow's own checks of the reserved tracks and the trunks before it writes the
+layout (Lisieux-HSE Specification, section 18.3).
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the
