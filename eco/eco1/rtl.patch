@@ -1,6 +1,7 @@
-diff -ruN a/rtl/hse.sv b/rtl/hse.sv
---- a/rtl/hse.sv	2026-12-26 00:09:43.372789491 +0000
-+++ b/rtl/hse.sv	2026-12-26 00:09:58.745012343 +0000
+ECO 1 RTL change against release 1.0, applied by make eco1-src with patch -p1
+
+--- a/rtl/hse.sv
++++ b/rtl/hse.sv
 @@ -78,6 +78,7 @@
    logic                        result_init;
    logic                        datapath_busy;
@@ -173,9 +174,8 @@ diff -ruN a/rtl/hse.sv b/rtl/hse.sv
    );
  
  endmodule
-diff -ruN a/rtl/hse_ahb.sv b/rtl/hse_ahb.sv
---- a/rtl/hse_ahb.sv	2026-12-26 00:09:43.372889680 +0000
-+++ b/rtl/hse_ahb.sv	2026-12-26 00:09:54.615081243 +0000
+--- a/rtl/hse_ahb.sv
++++ b/rtl/hse_ahb.sv
 @@ -27,7 +27,8 @@
    input  logic        host_done,
    input  logic        link_ready,
@@ -256,9 +256,8 @@ diff -ruN a/rtl/hse_ahb.sv b/rtl/hse_ahb.sv
        ADDR_LINK_STATUS[11:2]: local_data[0] = hist_reset_seen;
        default:                local_data    = '0;
      endcase
-diff -ruN a/rtl/hse_cdc.sv b/rtl/hse_cdc.sv
---- a/rtl/hse_cdc.sv	2026-12-26 00:09:43.373144538 +0000
-+++ b/rtl/hse_cdc.sv	2026-12-26 00:13:34.484350638 +0000
+--- a/rtl/hse_cdc.sv
++++ b/rtl/hse_cdc.sv
 @@ -20,6 +20,7 @@
    output logic        link_ready,
    output logic        hist_reset_seen,
@@ -323,9 +322,8 @@ diff -ruN a/rtl/hse_cdc.sv b/rtl/hse_cdc.sv
    done_only_when_outstanding : assert property (
      @(posedge hclk) disable iff (!host_side_rst_n)
      host_done |-> outstanding
-diff -ruN a/rtl/hse_result_buf.sv b/rtl/hse_result_buf.sv
---- a/rtl/hse_result_buf.sv	2026-12-26 00:09:43.373865307 +0000
-+++ b/rtl/hse_result_buf.sv	2026-12-26 00:13:34.483822404 +0000
+--- a/rtl/hse_result_buf.sv
++++ b/rtl/hse_result_buf.sv
 @@ -31,6 +31,7 @@
  
    output logic                     datapath_busy,
