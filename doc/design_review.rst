@@ -431,7 +431,124 @@ figures before and after.
      - They were removed and are ignored.
      - The repository
 
-5. Coverage
+5. Review of ECO 1
+------------------
+
+ECO 1, the SATURATED interrupt of release 1.1, changes the register map and
+adds a crossing, so it was reviewed before its patch was written. The reviewer
+had only the requirements, the Interface Specification of release 1.0 and the
+plan of the change, and worked the cases of a sweep end against a W1C write,
+hresetn alone during a sweep end, a hist reset between the flag and the toggle,
+HOLD with a deferred or dropped swap, a clear pass and an enable written in the
+cycle of a set. The findings are given in the following table. h1 to h3 are the
+hclk edges at which the synchronized toggle is taken, seen and sets IRQ_STATUS.
+The bench runs are those of the patched testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The plan did not say when the toggle flips. Were it to flip at the
+       completing write, at which sweep_saturated loads, held_saturated would
+       take the previous sweep's flag, and a clean sweep after a saturated one
+       would set SATURATED.
+     - None needed in the RTL: sweep_done is registered one hist_clk cycle
+       after the completing write. Section 18.1 of the Specification states it,
+       and an assertion holds that no completing write comes in a sweep_done
+       cycle.
+     - Bench run merge: saturated and clean sweeps alternate with HOLD = 0 from
+       the first sweep after reset, bit 1 cleared after each
+   * - E2
+     - medium
+     - held_saturated reset by the hist reset could change while hclk samples
+       it, when hist_rst_n asserts in the cycle before h3, and split the two
+       bits of one sweep.
+     - held_saturated has no reset, since every flip loads it first. The pulse
+       itself can still be cut by the reset, as for bit 0 in release 1.0, so
+       the Interface Specification (section 9.1) gives each bit as set or not
+       for a reset in the setting cycle.
+     - Bench run reset_hist: hist_rst_n in each interval from the completing
+       write to after h3, with a read in the first cycle after the release
+   * - E3
+     - medium
+     - The register rule set SATURATED at the end of a sweep, while the hist
+       side set it at the swap, and a deferred or dropped swap gave two
+       outcomes.
+     - SATURATED is set with SWEEP_DONE at the swap, from the published buffer,
+       and a dropped swap sets neither (Interface Specification, sections 5.2
+       and 8.2).
+     - Bench run clearhold: a held swap taken, a held swap dropped by a
+       saturated next sweep, and HOLD cleared at the first result write
+   * - E4
+     - medium
+     - The amended interface would still have called irq the sweep-done
+       interrupt of bit 0 alone, and had no bit 1 in the map, the reset table or
+       the concurrent requests.
+     - Sections 1, 2, 7.1, 8.2, 9.1, 9.2 and 10 of the Interface Specification
+       were amended.
+     - Bench run ahb: the testbench model follows the amended text, with both
+       bits polled around a set and irq with either enable alone
+   * - E5
+     - medium
+     - The test plan had one reset point each and no access after a release.
+     - Each reset at its minimum length in every interval of the crossing,
+       both together, and W1C and reads in the first cycles after each release.
+     - Bench runs reset_hist, reset_ahb and reset_both
+   * - E6
+     - low
+     - The flag was to take the word-0 write of the completing cycle too, which
+       cannot come then, so that term was dead logic.
+     - sweep_saturated takes saturated_seen alone, and the result buffer
+       asserts that no word-0 write comes in the completing cycle.
+     - Bench run merge: slot 31 alone and slot 0 alone saturated
+   * - E7
+     - low
+     - The plan gave the flag 1,024 cycles of stability, while a deferred swap
+       taken just before the next sweep's first write leaves 63 cycles, and it
+       named no delay bound for the new path.
+     - Section 18.2 of the Specification gives 63 cycles against 60 ns, and the
+       path falls under the existing set_max_delay of 8.70 ns from hist_clk to
+       hclk. The flag is listed as a qualified crossing.
+     - Sign-off checks crossings and constrained; bench run clearhold: HOLD
+       cleared one cycle before the next sweep's first write
+   * - E8
+     - low
+     - A swap just after the release of hresetn sets neither bit, which the
+       interface did not say. Release 1.0 behaves so for bit 0 too.
+     - Section 9.2 of the Interface Specification gives the window of one hclk
+       cycle and three hist_clk cycles, in which a loss 28.4 ns after the
+       release was seen.
+     - Bench run reset_ahb: the completing write placed in seven windows from
+       0.3 to 44.6 ns after the release
+
+The twenty-two cases that the reviewer found right were made cases of the
+patched testbench too, in the runs merge, stats, ahb, clearhold, reset_hist,
+reset_ahb and reset_both: W1C of each bit and of both in the setting cycle and
+one edge either side, W1C of the wrong size there, the enable written in the
+setting cycle, resets before, during and after the crossing, and a counter held
+at 65,535 with CLEAR = 0.
+
+Eighteen mutants of the new logic were also made by hand in a scratch copy of
+the patched RTL, and the testbench caught fifteen. The other three change
+nothing that the ports can show. Loading held_saturated in every cycle gives it
+sweep_saturated, which changes only at a completing write at least 63 cycles
+before the next flip. Setting saturated_seen on any result write instead of
+word-0 writes adds only the SATURATED flags of slots of the same sweep, since a
+sweep starts only after the previous one's last write. Removing the reset of
+sweep_saturated leaves it unknown only until the first completing write, and no
+swap can come before that write after a hist reset. These three are kept as
+weaknesses of the verification. One hand-made mutant, saturated_status without
+its reset, showed that a W1C in the first cycle after hresetn hid the reset
+value, and the reset_ahb run now reads first.
+
+6. Coverage
 -----------
 
 R1 to R8 and R13 to R15 are covered by runs of the testbench, which are part of
@@ -439,5 +556,6 @@ each sign-off run. R9, R10 and R12 are covered by reports on the final layout, a
 R11 by the record of the first synthesis run. B1 to B13 are covered by runs
 and assertions of the testbench and by the monitors of section 3. V1 to V7
 are covered as the table of section 4 gives, on the final layout of the
-closure record. Each covering run or report is named above as it appears in
+closure record, and E1 to E8 as the table of section 5 gives, by the patched
+testbench on the RTL of release 1.1. Each covering run or report is named above as it appears in
 the run records.

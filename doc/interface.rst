@@ -447,9 +447,9 @@ release is not accepted, because hit_ready is still 0.
 After hresetn is released, a transfer in the first hclk cycle is served. A
 transfer cut by hresetn receives no response, and a write among them may or may
 not have taken effect. No transfer is replayed after either reset. A swap taken
-within 3 hist_clk cycles after the release of hresetn can set neither
-SWEEP_DONE nor SATURATED, because the hist_clk half of the register crossing
-leaves reset through its synchronizer.
+within one hclk cycle and three hist_clk cycles after the release of hresetn
+can set neither SWEEP_DONE nor SATURATED, because the hist_clk half of the
+register crossing leaves reset through an hclk register and its synchronizer.
 
 9.3 Minimum Length
 ^^^^^^^^^^^^^^^^^^
