@@ -148,6 +148,20 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0
      - 0 (router and DRC deck)
      - 2,290,760
+   * - ECO 1, script timing (commit 97e7ef1)
+     - +0.89
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+   * - ECO 1, sign-off (commit 97e7ef1)
+     - +0.817
+     - 0.00
+     - +0.039 (fast)
+     - 0
+     - 0 (router and DRC deck)
+     - 2,291,535
 
 2. Records
 ----------
@@ -165,4 +179,8 @@ of the BINS = 8 netlist on the frozen outline, each class of violation that
 needed work with its cause and fix, and the final layout that sign-off
 passed. The file ``signoff.csv`` holds the figures that the sign-off run
 recorded on that layout. Release 1.0 records the release run from a clean
-checkout.
+checkout. ECO 1 records the saturation interrupt made as a script on the
+routed 1.0 database, with its failed tries, the cells and nets that it
+changed and the timing before and after. Release 1.1 records the release runs
+of both configurations from a clean checkout, and ``signoff.csv`` holds the
+figures of hse_eco1 too.

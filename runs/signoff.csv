@@ -15,3 +15,19 @@ hse,setup_slack_ns,0.816946
 hse,synth_cells,40989
 hse,timed_endpoints,43866
 hse,wire_length_um,2.98091e+06
+hse_eco1,bench_hits_per_kcycle,3136
+hse_eco1,bench_peak_hits_per_kcycle,4000
+hse_eco1,bench_sweep_cycles,1024
+hse_eco1,cell_area_um2,985355
+hse_eco1,core_area_um2,4.23277e+06
+hse_eco1,die_area_um2,4.4176e+06
+hse_eco1,excepted_endpoints,5410
+hse_eco1,exceptions,12
+hse_eco1,hold_slack_ns,0.039013
+hse_eco1,max_delays_ns,8.7
+hse_eco1,period_ns,8.7
+hse_eco1,power_mw,47.399
+hse_eco1,setup_slack_ns,0.816644
+hse_eco1,synth_cells,41848
+hse_eco1,timed_endpoints,43894
+hse_eco1,wire_length_um,2.9858e+06
