@@ -903,6 +903,10 @@ frame_edge   Hits accepted in the cycle before the frame-end beat of every lane,
 enable       CTRL.ENABLE at and between frame boundaries, hist reset between markers
 ===========  ==========================================================================
 
+In release 1.1 the testbench is patched with ECO 1, and the runs merge, stats,
+ahb, clearhold, reset_hist, reset_ahb and reset_both gain the cases of its
+review (Design Review, section 5).
+
 Scripts of the project cover the hit latency of section 16.5, scan shift through
 all chains, a four-state reset simulation, the utilization, the clock insertion and skew, and the three
 manufacturability reports. Measured figures are kept with the run records, and
