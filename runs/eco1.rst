@@ -91,20 +91,26 @@ had +1.945 ns in 1.0.
 
 The full sign-off run on that layout passed every check but two. The frozen
 check failed on its exception, as section 2 describes, and the record check
-had no rows for hse_eco1 yet. Its result lines included the following.
+had no rows for hse_eco1 yet. After the exception was removed, the run that
+recorded the figures (``signoff run signoff/hse_eco1.toml -j 8 --record``, on
+commit 695dca1 with the same layout) passed every check. Its result lines
+included the following.
 
 .. code-block:: text
 
-   PASS  equiv        6 of 6 items passed, 116 s
-   PASS  crossings    9 of 9 items passed, 112 s
-   PASS  slack        42 of 42 items passed, 149 s
-   PASS  bench        16 of 16 items passed, 166 s
-   FAIL  frozen       5 of 6 items passed, 171 s
-         fail listed: 2 frozen.except names that match no change: FILLER_*, ECO1_FILL_*
-   PASS  drc          3 of 3 items passed, 632 s
-   PASS  lvs          11 of 11 items passed, 581 s
-   PASS  mutants      2 of 2 items passed, 734 s
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      4 of 4 items passed, 1 s
+   PASS  crossings    9 of 9 items passed, 137 s
+   PASS  equiv        6 of 6 items passed, 144 s
+   PASS  bench        16 of 16 items passed, 176 s
+   PASS  slack        42 of 42 items passed, 191 s
+   PASS  frozen       5 of 5 items passed, 214 s
+   PASS  lvs          11 of 11 items passed, 613 s
+   PASS  drc          3 of 3 items passed, 688 s
+   PASS  mutants      2 of 2 items passed, 760 s
    PASS  goals        8 of 8 items passed, 0 s
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS hse_eco1: 31 passed; not applicable: levels, faults, record
 
 The project's reports on the ECO layout (``make eco1-reports``) all passed.
 
