@@ -393,9 +393,13 @@ the chip it changes the following, and nothing else.
   layout with the same figures as on 1.0 (197 signal pins, 2,412 slacks of 6
   scenes).
 - Timing. Hold at the fast corner is +0.039 ns against +0.041 ns in 1.0, on the
-  same scan input path. The port budgets of section 2.1 are unchanged.
+  same scan input path. The port budgets of section 2.1 are unchanged. The
+  hclk tree gained two sinks and one leaf buffer, and its insertion delay at
+  the slow corner is 0.509 ns with 0.078 ns of skew, against 0.502 ns and
+  0.068 ns. The hist_clk tree keeps 1.697 ns and 0.472 ns.
 
 Power on the workload is 47.40 mW against 47.36 mW, so the IR figures of
 section 6.5 stand. The figures of this section come from the full sign-off run
-of ``signoff/hse_eco1.toml`` on the layout of commit 97e7ef1 and the hand-off
-reports of ``make eco1-handoff``.
+of ``signoff/hse_eco1.toml`` on the layout of commit 97e7ef1, the hand-off
+reports of ``make eco1-handoff`` and the clock report of the release run of
+release 1.1.
