@@ -435,12 +435,12 @@ figures before and after.
 ------------------
 
 ECO 1, the SATURATED interrupt of release 1.1, changes the register map and
-adds a crossing, so it was reviewed before its patch was written. The reviewer
-had only the requirements, the Interface Specification of release 1.0 and the
-plan of the change, and worked the cases of a sweep end against a W1C write,
-hresetn alone during a sweep end, a hist reset between the flag and the toggle,
-HOLD with a deferred or dropped swap, a clear pass and an enable written in the
-cycle of a set. The findings are given in the following table. h1 to h3 are the
+adds a crossing, so it was reviewed before its patch was written. The review
+worked from the requirements, the Interface Specification of release 1.0 and
+the plan of the change alone. It took the cases of a sweep end against a W1C
+write, hresetn alone during a sweep end, a hist reset between the flag and
+the toggle, HOLD with a deferred or dropped swap, a clear pass and an enable
+written in the cycle of a set. The findings are given in the following table. h1 to h3 are the
 hclk edges at which the synchronized toggle is taken, seen and sets IRQ_STATUS.
 The bench runs are those of the patched testbench.
 
@@ -528,7 +528,7 @@ The bench runs are those of the patched testbench.
      - Bench run reset_ahb: the completing write placed in seven windows from
        0.3 to 44.6 ns after the release
 
-The twenty-two cases that the reviewer found right were made cases of the
+The twenty-two cases found right in the review were made cases of the
 patched testbench too, in the runs merge, stats, ahb, clearhold, reset_hist,
 reset_ahb and reset_both: W1C of each bit and of both in the setting cycle and
 one edge either side, W1C of the wrong size there, the enable written in the
