@@ -523,10 +523,11 @@ The bench runs are those of the patched testbench.
      - A swap just after the release of hresetn sets neither bit, which the
        interface did not say. Release 1.0 behaves so for bit 0 too.
      - Section 9.2 of the Interface Specification gives the window of one hclk
-       cycle and three hist_clk cycles, in which a loss 28.4 ns after the
-       release was seen.
-     - Bench run reset_ahb: the completing write placed in seven windows from
-       0.3 to 44.6 ns after the release
+       cycle and three hist_clk cycles, in which a loss 28.5 ns after the
+       release was seen at 8.70 ns and one 26.7 ns after it at 8.00 ns.
+     - Bench run reset_ahb: the completing write placed in seven windows of
+       one hist_clk cycle each, from 0.3 to 48.0 ns after the release at
+       8.70 ns and from -1.3 to 50.7 ns at 8.00 ns
 
 The twenty-two cases found right in the review were made cases of the
 patched testbench too, in the runs merge, stats, ahb, clearhold, reset_hist,

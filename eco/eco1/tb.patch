@@ -829,7 +829,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
        write_regions();
        write_ctrl(1'b1, 1'b1, 1'b0);
        queue_small_frame(200, 1'b1);
-@@ -2784,7 +3308,106 @@
+@@ -2784,7 +3308,109 @@
        reg_expect(REG_LINK_STATUS, 32'h0, {what, " LINK_STATUS"});
      endtask
  
@@ -895,7 +895,8 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
 +          wait_hist_cycles(1);
 +      end
 +      if (!found) begin
-+        fail({what, ": no frame start puts the completing write there"});
++        fail($sformatf("%s: no frame start puts the completing write %0.1f to %0.1f ns after the release edge",
++                       what, low, high));
 +        return;
 +      end
 +      push_frame_end_all();
@@ -921,8 +922,9 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
 +      check(data == {30'h0, raised} || data == 32'h0 && high <= HCLK_PERIOD_NS + hist_period_ns,
 +            $sformatf("%s: IRQ_STATUS 0x%08h", what, data));
 +      check(irq === (data != 32'h0), {what, ": irq"});
-+      note($sformatf("%s: swap %0.1f ns after the release edge, both bits %s", what,
-+                     completing - hclk_edge_ns(release_edge), data == 32'h0 ? "lost" : "set "));
++      note($sformatf("%s (%0.1f to %0.1f ns): swap %0.1f ns after the release edge, both bits %s",
++                     what, low, high, completing - hclk_edge_ns(release_edge),
++                     data == 32'h0 ? "lost" : "set "));
 +      take_front(done_frames);
 +      done_frames++;
 +      if (data != 32'h0)
@@ -933,18 +935,11 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
 +
      task automatic test_reset_ahb();
 +      real           release_window [8];
++      real           first_window;
        ahb_response_t response;
        logic [31:0]   value;
        logic [31:0]   old;
-@@ -2795,6 +3418,7 @@
-       int            third;
-       bit            seen;
-       watchdog_ns = 1.5e6;
-+      release_window = '{-8.0, 0.5, 9.0, 17.5, 27.5, HCLK_PERIOD_NS + hist_period_ns, 37.0, 46.0};
-       standard_setup(1'b1);
-       for (int k = 0; k < 4; k++)
-         write_fraction(k, 16'(random32()));
-@@ -2875,7 +3499,7 @@
+@@ -2875,7 +3501,7 @@
        ahb_wait(first, response);
        check(!response.error && !response.aborted && response.waits == 0,
              "IRQ_ENABLE write in the first cycle after hresetn");
@@ -953,7 +948,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
        reg_expect(REG_IRQ_ENABLE, 32'h1, "IRQ_ENABLE written right after hresetn");
        reg_expect(REG_FRACTION, {16'h0, shadow_fraction[0]}, "no late write after hresetn");
        check_config("after hresetn pulses");
-@@ -2884,6 +3508,51 @@
+@@ -2884,6 +3510,58 @@
        push_frame_end_all();
        check_sweep("frame across hresetn");
        check_counters("reset_ahb");
@@ -990,7 +985,14 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
 +      reg_write(REG_IRQ_ENABLE, 32'h1);
 +
 +      // hresetn released a few hist_clk cycles before the completing write, one window per
-+      // hist_clk cycle, with the last cycle of the window in which the swap may be lost apart
++      // hist_clk cycle from the one that holds the release. Window edges lie whole hist_clk
++      // cycles from the hclk edge that takes the release into the crossing, so the last
++      // window in which the swap may be lost stands apart. A window one cycle wide holds a
++      // reachable phase at any period, because frame starts move the write against hclk in
++      // steps of the common divisor of the two periods.
++      first_window = $floor((AHB_RELEASE_NS - HCLK_PERIOD_NS) / hist_period_ns);
++      for (int k = 0; k < 8; k++)
++        release_window[k] = HCLK_PERIOD_NS + (first_window + real'(k)) * hist_period_ns;
 +      for (int window = 0; window < 7; window++)
 +        ahb_release_before_swap(release_window[window], release_window[window + 1],
 +                                $sformatf("hresetn released in window %0d", window));
@@ -1005,7 +1007,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
      endtask
  
      // ------------------------------------------------------------------------
-@@ -3133,7 +3802,7 @@
+@@ -3133,7 +3811,7 @@
        step.value  = 1'b1;
        enable_steps.push_back(step);
        sb_blind = 1'b0;
@@ -1014,7 +1016,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
      endtask
  
      task automatic random_start(input int round);
-@@ -3171,7 +3840,7 @@
+@@ -3171,7 +3849,7 @@
          wait_link_up(what);
          wait_init_done(what);
          check_hist_state(what);
@@ -1023,7 +1025,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
        end else if (kind == 1) begin
          check_irq_cleared(what, 1'b1);
          resync_after_ahb_reset(what);
-@@ -3197,6 +3866,32 @@
+@@ -3197,6 +3875,32 @@
        reg_expect(REG_STATUS, 32'h0, {what, " STATUS later"});
      endtask
  
@@ -1056,7 +1058,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
      task automatic test_reset_both();
        ahb_response_t response;
        int waits [3];
-@@ -3250,6 +3945,12 @@
+@@ -3250,6 +3954,12 @@
          check_sweep($sformatf("after both resets, order %0d", order));
        end
  
@@ -1069,7 +1071,7 @@ ECO 1 testbench change against release 1.0, applied by make eco1-src with patch 
        for (int round = 0; round < 8; round++)
          random_start(round);
      endtask
-@@ -3513,7 +4214,9 @@
+@@ -3513,7 +4223,9 @@
      scan_en     = 1'b0;
      scan_mode   = 1'b0;
      scan_in     = 8'h0;
