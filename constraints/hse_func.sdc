@@ -5,7 +5,12 @@
 
 # ---- Clocks ------------------------------------------------------------------
 
-set hist_period 8.70
+# A speed grade sets grade_hist_period before it sources this file
+if {![info exists grade_hist_period]} {
+    set grade_hist_period 8.70
+}
+
+set hist_period $grade_hist_period
 set hclk_period 20.0
 set ahb_output_budget 8.0
 
@@ -28,7 +33,7 @@ source constraints/hse_common.sdc
 # hist_clk and hclk are asynchronous. Every crossing ends in a synchronizer or
 # in data that a synchronized handshake qualifies, so only the data delay is
 # bounded, to one hist_clk period, and hold is not checked.
-set crossing_bound 8.70
+set crossing_bound $grade_hist_period
 
 # Asynchronous clocks: data delay of each hist_clk to hclk crossing
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks hist_clk] -to [get_clocks hclk]

@@ -31,7 +31,12 @@ source constraints/hse_common.sdc
 
 # ---- Asynchronous reset ------------------------------------------------------
 
-set crossing_bound 8.70
+# The bound is one functional hist_clk period, which a speed grade sets
+if {![info exists grade_hist_period]} {
+    set grade_hist_period 8.70
+}
+
+set crossing_bound $grade_hist_period
 
 # hist_rst_n asserts without a clock and the tester holds it inactive while
 # shifting, so it has no input delay and keeps the functional bound
