@@ -159,6 +159,19 @@ signoff:
 signoff-quick: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out build/signoff/quick
 
+# The kit's extra DRC rules, which a release of this size leaves out, run on
+# a layout as they stand: a copy of its configuration in the output folder
+# turns them on, and only the drc group runs (over an hour on one core)
+DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
+DRC_EXTRA_NAME    = $(basename $(notdir $(DRC_EXTRA_CONFIG)))
+DRC_EXTRA_OUT     = build/drc_extra/$(DRC_EXTRA_NAME)
+
+drc-extra:
+	@mkdir -p $(DRC_EXTRA_OUT)
+	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_OUT).toml
+	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT).toml || { echo "drc-extra: $(DRC_EXTRA_CONFIG) sets no extra_rules"; exit 1; }
+	signoff run $(DRC_EXTRA_OUT).toml -j 2 --only drc --out $(DRC_EXTRA_OUT)
+
 # ---- Targets -----------------------------------------------------------------
 
 cts:   $(BUILD)/4_1_cts.odb
@@ -167,4 +180,4 @@ route: $(BUILD)/5_2_drt.odb
 eco:   $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png
 
-.PHONY: cts grt route eco final signoff signoff-hse signoff-quick
+.PHONY: cts grt route eco final signoff signoff-hse signoff-quick drc-extra
