@@ -1038,3 +1038,141 @@ The other limits are those of release 1.0. Ports, pins, pin order, outline and
 placement of the start database are kept, and sign-off compares them with the
 1.0 final DEF.
 
+
+19. The 125 MHz Grade
+---------------------
+
+19.1 Targets
+^^^^^^^^^^^^
+
+The grade hse_125 is the function of release 1.1 with hist_clk at 125 MHz, for
+the faster product of the line, and it is released as 1.2. Only the targets in
+the following table change. Every other target of sections 11 to 16 holds, and
+the lane budgets stay the same in ns, so the rasterizer keeps its own.
+
+=============================  =========  =========  =====================================
+Target                         1.1        Grade      Basis
+=============================  =========  =========  =====================================
+hist_clk period, func          8.70 ns    8.00 ns    125 MHz at the slow corner
+Bound on crossings             8.70 ns    8.00 ns    One hist_clk period
+Scan ports in func, each way   1.74 ns    1.60 ns    A fifth of the period
+=============================  =========  =========  =====================================
+
+The period is set once, in ``constraints/hse_125_grade.sdc``, and the grade's
+mode constraints read it before the mode files of 1.0, which set 8.70 ns when no
+grade has set it. The design description of the grade takes its hist_clk period
+from the same setting, so the testbench runs at 8.00 ns.
+
+The grade keeps the abstract of 1.1, so the chip swaps its views without a
+floorplan change. Outline, ports, pin positions and pin order are those of the
+1.1 final layout, and sign-off compares them with it. Synthesis, placement,
+clock trees and routing are made again, with the macros where sections 12.1 and
+12.2 place them.
+
+19.2 Budgets
+^^^^^^^^^^^^
+
+The budgets of section 16.1 at 8.00 ns are derived in the following table.
+
+=====================================  ======================================================================
+Path                                   Budget
+=====================================  ======================================================================
+Counter macro A_DOUT to capture        8.00 - 0.26 - 6.62 x 1.05 = 0.79 ns for the capture setup (about
+register                               0.35 ns), the wire and the clock skew
+Result macro read to result register   8.00 - 0.26 - 5.3 x 1.05 = 2.18 ns
+Register to register, hist_clk         8.00 - 0.26 = 7.74 ns for clock-to-output, logic, setup and skew
+Lane inputs to lane register           8.00 - 3.9 - 0.26 = 3.84 ns
+hit_ready register to port             8.00 - 3.5 - 0.26 = 4.24 ns
+AHB inputs to registers                20.0 - 9.0 - 0.60 = 10.4 ns
+AHB registers to outputs               20.0 - 8.0 - 0.60 = 11.4 ns
+Crossings                              8.00 ns, clock latency ignored
+=====================================  ======================================================================
+
+Hold does not depend on the period, so the hold budgets of section 16.1 stand,
+including the macro inputs at the fast corner.
+
+19.3 Paths of the 1.1 Layout
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The routed 1.1 layout, timed at 8.00 ns at the slow corner with its hand-off
+parasitics (``make hse125-plan``), has no setup violation. Its worst path has
++0.081 ns, and 41 register groups lie within 0.8 ns of the limit. They are
+given by unit in the following table, with the cause and the fix.
+
+===============  ======  ======  ===============================================  ==========================================
+Unit             Groups  Worst   Cause                                            Fix
+===============  ======  ======  ===============================================  ==========================================
+Sweep pass 1     11      +0.081  The moment accumulators add four operands of     Synthesis timed at 8.00 ns, which maps
+                                 39 bits in one cycle, mapped for 8.70 ns as a    the adders for delay, and the accumulator
+                                 chain of 38 cells; the worst path also loses     registers placed together (section 19.5)
+                                 0.25 ns of clock skew
+Post-processing  5       +0.189  One quotient or root digit a cycle, a            Synthesis timed at 8.00 ns
+                                 subtraction and a select over the remainder
+Bank pipes       4       +0.200  Capture registers placed away from A_DOUT,       Capture registers at the pins
+                                 behind a 0.351 ns repair buffer and 0.053 pF     (section 19.4); the rest by synthesis
+                                 of wire; forwarding compare and saturating
+                                 increment ahead of the write register
+Sweep pass 2     6       +0.208  Percentile limit steps and prefix sums           Synthesis timed at 8.00 ns
+Slot mappers     12      +0.218  Window compare and bank mapping of a beat in     Synthesis timed at 8.00 ns
+and lanes                        one cycle, and the lane FIFO select
+Crossbar         2       +0.255  Request increment behind the arbitration         Synthesis timed at 8.00 ns
+Slot buffer      1       +0.577  Stage count select                               Synthesis timed at 8.00 ns
+===============  ======  ======  ===============================================  ==========================================
+
+The flow repairs setup at placement and after the clock tree against 8.00 ns
+as well, so every group has the whole flow to gain the 0.70 ns. No path needs a
+change of the RTL by this analysis. A change would need a report of the grade's
+own layout that calls for it, a review like those of the Design Review, and a
+patch of the grade applied after that of ECO 1.
+
+19.4 Capture Registers and Macro Clock
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Section 12.3 plans the read capture registers within 20 um of the A_DOUT pins,
+but the flow of 1.0 left their place to global placement, which pulls each
+register towards the logic that it feeds. In the grade each of the 256 capture
+registers is moved after global placement to the row beside its A_DOUT pin, on
+the channel side of the macro and outside its halo, and detailed placement only
+legalizes it. The pins stand 17.68 um apart, so one register fits under each.
+The wire is then a few um, and no repair buffer is needed.
+
+The A_CLK pin of each counter macro must arrive no later than its capture
+registers at the slow corner, since the difference adds to the 0.79 ns of the
+read path, and no later than the registers that drive its inputs at the fast
+corner, since the macro inputs need hold time (section 16.1). The 1.1 layout
+had A_CLK at 1.373 ns and the capture register at 1.444 ns at the slow corner,
+which meets both. The inputs of the macro have about 5 ns of setup to spare, so
+an earlier A_CLK only costs setup where there is room. The tree of the grade is
+held to the same order, and the run record gives the arrivals.
+
+19.5 Accumulators
+^^^^^^^^^^^^^^^^^
+
+Sweep pass 1 accumulates the second moment of the row groups as moment2 +
+16 moment1 + 64 total + group_moment2 into 39 bits, and the first moment and the
+total in the same way, one group a cycle. The four operands end in one
+carry-propagate addition of 39 bits, whose width sets the delay, and timed at
+8.00 ns synthesis maps it for delay. The accumulators and their operand
+registers form one group of about 150 flops, which the placement's wire pull
+keeps together, so a skew of 0.25 ns inside the group, as on the worst 1.1 path,
+comes from the tree and is read from the grade's clock report. Splitting the
+sum over two cycles would change the pass-1 pipeline and is held back unless a
+report of the grade calls for it.
+
+19.6 Ceiling
+^^^^^^^^^^^^
+
+The counter macro bounds the grade. At the slow corner the kit Liberty gives
+A_CLK to A_DOUT as 6.57 ns into a capture register a few um away (0.005 pF,
+0.08 ns clock slew), or 6.90 ns with the 5% derate. With 0.26 ns of uncertainty,
+about 0.36 ns of setup for the capture register and 0.01 ns of wire, the read
+path needs 7.53 ns, so hist_clk can reach 132 MHz with the macro and capture
+clocks aligned. Each 0.1 ns by which the capture clock trails A_CLK adds the
+same to the path, as long as hold into the macro and the skew limit of 0.6 ns
+allow it.
+
+A faster grade would need the read to take two cycles. Capturing A_DOUT one
+cycle later, under a multicycle path with its own proof, gives the read 15 ns
+and moves the bound to the logic paths, but adds one cycle to the hit latency
+(7 of the 7 allowed) and a stage to the forwarding of back-to-back hits. A faster
+macro or a higher supply is outside the kit's views.

@@ -94,3 +94,10 @@ export DONT_USE_CELLS         = sg13g2_IOPad* sg13g2_fill_* sg13g2_decap_* sg13g
 # TopMetal2 belongs to the chip
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# ---- Speed grade -------------------------------------------------------------
+
+# A speed grade's own settings come last and replace those above
+ifdef GRADE_CONFIG
+include $(GRADE_CONFIG)
+endif

@@ -58,7 +58,7 @@ define run_stage
 	@$(PNR) $(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "stage $(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 endef
 
-STAGE_COMMON = flow/config.mk flow/common.tcl
+STAGE_COMMON = flow/config.mk flow/common.tcl $(GRADE_CONFIG)
 
 # ---- Stages ------------------------------------------------------------------
 
@@ -99,7 +99,7 @@ $(BUILD)/2_4_scan.odb: $(BUILD)/2_4_scan.sha
 
 $(BUILD)/3_1_gpl.sha: $(BUILD)/2_4_scan.odb $(REPORTS)/2_2_padding_masters.rpt flow/padding.tcl \
         flow/product_rules.tcl $(NETLIST_SDC) $(SDC_SOURCES) $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
-        flow/gpl.tcl $(STAGE_COMMON) FORCE
+        flow/gpl.tcl flow/capture_place.tcl $(STAGE_COMMON) FORCE
 	$(content_stamp)
 
 # A constraint that names a missing port, pin or cell is only a warning to the

@@ -22,6 +22,11 @@ if {$::env(GPL_ROUTABILITY_DRIVEN)} {
 }
 global_placement {*}$options
 
+# A speed grade puts the read capture registers at the counter macro pins
+if {[info exists ::env(CAPTURE_AT_PINS)] && $::env(CAPTURE_AT_PINS)} {
+    source flow/capture_place.tcl
+}
+
 # ---- Checks ------------------------------------------------------------------
 
 if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {

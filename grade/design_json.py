@@ -1,0 +1,39 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# design_json.py
+# Design description of a speed grade
+# ------------------------------------------------------------------------------
+
+import argparse
+import json
+import sys
+
+parser = argparse.ArgumentParser()
+parser.add_argument("design", help="design description of the function, with its sources")
+parser.add_argument("--from-dir", required=True, help="folder of those sources")
+parser.add_argument("--to-dir", required=True, help="folder of the grade's copy")
+parser.add_argument("--period", type=float, required=True, help="hist_clk period of the grade, ns")
+args = parser.parse_args()
+
+design = json.load(open(args.design))
+source_dir = args.from_dir.rstrip("/") + "/"
+
+
+def moved(path):
+    if path.startswith(source_dir):
+        return args.to_dir.rstrip("/") + "/" + path[len(source_dir):]
+    return path
+
+
+design["files"] = [moved(path) for path in design["files"]]
+design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
+
+# The bench and the sign-off of the design run at the grade's period
+hist_clk = design["clocks"][0]
+if hist_clk["port"] != "hist_clk":
+    sys.exit("design_json: the first clock is not hist_clk")
+hist_clk["period_ns"] = args.period
+hist_clk["target_ns"] = args.period
+
+json.dump(design, sys.stdout, indent=2)
+print()
