@@ -148,12 +148,21 @@ signoff-hse: final
 	$(MAKE) reports || status=1; \
 	exit $$status
 
-# The release is the 1.0 layout and its ECO, each signed off whatever the
-# other's verdict
+# The releases are the 1.0 layout, its ECO (1.1) and the 125 MHz grade (1.2),
+# each signed off whatever the others' verdicts. The three layouts are built
+# first, and the grade, whose sign-off runs longest, is signed off beside the
+# other two; its output follows theirs.
+SIGNOFF_GRADE_LOG = build/signoff_hse125.log
+
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory -j 2 eco1 hse125-handoff || status=1; \
+	mkdir -p $(dir $(SIGNOFF_GRADE_LOG)); \
+	$(MAKE) --no-print-directory signoff-hse125 > $(SIGNOFF_GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-hse || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	wait $$grade || status=1; \
+	cat $(SIGNOFF_GRADE_LOG); \
 	exit $$status
 
 signoff-quick: final

@@ -87,19 +87,21 @@ endif
 
 # ---- Plan --------------------------------------------------------------------
 
-# The register groups of the 1.1 layout within 0.8 ns of the limit at the
-# grade's period, at the slow corner with the hand-off parasitics
-GRADE_PLAN_REPORT = $(GRADE)/plan/near_paths_eco1.rpt
+# The register groups within 0.8 ns of the limit at the grade's period, at the
+# slow corner with the hand-off parasitics: of the 1.1 layout for the plan,
+# and of the grade's own layout for its run record
+NEAR_ARGS = NEAR_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' NEAR_CORNER=slow_1p08V_125C \
+            NEAR_SDC=constraints/hse_125_func.sdc NEAR_MARGIN=0.8 NEAR_DETAIL=6
 
-$(GRADE_PLAN_REPORT): $(ECO1)/final.v $(ECO1)/handoff/hse_slow_1p08V_125C.spef scripts/near_paths.tcl \
-        constraints/hse_125_func.sdc $(SDC_SOURCES)
+$(GRADE)/plan/near_paths_%.rpt: build/%/final.v build/%/handoff/hse_slow_1p08V_125C.spef \
+        scripts/near_paths.tcl constraints/hse_125_func.sdc $(SDC_SOURCES)
 	@mkdir -p $(@D)
-	NEAR_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' NEAR_NETLIST=$(ECO1)/final.v \
-	    NEAR_SPEF=$(ECO1)/handoff/hse_slow_1p08V_125C.spef NEAR_CORNER=slow_1p08V_125C \
-	    NEAR_SDC=constraints/hse_125_func.sdc NEAR_MARGIN=0.8 NEAR_DETAIL=6 \
+	$(NEAR_ARGS) NEAR_NETLIST=build/$*/final.v NEAR_SPEF=build/$*/handoff/hse_slow_1p08V_125C.spef \
 	    $(STA) scripts/near_paths.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv -f $@.log $@
 
-hse125-plan: $(GRADE_PLAN_REPORT)
+hse125-plan: $(GRADE)/plan/near_paths_eco1.rpt
 
-.PHONY: hse125-plan
+hse125-near: $(GRADE)/plan/near_paths_hse_125.rpt
+
+.PHONY: hse125-plan hse125-near

@@ -40,10 +40,16 @@ eco1_step() {
     make eco1-src && signoff run signoff/hse_eco1.toml -j 8 --out "$1" "${@:2}"
 }
 
+# The 125 MHz grade takes the sources of ECO 1 and its own period
+grade_step() {
+    make hse125-src && signoff run signoff/hse_125.toml -j 8 --out "$1" "${@:2}"
+}
+
 # Specification side
 step model        python3 model/test_model.py
 step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
 step eco1_function eco1_step build/ci/eco1_function --only lock,design,bench,coverage,mutants
+step grade_function grade_step build/ci/grade_function --only lock,design,bench,coverage,mutants
 
 # Hit path from the lanes to the counters, and its self-test
 step hit_latency  make hit-latency
@@ -55,6 +61,7 @@ step equiv        make equiv
 step early        signoff_step build/ci/early --early build/hse/3_2_dpl.def
 step floorplan    make check-floorplan
 step floorplan_selftest make check-floorplan-selftest
+step grade_flow   make hse125-place
 
 echo
 for name in "${failures[@]}"; do
