@@ -74,8 +74,9 @@ hse125-selftest-reports: hse125
 # ---- Sign-off ----------------------------------------------------------------
 
 # The grade keeps the 1.1 abstract, which sign-off compares with the ECO
-# layout
-signoff-hse125: hse125-handoff $(ECO1)/final.def
+# layout. make signoff builds that layout first; the rule leaves it out, so
+# that the grade's sign-off can run beside those of 1.0 and 1.1.
+signoff-hse125: hse125-handoff
 	@status=0; signoff run signoff/hse_125.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(MAKE) --no-print-directory hse125-reports || status=1; \
 	exit $$status
