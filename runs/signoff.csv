@@ -15,6 +15,22 @@ hse,setup_slack_ns,0.816946
 hse,synth_cells,40989
 hse,timed_endpoints,43866
 hse,wire_length_um,2.98091e+06
+hse_125,bench_hits_per_kcycle,3138
+hse_125,bench_peak_hits_per_kcycle,4000
+hse_125,bench_sweep_cycles,1024
+hse_125,cell_area_um2,987525
+hse_125,core_area_um2,4.23277e+06
+hse_125,die_area_um2,4.4176e+06
+hse_125,excepted_endpoints,5410
+hse_125,exceptions,12
+hse_125,hold_slack_ns,0.037307
+hse_125,max_delays_ns,8
+hse_125,period_ns,8
+hse_125,power_mw,51.1
+hse_125,setup_slack_ns,0.554471
+hse_125,synth_cells,41214
+hse_125,timed_endpoints,43894
+hse_125,wire_length_um,3.06254e+06
 hse_eco1,bench_hits_per_kcycle,3136
 hse_eco1,bench_peak_hits_per_kcycle,4000
 hse_eco1,bench_sweep_cycles,1024
