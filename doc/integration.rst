@@ -403,3 +403,46 @@ section 6.5 stand. The figures of this section come from the full sign-off run
 of ``signoff/hse_eco1.toml`` on the layout of commit 97e7ef1, the hand-off
 reports of ``make eco1-handoff`` and the clock report of the release run of
 release 1.1.
+
+11. Release 1.2, the 125 MHz Grade
+----------------------------------
+
+Release 1.2 is the function of release 1.1 with hist_clk at 125 MHz (8.00 ns),
+for the faster product of the line. Its abstract is that of 1.1, so the chip
+swaps the views without a floorplan change. For the chip it changes the
+following, and nothing else.
+
+- Abstract. Outline, ports, pin positions, pin order, obstructions and the
+  reserved tracks are those of the 1.1 abstract, and sign-off held outline,
+  ports, pins and pin order to the 1.1 final layout. The LEF in
+  ``views/hse_125`` differs from that of 1.1 only in the antenna figures of the
+  pins, because the wiring inside the block is new. The chip's antenna check
+  must read the new figures.
+- Constraints. hist_clk has a period of 8.00 ns, and hist_rst_n and the
+  crossings are bounded to 8.00 ns. The lane budgets of section 2.1 stay 3.9 ns
+  and 3.5 ns, so the rasterizer keeps its own. In func the scan ports keep a
+  fifth of the period, 1.60 ns. The hand-off constraints of the grade are
+  ``hse_func.sdc`` and ``hse_shift.sdc`` in ``build/hse_125/handoff``, built by
+  ``make hse125-handoff`` from ``constraints/hse_125_func.sdc`` and
+  ``constraints/hse_125_shift.sdc``.
+- Timing models. The Liberty models in ``views/hse_125`` are those of the
+  grade's own layout and replace those of 1.1. The abstract and constraint
+  checks passed on the grade's layout with the same counts as on 1.0 and 1.1
+  (197 signal pins, 2,412 slacks of 6 scenes).
+- Clock trees. The grade's trees were built anew. At the slow corner hist_clk
+  arrives at the registers and macros between 1.132 and 1.641 ns (skew
+  0.509 ns) and hclk between 0.426 and 0.493 ns (skew 0.067 ns), against a
+  latest arrival of 1.697 ns and 0.509 ns in 1.1. The chip's hist_clk tree must
+  balance the rasterizer against the grade's latency, as section 3.1 describes.
+- Timing. Setup of hist_clk at the slow corner is +0.554 ns at 8.00 ns, and
+  hold at the fast corner is +0.037 ns, on the scan input path of 1.0 and 1.1.
+- Power. The workload takes 51.1 mW at the typical corner with hist_clk at
+  8.00 ns, against 47.40 mW in 1.1. The static IR drop from the chip's
+  TopMetal2 crossings is 0.058% on VDD and 0.057% on VSS, so section 6.5
+  holds for the grade.
+
+The figures of this section come from the sign-off run of
+``signoff/hse_125.toml`` that recorded the grade's figures, the clock report of
+``make hse125-reports`` and the hand-off reports of ``make hse125-handoff``,
+all on the layout that ``make hse125`` built from commit 28de198 (run record
+The 125 MHz Grade).

@@ -20,7 +20,9 @@ This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1 adds
 bit 1 of IRQ_STATUS and IRQ_ENABLE, SATURATED, which tells software that a sweep
 found a counter at 65,535 (section 8.2), and makes irq the OR of both enabled
 status bits. In release 1.0 bit 1 of both registers read 0 and ignored writes.
-Nothing else at the ports or registers changed.
+Nothing else at the ports or registers changed. Release 1.2 is the same
+function with hist_clk at 125 MHz, and everything in this document holds for it
+too, with cycle counts of hist_clk taken at its period.
 
 2. Ports
 --------
@@ -31,7 +33,7 @@ The ports of module ``hse`` are given in the following table. Lane i uses bits
 ==============  ===  =====  ========  =====================================================
 Port            Dir  Width  Clock     Function
 ==============  ===  =====  ========  =====================================================
-hist_clk        in   1      clock     Datapath clock, 115 MHz
+hist_clk        in   1      clock     Datapath clock, 115 MHz (125 MHz in release 1.2)
 hist_rst_n      in   1      async     Datapath reset, active low
 hit_valid       in   4      hist_clk  Beat valid, one bit per lane
 hit_ready       out  4      hist_clk  Beat ready, one bit per lane, driven from a register

@@ -54,6 +54,27 @@ added, and each of them keeps its free sites. The ECO script also runs the
 flow's own checks of the reserved tracks and the trunks before it writes the
 layout (Lisieux-HSE Specification, section 18.3).
 
+Release 1.2, the 125 MHz grade in build/hse_125 (runs/hse125.rst), has its own
+placement, clock trees and routing on the 1.1 outline and holds the same rules.
+The same reports, run on its final DEF by ``make hse125-reports`` on the layout
+that ``make hse125`` built from commit beaf2af, gave the results in the
+following table.
+
+===============================  ===========================================
+Rule                             Result on the layout of release 1.2
+===============================  ===========================================
+Clock trunks on Metal4 and       246 trunk nets of 1,441 clock nets, no wire
+Metal5                           outside the two layers, 136.7 um of pin
+                                 access
+Padding                          33,474 flagged cells of 42 masters, no miss
+Reserved Metal5 tracks           92,378 Metal5 shapes, no miss
+Keep-out                         No cell, no shape of 1,736,808
+TopMetal2                        No shape, no TopMetal2 line
+===============================  ===========================================
+
+The grade's clock tree was built anew on its own placement, so its count of
+trunk nets differs from that of 1.0.
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the

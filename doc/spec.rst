@@ -1171,6 +1171,15 @@ clocks aligned. Each 0.1 ns by which the capture clock trails A_CLK adds the
 same to the path, as long as hold into the macro and the skew limit of 0.6 ns
 allow it.
 
+On the grade's own layout the worst path is that read, in counter macro 6,
+which needs 7.45 ns in the recorded sign-off run of the grade, with a setup
+time of 0.324 ns (run record The 125 MHz Grade). The logic paths come right
+behind it: the pass-1 variance term s2 needs 7.45 ns, sweep pass 2 and the
+pass-1 group moments about 7.39 ns, and 13 more register groups of pass 1,
+pass 2, post-processing and the slot mappers lie within 0.8 ns of 8.00 ns. A
+grade above about 134 MHz therefore needs both a longer read and shorter logic
+in those units.
+
 A faster grade would need the read to take two cycles. Capturing A_DOUT one
 cycle later, under a multicycle path with its own proof, gives the read 15 ns
 and moves the bound to the logic paths, but adds one cycle to the hit latency

@@ -162,6 +162,55 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0
      - 0 (router and DRC deck)
      - 2,291,535
+   * - Grade plan, 1.1 layout at 8.00 ns (make hse125-plan)
+     - +0.081
+     - 0.00
+     - not timed
+     - not routed again
+     - not checked
+     - not recorded
+   * - Grade synthesis at 8.00 ns (commit 28de198)
+     - -1.65 (estimate)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 2,068,923
+   * - Grade detailed placement (commit 28de198)
+     - +0.29
+     - 0.00
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Grade clock tree, slow (commit 28de198)
+     - +0.50
+     - 0.00
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - 2,287,418
+   * - Grade global route, slow (commit 28de198)
+     - +0.55
+     - 0.00
+     - +0.100 (fast)
+     - 0
+     - not routed
+     - not recorded
+   * - Grade final, flow timing (commit 28de198)
+     - +0.56
+     - 0.00
+     - +0.050 (fast)
+     - 0
+     - 0 (router)
+     - 2,293,705
+   * - Grade sign-off (layout of commit 28de198)
+     - +0.554
+     - 0.00
+     - +0.037 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,293,704
 
 2. Records
 ----------
@@ -183,4 +232,8 @@ checkout. ECO 1 records the saturation interrupt made as a script on the
 routed 1.0 database, with its failed tries, the cells and nets that it
 changed and the timing before and after. Release 1.1 records the release runs
 of both configurations from a clean checkout, and ``signoff.csv`` holds the
-figures of hse_eco1 too.
+figures of hse_eco1 too. The 125 MHz Grade records the plan run on the 1.1
+layout, the grade's runs from synthesis with the one that failed, and the
+sign-off of the grade, whose figures ``signoff.csv`` holds as well. Extra DRC
+Rules records the kit's extra rules on the 1.0 and 1.1 layouts, and Release
+1.2 the release runs of the three configurations from a clean checkout.
