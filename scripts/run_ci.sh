@@ -6,24 +6,24 @@
 set -u
 cd "$(dirname "$0")/.."
 
-mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+results=build/ci/results
+rm -rf "$results"
+mkdir -p "$results"
 
+# Each step leaves its verdict in a file of its own, since the two lanes
+# below run as separate processes
 step() {
     local name="$1"
     shift
     local log="build/ci/${name}.log"
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS ${name} ($((SECONDS - start)) s)"
+        echo "PASS ${name} ($((SECONDS - start)) s)" | tee "$results/${name}"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
-        tail -n 30 "$log" | sed 's/^/    /'
+        {
+            echo "FAIL ${name} ($((SECONDS - start)) s), last lines of ${log}:"
+            tail -n 30 "$log" | sed 's/^/    /'
+        } | tee "$results/${name}"
     fi
 }
 
@@ -45,27 +45,57 @@ grade_step() {
     make hse125-src && signoff run signoff/hse_125.toml -j 8 --out "$1" "${@:2}"
 }
 
-# Specification side
-step model        python3 model/test_model.py
-step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
-step eco1_function eco1_step build/ci/eco1_function --only lock,design,bench,coverage,mutants
-step grade_function grade_step build/ci/grade_function --only lock,design,bench,coverage,mutants
+# ---- Sources -----------------------------------------------------------------
 
-# Hit path from the lanes to the counters, and its self-test
-step hit_latency  make hit-latency
-step hit_latency_selftest make selftest-hit-latency
+# The patched copies are made once, before the lanes that read them
+step sources      make eco1-src hse125-src
 
-# Flow through placement
-step flow         make ci-flow
-step equiv        make equiv
-step early        signoff_step build/ci/early --early build/hse/3_2_dpl.def
-step floorplan    make check-floorplan
-step floorplan_selftest make check-floorplan-selftest
-step grade_flow   make hse125-place
+# ---- Specification side ------------------------------------------------------
 
+function_lane() {
+    step model        python3 model/test_model.py
+    step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+    step eco1_function eco1_step build/ci/eco1_function --only lock,design,bench,coverage,mutants
+    step grade_function grade_step build/ci/grade_function --only lock,design,bench,coverage,mutants
+}
+
+# ---- Layout side -------------------------------------------------------------
+
+# Hit path from the lanes to the counters and its self-test, then the flow
+# through placement of 1.0 and of the grade
+layout_lane() {
+    step hit_latency  make hit-latency
+    step hit_latency_selftest make selftest-hit-latency
+    step flow         make ci-flow
+    step equiv        make equiv
+    step early        signoff_step build/ci/early --early build/hse/3_2_dpl.def
+    step floorplan    make check-floorplan
+    step floorplan_selftest make check-floorplan-selftest
+    step grade_flow   make hse125-place
+}
+
+function_lane &
+function_pid=$!
+layout_lane &
+layout_pid=$!
+wait "$function_pid" "$layout_pid"
+
+# ---- Summary -----------------------------------------------------------------
+
+passed=0
+failed=0
 echo
-for name in "${failures[@]}"; do
-    echo "failed: ${name}"
+for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
+            flow equiv early floorplan floorplan_selftest grade_flow; do
+    if [ ! -f "$results/${name}" ]; then
+        echo "failed: ${name} (no result)"
+        failed=$((failed + 1))
+    elif head -n 1 "$results/${name}" | grep -q '^PASS '; then
+        passed=$((passed + 1))
+    else
+        echo "failed: ${name}"
+        failed=$((failed + 1))
+    fi
 done
 echo "${passed} passed, ${failed} failed"
 [ "$failed" -eq 0 ]
