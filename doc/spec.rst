@@ -1167,14 +1167,15 @@ A_CLK to A_DOUT as 6.57 ns into a capture register a few um away (0.005 pF,
 0.08 ns clock slew), or 6.90 ns with the 5% derate. With 0.26 ns of uncertainty,
 about 0.36 ns of setup for the capture register and 0.01 ns of wire, the read
 path needs 7.53 ns, so hist_clk can reach 132 MHz with the macro and capture
-clocks aligned. Each 0.1 ns by which the capture clock trails A_CLK adds the
-same to the path, as long as hold into the macro and the skew limit of 0.6 ns
+clocks aligned. Each 0.1 ns by which the capture clock trails A_CLK gives the
+path 0.1 ns more, as long as hold into the macro and the skew limit of 0.6 ns
 allow it.
 
 On the grade's own layout the worst path is that read, in counter macro 6,
 which needs 7.45 ns in the recorded sign-off run of the grade, with a setup
 time of 0.324 ns (run record The 125 MHz Grade). The logic paths come right
-behind it: the pass-1 variance term s2 needs 7.45 ns, sweep pass 2 and the
+behind it (``make hse125-near`` on the grade's layout): the pass-1 variance term
+s2 needs 7.45 ns, sweep pass 2 and the
 pass-1 group moments about 7.39 ns, and 13 more register groups of pass 1,
 pass 2, post-processing and the slot mappers lie within 0.8 ns of 8.00 ns. A
 grade above about 134 MHz therefore needs both a longer read and shorter logic

@@ -133,7 +133,8 @@ because no sign-off parasitics of hse_eco1 were at hand.
 6. Not Checked
 --------------
 
-The kit's extra DRC rules were not run, as for 1.0. The rtl check rests on
-random cycles for 194 of 31,138 compare points. The starting utilization of
+The kit's extra DRC rules were not run in this record, as for 1.0. They ran
+later on both layouts without a marker (run record Extra DRC Rules). The rtl
+check of this run rests on random cycles for 194 of 31,138 compare points. The starting utilization of
 the report (52.22%) counts the cells of the patched synthesis, while the
 outline is that of 1.0.
