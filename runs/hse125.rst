@@ -57,6 +57,30 @@ Global route          +0.55          +0.14          +0.10        overflow 0
 Final                 +0.56          +0.09          +0.05        router 0, antenna 0
 ====================  =============  =============  ===========  ==============
 
+The testbench of 1.1 could not run at 8.00 ns at first. Run test=reset_ahb
+fixed its release windows in ns, and window 4 was 0.5 ns wide at 8.00 ns, while
+the phase of hist_clk against hclk only moves in steps of 4 ns there. The ECO 1
+testbench patch now counts each window as one hist_clk cycle from the hclk edge
+that takes the release (commit a44b94d). All twelve runs of the bench passed at
+8.70 ns and at 8.00 ns, and the completing write was placed in each window as
+the following table gives, in ns after the release edge.
+
+======  =====================  =====================  ==========
+Window  8.70 ns: range, write  8.00 ns: range, write  Both bits
+======  =====================  =====================  ==========
+0       -6.1 to 2.6, 0.3       -4.0 to 4.0, -1.3      lost
+1       2.6 to 11.3, 9.7       4.0 to 12.0, 10.7      lost
+2       11.3 to 20.0, 13.0     12.0 to 20.0, 18.7     lost
+3       20.0 to 28.7, 28.5     20.0 to 28.0, 26.7     lost
+4       28.7 to 37.4, 31.8     28.0 to 36.0, 34.7     set
+5       37.4 to 46.1, 44.7     36.0 to 44.0, 42.7     set
+6       46.1 to 54.8, 48.0     44.0 to 52.0, 50.7     set
+======  =====================  =====================  ==========
+
+A copy of the bench with window 3 narrowed to 0.5 ns, which no frame start can
+reach, failed as it must: "hresetn released in window 3: no frame start puts
+the completing write 27.5 to 28.0 ns after the release edge".
+
 3. Runs That Failed
 -------------------
 
