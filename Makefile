@@ -109,6 +109,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include scripts/reports.mk
 -include eco/eco1/eco1.mk
 -include grade/hse_125.mk
+-include lowpower/hse_lp.mk
 
 # Detailed placement is the last stage that CI runs
 PLACE_DEF  ?= $(BUILD)/3_2_dpl.def

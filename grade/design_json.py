@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
 # design_json.py
-# Design description of a speed grade
+# Design description of a variant of the 1.1 function
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -12,7 +12,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("design", help="design description of the function, with its sources")
 parser.add_argument("--from-dir", required=True, help="folder of those sources")
 parser.add_argument("--to-dir", required=True, help="folder of the grade's copy")
-parser.add_argument("--period", type=float, required=True, help="hist_clk period of the grade, ns")
+parser.add_argument("--period", type=float, help="hist_clk period of the grade, ns; the function's own if not given")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -32,8 +32,9 @@ design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 hist_clk = design["clocks"][0]
 if hist_clk["port"] != "hist_clk":
     sys.exit("design_json: the first clock is not hist_clk")
-hist_clk["period_ns"] = args.period
-hist_clk["target_ns"] = args.period
+if args.period is not None:
+    hist_clk["period_ns"] = args.period
+    hist_clk["target_ns"] = args.period
 
 json.dump(design, sys.stdout, indent=2)
 print()
