@@ -85,7 +85,8 @@ BACKEND_COMMON = $(STAGE_COMMON) flow/backend.mk flow/timing.tcl $(LAYOUT_HOOKS)
                  $(LIB_SLOW) $(LIB_FAST) $(MACRO_LIBS_SLOW) $(MACRO_LIBS_FAST)
 
 $(BUILD)/4_1_cts.sha: $(BUILD)/3_2_dpl.odb $(REPORTS)/2_2_padding_masters.rpt flow/padding.tcl \
-        flow/cts.tcl flow/clock_tree.tcl flow/clock_layers.tcl flow/product_rules.tcl $(BACKEND_COMMON) FORCE
+        flow/cts.tcl flow/result_leaf.tcl flow/clock_tree.tcl flow/clock_layers.tcl flow/product_rules.tcl \
+        $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
 $(BUILD)/5_1_grt.sha: $(BUILD)/4_1_cts.odb $(REPORTS)/2_2_padding_masters.rpt flow/padding.tcl \
@@ -148,19 +149,20 @@ signoff-hse: final
 	$(MAKE) reports || status=1; \
 	exit $$status
 
-# The releases are the 1.0 layout, its ECO (1.1) and the 125 MHz grade (1.2),
-# each signed off whatever the others' verdicts. The three layouts are built
-# first, and the grade, whose sign-off runs longest, is signed off beside the
-# other two; its output follows theirs.
+# The releases are the 1.0 layout, its ECO (1.1), the 125 MHz grade (1.2) and
+# the low-power block (1.3), each signed off whatever the others' verdicts.
+# The four layouts are built first. The grade is signed off beside the other
+# three, which run in turn, and its output follows theirs.
 SIGNOFF_GRADE_LOG = build/signoff_hse125.log
 
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory -j 2 eco1 hse125-handoff || status=1; \
+	$(MAKE) --no-print-directory -j 3 eco1 hse125-handoff hselp-handoff || status=1; \
 	mkdir -p $(dir $(SIGNOFF_GRADE_LOG)); \
 	$(MAKE) --no-print-directory signoff-hse125 > $(SIGNOFF_GRADE_LOG) 2>&1 & grade=$$!; \
 	$(MAKE) --no-print-directory signoff-hse || status=1; \
 	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-hselp || status=1; \
 	wait $$grade || status=1; \
 	cat $(SIGNOFF_GRADE_LOG); \
 	exit $$status
@@ -170,7 +172,7 @@ signoff-quick: final
 
 # The kit's extra DRC rules, which a release of this size leaves out, run on
 # a layout as they stand: a copy of its configuration in the output folder
-# turns them on, and only the drc group runs (over an hour on one core)
+# turns them on, and only the drc group runs, on the cores of a full run
 DRC_EXTRA_CONFIG ?= $(SIGNOFF_CONFIG)
 DRC_EXTRA_NAME    = $(basename $(notdir $(DRC_EXTRA_CONFIG)))
 DRC_EXTRA_OUT     = build/drc_extra/$(DRC_EXTRA_NAME)
@@ -179,7 +181,7 @@ drc-extra:
 	@mkdir -p $(DRC_EXTRA_OUT)
 	sed 's/^extra_rules = false$$/extra_rules = true/' $(DRC_EXTRA_CONFIG) > $(DRC_EXTRA_OUT).toml
 	@grep -q '^extra_rules = true$$' $(DRC_EXTRA_OUT).toml || { echo "drc-extra: $(DRC_EXTRA_CONFIG) sets no extra_rules"; exit 1; }
-	signoff run $(DRC_EXTRA_OUT).toml -j 2 --only drc --out $(DRC_EXTRA_OUT)
+	signoff run $(DRC_EXTRA_OUT).toml -j $(SIGNOFF_CORES) --only drc --out $(DRC_EXTRA_OUT)
 
 # ---- Targets -----------------------------------------------------------------
 

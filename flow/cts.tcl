@@ -56,6 +56,11 @@ unset_dont_use $weak_clock_cells
 report_cts -out_file $reports/4_1_cts_tree.rpt
 plant_small_trees
 
+# The low-power block clocks the result pair from one leaf driver
+if {[info exists ::env(RESULT_SHARED_LEAF)] && $::env(RESULT_SHARED_LEAF)} {
+    source flow/result_leaf.tcl
+}
+
 size_trunk_loads -layer $::env(CLOCK_TRUNK_MIN) -margin $::env(ANTENNA_MARGIN)
 source flow/clock_layers.tcl
 check_clock_fanout
