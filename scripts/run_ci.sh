@@ -10,7 +10,7 @@ results=build/ci/results
 rm -rf "$results"
 mkdir -p "$results"
 
-# Each step leaves its verdict in a file of its own, since the two lanes
+# Each step leaves its verdict in a file of its own, since the three lanes
 # below run as separate processes
 step() {
     local name="$1"
@@ -45,10 +45,15 @@ grade_step() {
     make hse125-src && signoff run signoff/hse_125.toml -j 8 --out "$1" "${@:2}"
 }
 
+# The low-power block takes the sources of ECO 1 and its clock gating patch
+lowpower_step() {
+    make hselp-src && signoff run signoff/hse_lp.toml -j 8 --out "$1" "${@:2}"
+}
+
 # ---- Sources -----------------------------------------------------------------
 
 # The patched copies are made once, before the lanes that read them
-step sources      make eco1-src hse125-src
+step sources      make eco1-src hse125-src hselp-src
 
 # ---- Specification side ------------------------------------------------------
 
@@ -74,11 +79,20 @@ layout_lane() {
     step grade_flow   make hse125-place
 }
 
+# ---- Low-power block ---------------------------------------------------------
+
+lowpower_lane() {
+    step lowpower_function lowpower_step build/ci/lowpower_function --only lock,design,bench,coverage,mutants
+    step lowpower_flow make hselp-place
+}
+
 function_lane &
 function_pid=$!
 layout_lane &
 layout_pid=$!
-wait "$function_pid" "$layout_pid"
+lowpower_lane &
+lowpower_pid=$!
+wait "$function_pid" "$layout_pid" "$lowpower_pid"
 
 # ---- Summary -----------------------------------------------------------------
 
@@ -86,7 +100,7 @@ passed=0
 failed=0
 echo
 for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
-            flow equiv early floorplan floorplan_selftest grade_flow; do
+            flow equiv early floorplan floorplan_selftest grade_flow lowpower_function lowpower_flow; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
