@@ -21,7 +21,7 @@ GATE_SOURCES ?= build/hse_lp/src
 GATE_NETLIST ?= $(wildcard build/hse_lp/1_synth.v)
 GATE_TEST    ?= workload
 GATE_BOUNDS  ?= lowpower/gate_bounds.txt
-GATE_MONITOR  = tests/gate_activity/hse_gate_monitor.sv
+GATE_MONITOR  = tests/gate_activity/hse_gate_monitor.sv tests/gate_activity/hse_gate_hold.sv
 GATE_LOG      = $(REPORT_DIR)/gate_activity_sim.log
 
 # Reads a key of the folder's design.json, as design_key does for the checkout
@@ -64,8 +64,9 @@ gate-activity: $(GATE_MONITOR) gate-sources
 	@$(RUN_REPORT) $(REPORT_DIR)/gate_activity.rpt python3 scripts/gate_activity.py $(call gate_args,$(basename $(GATE_LOG))_census.log) --log $(GATE_LOG)
 
 # The self-test cuts the last monitor lines off the log, then spoils one,
-# and then runs a copy of the sources whose gates of the counters' high
-# halves are always open, which the bench passes and the bounds must catch
+# and then runs copies of the sources with a gate held open: those of the
+# counters' high halves, which the bench passes and the bounds must catch,
+# and that of the first stage of sweep pass 1, which the hold check must catch
 GATE_MUTANT_SOURCES = $(SELFTEST_DIR)/gate_mutant_src
 
 selftest-gate-activity: $(GATE_MONITOR) gate-sources
@@ -83,6 +84,20 @@ selftest-gate-activity: $(GATE_MONITOR) gate-sources
 	    echo "self-test: passed, a gate held open is caught by its bound and not by the bench"; \
 	else \
 	    echo "self-test: FAIL, a gate held open gave status $$status"; exit 1; \
+	fi
+	@rm -rf $(GATE_MUTANT_SOURCES)
+	@cp -r $(GATE_SOURCES) $(GATE_MUTANT_SOURCES)
+	@sed -i 's|$(GATE_SOURCES)/|$(GATE_MUTANT_SOURCES)/|g' $(GATE_MUTANT_SOURCES)/design.json
+	@sed -i 's/\.enable  (grp_valid)/.enable  (1'"'"'b1)/' $(GATE_MUTANT_SOURCES)/rtl/hse_sweep_pass1.sv
+	@grep -q "enable  (1'b1)" $(GATE_MUTANT_SOURCES)/rtl/hse_sweep_pass1.sv || { echo "self-test: the mutant was not made"; exit 1; }
+	$(MAKE) --no-print-directory GATE_SOURCES=$(GATE_MUTANT_SOURCES) \
+	    GATE_NETLIST= REPORT_DIR=$(SELFTEST_DIR)/gate_hold gate-activity > $(SELFTEST_DIR)/gate_hold.log 2>&1; \
+	    status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'gate hold: .*u_hold_group.* changed without a load' \
+	        $(SELFTEST_DIR)/gate_hold/gate_activity_sim.log; then \
+	    echo "self-test: passed, a gate of sweep pass 1 held open is caught by the hold check"; \
+	else \
+	    echo "self-test: FAIL, a gate of sweep pass 1 held open gave status $$status"; exit 1; \
 	fi
 	$(call gate_run,$(SELFTEST_DIR)/gate_activity_sim.log)
 	@head -n -10 $(SELFTEST_DIR)/gate_activity_sim.log > $(SELFTEST_DIR)/gate_activity_cut.log
@@ -159,3 +174,35 @@ selftest-idle-power: $(IDLE_BENCH) idle-inputs
 	fi
 
 .PHONY: gate-activity selftest-gate-activity gate-sources idle-power selftest-idle-power idle-inputs
+
+# ---- Clock tree power --------------------------------------------------------
+
+# The tree's cells, wire and power above and below the gates, from the power
+# of a sign-off run of the layout
+CLOCK_POWER_INSTANCES ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
+CLOCK_POWER_ARGS       = --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --clock $(firstword $(CLOCK_PORTS))
+
+clock-tree-power: $(FINAL_DEF)
+	@$(RUN_REPORT) $(REPORT_DIR)/clock_tree_power.rpt $(REPORT_PYTHON) scripts/clock_tree_power.py \
+	    $(CLOCK_POWER_ARGS) --instances $(CLOCK_POWER_INSTANCES)
+
+# A power table cut after its first lines must stop the report
+selftest-clock-tree-power: $(FINAL_DEF)
+	@mkdir -p $(SELFTEST_DIR)
+	@head -n 1000 $(CLOCK_POWER_INSTANCES) > $(SELFTEST_DIR)/instances_cut.tsv
+	@$(RUN_REPORT) --expect 'tree cells have no power' $(SELFTEST_DIR)/clock_tree_power_cut.rpt $(REPORT_PYTHON) \
+	    scripts/clock_tree_power.py $(CLOCK_POWER_ARGS) --instances $(SELFTEST_DIR)/instances_cut.tsv
+
+.PHONY: clock-tree-power selftest-clock-tree-power
+
+# ---- Enable mutants ----------------------------------------------------------
+
+# Each change of a gate enable in the list runs through gate-activity, which
+# must fail unless the list gives the reason why it can't
+GATE_MUTANTS = tests/gate_activity/enable_mutants.txt
+
+gate-mutants: $(GATE_MUTANTS) gate-sources
+	@$(RUN_REPORT) $(REPORT_DIR)/gate_mutants.rpt scripts/gate_mutants.sh $(GATE_MUTANTS) $(GATE_SOURCES) \
+	    $(POWER_WORK)/gate_mutants
+
+.PHONY: gate-mutants

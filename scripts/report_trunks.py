@@ -185,6 +185,34 @@ def measure(layout, net, levels, reach, access_limit):
     return lengths, access, outside, outside_vias
 
 
+def gate_inputs(tree):
+    """Nets that feed the clock input of a clock gate, with their sinks"""
+    found = []
+    for net, sinks, _ in tree.values():
+        for iterm in net.getITerms():
+            if iterm.isInputSignal() and passes_clock(iterm) == "GCLK":
+                found.append((net, sinks, iterm.getInst().getName()))
+    return found
+
+
+def spoil_gate_input(layout, tree):
+    """Moves a register's clock pin onto the input net of a clock gate."""
+    for net, sinks, gate in gate_inputs(tree):
+        if sinks:
+            continue
+        for other, other_sinks, _ in tree.values():
+            if other_sinks == 0:
+                continue
+            for iterm in other.getITerms():
+                if iterm.isInputSignal() and not is_diode(iterm) and passes_clock(iterm) is None:
+                    iterm.disconnect()
+                    iterm.connect(net)
+                    print(f"self-test: the clock pin of {iterm.getInst().getName()} moved onto {net.getName()}, "
+                          f"the input of {gate}")
+                    return
+    raise CannotRun("self-test: no gate input and register to spoil it with")
+
+
 def spoil(layout, net):
     """Adds a 60 um wire on Metal2 to a trunk net, away from its pins."""
     layer = layout.layer("Metal2")
@@ -205,7 +233,7 @@ def spoil(layout, net):
 
 
 def main():
-    parser = options("Clock trunk wiring on the trunk layers, pin access aside", spoils=("metal2",))
+    parser = options("Clock trunk wiring on the trunk layers, pin access aside", spoils=("metal2", "gate_input"))
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports at the roots of the trees")
     parser.add_argument("--layers", nargs=2, required=True, metavar=("LOWEST", "HIGHEST"))
     parser.add_argument("--reach", type=float, default=3.0,
@@ -219,6 +247,13 @@ def main():
     layout.require_routing(False, "the clock trunks")
     levels = (layout.layer(args.layers[0]).getRoutingLevel(), layout.layer(args.layers[1]).getRoutingLevel())
     tree = clock_tree(layout.block, ports)
+    if args.spoil == "gate_input":
+        spoil_gate_input(layout, tree)
+        tree = clock_tree(layout.block, ports)
+
+    # The net into a clock gate's clock input is a trunk, so it reaches no
+    # register or macro
+    leaf_inputs = [(net.getName(), sinks, gate) for net, sinks, gate in gate_inputs(tree) if sinks]
     trunks = sorted((net for net, sinks, _ in tree.values() if sinks == 0), key=lambda item: item.getName())
     if not trunks:
         raise CannotRun(f"no clock net of {' '.join(ports)} lies above the leaves, so the layout has no tree")
@@ -235,7 +270,7 @@ def main():
     # The self-test spoils a net that passes, so that a miss elsewhere cannot
     # stand in for it
     spoiled = None
-    if args.spoil:
+    if args.spoil == "metal2":
         clean = [net for net in trunks if results[net.getName()][2] == 0 and results[net.getName()][3] == 0]
         if not clean:
             raise CannotRun("self-test: every trunk net fails already, so none can be spoiled")
@@ -267,9 +302,19 @@ def main():
     print(f"pin access: a connected group of shapes below {args.layers[0]} that touches a pin of the net, "
           f"holds at most {args.access_length:.1f} um of wire and keeps within {args.reach:.1f} um of the pins "
           f"that it touches")
+    gates = gate_inputs(tree)
+    print(f"clock gates: {len(gates)}, each fed by a trunk net" if not leaf_inputs else
+          f"clock gates: {len(gates)}, {len(leaf_inputs)} fed by a net that reaches registers")
     if spoiled is not None:
         caught = any(name == spoiled.getName() for _, _, name in failing)
         print(f"self-test: the spoiled net {spoiled.getName()} is {'caught' if caught else 'NOT caught'}")
+    if args.spoil == "gate_input":
+        print(f"self-test: the gate input that reaches a register is {'caught' if leaf_inputs else 'NOT caught'}")
+    if leaf_inputs:
+        for name, sinks, gate in leaf_inputs[:10]:
+            print(f"FAIL {name}, the clock input of {gate}, reaches {sinks} registers or macros")
+        print(f"RESULT clock trunks: FAIL, {len(leaf_inputs)} clock gates are fed by a net that is no trunk")
+        return MISS
     if failing:
         for outside, outside_vias, name in sorted(failing, reverse=True)[:10]:
             print(f"FAIL {name}: {um(outside):.1f} um of wire and {outside_vias} vias outside "
@@ -285,4 +330,5 @@ def main():
     return PASS
 
 
-run(main)
+if __name__ == "__main__":
+    run(main)

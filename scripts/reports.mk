@@ -73,6 +73,8 @@ report-util: $(FINAL_DEF) $(SYNTH_NETLIST)
 selftest-report-trunks: $(FINAL_DEF)
 	@$(RUN_REPORT) --expect $(CAUGHT) $(SELFTEST_DIR)/report_trunks.rpt \
 	    $(REPORT_PYTHON) scripts/report_trunks.py $(TRUNKS_ARGS) --spoil metal2
+	@$(RUN_REPORT) --expect $(CAUGHT) $(SELFTEST_DIR)/report_trunks_gate.rpt \
+	    $(REPORT_PYTHON) scripts/report_trunks.py $(TRUNKS_ARGS) --spoil gate_input
 
 selftest-report-padding: $(FINAL_DEF)
 	@$(RUN_REPORT) --expect $(CAUGHT) $(SELFTEST_DIR)/report_padding.rpt \

@@ -83,6 +83,9 @@ layout_lane() {
 
 lowpower_lane() {
     step lowpower_function lowpower_step build/ci/lowpower_function --only lock,design,bench,coverage,mutants
+    step lowpower_gates make gate-activity GATE_NETLIST= REPORT_DIR=build/ci/gates
+    step lowpower_gates_selftest make selftest-gate-activity GATE_NETLIST= SELFTEST_DIR=build/ci/gates_selftest
+    step lowpower_gate_mutants make gate-mutants REPORT_DIR=build/ci/gates POWER_WORK=build/ci/gates_work
     step lowpower_flow make hselp-place
 }
 
@@ -100,7 +103,8 @@ passed=0
 failed=0
 echo
 for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
-            flow equiv early floorplan floorplan_selftest grade_flow lowpower_function lowpower_flow; do
+            flow equiv early floorplan floorplan_selftest grade_flow \
+            lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants lowpower_flow; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
