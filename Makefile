@@ -108,6 +108,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include flow/handoff.mk
 -include scripts/reports.mk
 -include scripts/power.mk
+-include scripts/unit.mk
 -include eco/eco1/eco1.mk
 -include grade/hse_125.mk
 -include lowpower/hse_lp.mk

@@ -182,12 +182,12 @@ selftest-idle-power: $(IDLE_BENCH) idle-inputs
 CLOCK_POWER_INSTANCES ?= build/signoff/$(DESIGN_TOP)/power/instances.tsv
 CLOCK_POWER_ARGS       = --def $(FINAL_DEF) --lef $(LAYOUT_LEFS) --clock $(firstword $(CLOCK_PORTS))
 
-clock-tree-power: $(FINAL_DEF)
+clock-tree-power:
 	@$(RUN_REPORT) $(REPORT_DIR)/clock_tree_power.rpt $(REPORT_PYTHON) scripts/clock_tree_power.py \
 	    $(CLOCK_POWER_ARGS) --instances $(CLOCK_POWER_INSTANCES)
 
 # A power table cut after its first lines must stop the report
-selftest-clock-tree-power: $(FINAL_DEF)
+selftest-clock-tree-power:
 	@mkdir -p $(SELFTEST_DIR)
 	@head -n 1000 $(CLOCK_POWER_INSTANCES) > $(SELFTEST_DIR)/instances_cut.tsv
 	@$(RUN_REPORT) --expect 'tree cells have no power' $(SELFTEST_DIR)/clock_tree_power_cut.rpt $(REPORT_PYTHON) \
@@ -206,3 +206,25 @@ gate-mutants: $(GATE_MUTANTS) gate-sources
 	    $(POWER_WORK)/gate_mutants
 
 .PHONY: gate-mutants
+
+# ---- Gate timing -------------------------------------------------------------
+
+# Enable setup at the slow corner and hold at the fast one, on the hand-off
+# parasitics of a layout
+GATE_TIMING_DIR = $(BUILD)/handoff
+
+# The layout is read as it stands, as for idle-power
+gate-timing:
+	@for input in $(BUILD)/final.v $(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef $(GATE_TIMING_DIR)/hse_fast_1p32V_m40C.spef; do \
+	    test -f $$input || { echo "CANNOT RUN: $$input is missing"; exit 2; }; \
+	done
+	@$(RUN_REPORT) $(REPORT_DIR)/gate_timing_setup.rpt env GATE_TIMING_CHECK=setup \
+	    GATE_TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' GATE_TIMING_CORNER=slow_1p08V_125C \
+	    GATE_TIMING_NETLIST=$(BUILD)/final.v GATE_TIMING_SPEF=$(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef \
+	    GATE_TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
+	@$(RUN_REPORT) $(REPORT_DIR)/gate_timing_hold.rpt env GATE_TIMING_CHECK=hold \
+	    GATE_TIMING_LIBS='$(LIB_FAST) $(MACRO_LIBS_FAST)' GATE_TIMING_CORNER=fast_1p32V_m40C \
+	    GATE_TIMING_NETLIST=$(BUILD)/final.v GATE_TIMING_SPEF=$(GATE_TIMING_DIR)/hse_fast_1p32V_m40C.spef \
+	    GATE_TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
+
+.PHONY: gate-timing

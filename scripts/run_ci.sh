@@ -86,6 +86,10 @@ lowpower_lane() {
     step lowpower_gates make gate-activity GATE_NETLIST= REPORT_DIR=build/ci/gates
     step lowpower_gates_selftest make selftest-gate-activity GATE_NETLIST= SELFTEST_DIR=build/ci/gates_selftest
     step lowpower_gate_mutants make gate-mutants REPORT_DIR=build/ci/gates POWER_WORK=build/ci/gates_work
+    step post_unit    make post-unit selftest-post-unit POST_SOURCE=build/hse_lp/src/rtl/hse_post.sv \
+                          REPORT_DIR=build/ci/post SELFTEST_DIR=build/ci/post_selftest
+    step post_unit_base make post-unit selftest-post-unit POST_SOURCE=rtl/hse_post.sv \
+                          REPORT_DIR=build/ci/post_base SELFTEST_DIR=build/ci/post_base_selftest
     step lowpower_flow make hselp-place
 }
 
@@ -104,7 +108,8 @@ failed=0
 echo
 for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
             flow equiv early floorplan floorplan_selftest grade_flow \
-            lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants lowpower_flow; do
+            lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
+            lowpower_flow; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
