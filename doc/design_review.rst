@@ -549,7 +549,98 @@ weaknesses of the verification. One hand-made mutant, saturated_status without
 its reset, showed that a W1C in the first cycle after hresetn hid the reset
 value, and the reset_ahb run now reads first.
 
-6. Coverage
+6. Review of the Low-Power Block
+--------------------------------
+
+The low-power block of release 1.3 gates the clocks of rarely loaded register
+groups (Specification, section 20). Its RTL patch was reviewed by one reviewer
+who had no part in it, with the requirements, the Specification and the 1.1
+RTL. The review compared every changed block with 1.1 line by line, ran the 1.1
+RTL beside the patched one in the testbench with every changed register and
+the ports compared in each hist_clk cycle (12 runs, about 1.10 million cycles,
+no difference), and made 36 single changes of the gate enables. It found no
+fault of the function. The findings concern the verification and are given in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - Medium
+     - Sixteen enables held at 1 pass all 12 runs of the testbench, among
+       them the three gates of sweep pass 1, the five of sweep pass 2 and the
+       request capture. Each group is read only in the cycle after its load,
+       so an extra load never reaches a port. With the first gate of pass 1
+       held open, total is 0 from cycle 7,938 of the workload run where 1.1
+       holds 0x545ff8.
+     - A check for each gated group that it holds while its load, stated as
+       in the 1.1 RTL, is off, and a bound on each gate's enable share on the
+       workload run (``make gate-activity``)
+     - gate-activity and its self-test; gate-mutants, 27 of 36 changes
+       killed, the rest listed with their reason
+   * - L2
+     - Medium
+     - With the sweep setup gate held at 1, a FRACTION write during a sweep
+       would change the percentiles of the later slots of that sweep. No run
+       writes FRACTION in mid-sweep.
+     - The hold check of sweep_fraction (L1). A run of the testbench that
+       writes FRACTION in mid-sweep was not added, since the testbench is
+       locked.
+     - gate-mutants, change M22
+   * - L3
+     - Medium
+     - With the request capture gate held at 1, the capture registers would
+       sample the hclk registers in every cycle, and the crossing argument
+       would rest on nothing that a test sees.
+     - The hold check of the request capture (L1). The crossing check of
+       sign-off passes on the low-power layout with the qualified scheme.
+     - gate-mutants, change M10; sign-off crossings
+   * - L4
+     - Low
+     - Dropping the reset term of the enables in post-processing, sweep
+       control and the result buffer passes every run. The simulator of
+       sign-off starts those registers at their reset value, and four-state
+       simulation resets them on the edge from unknown.
+     - None. The term only makes a two-state simulation that starts with the
+       reset low load the reset values, as 1.1 does. In silicon the registers
+       reset asynchronously. Listed as a weakness of the verification.
+     - gate-mutants, changes M30, M34 and M35 (listed survivors)
+   * - L5
+     - Low
+     - The gate of the frame counter's low half and that of wave_count have
+       the same enable.
+     - None. Merging them would save one gate of about 2 uW, and each group
+       keeps its own gate so that the gate report follows the RTL's groups.
+     - Synthesis count of 68 gates
+   * - L6
+     - Low
+     - Some enable changes can't be seen at all: a counter gate held open
+       loads the same value, the result queue never holds two entries, and the
+       high half of the waveform counter needs 65,536 waveform ends in a frame.
+     - The share bounds kill the counter gates held open. The other two are
+       listed as survivors with their reason.
+     - gate-mutants, changes M12, M13, M15 and M21
+   * - L7
+     - Low
+     - sweep_clear is loaded behind the new sweep setup gate, but its output
+       is unconnected, as in 1.1.
+     - None. The register stays so that the register set is that of 1.1.
+     - Sign-off rtl check
+
+The sign-off mutation check of the low-power block left u_post.root_next[33]
+stuck at 0 alive as well, because no slot of the testbench reaches a
+square-root remainder that large. A unit testbench of post-processing
+(``make post-unit``) with 438 vectors from the reference model, 60 of them with
+the root just above a multiple of S0, catches it on the 1.0 and the low-power
+sources.
+
+7. Coverage
 -----------
 
 R1 to R8 and R13 to R15 are covered by runs of the testbench, which are part of
@@ -558,5 +649,6 @@ R11 by the record of the first synthesis run. B1 to B13 are covered by runs
 and assertions of the testbench and by the monitors of section 3. V1 to V7
 are covered as the table of section 4 gives, on the final layout of the
 closure record, and E1 to E8 as the table of section 5 gives, by the patched
-testbench on the RTL of release 1.1. Each covering run or report is named above as it appears in
-the run records.
+testbench on the RTL of release 1.1. L1 to L7 are covered as the table of
+section 6 gives, on the RTL of the low-power block. Each covering run or
+report is named above as it appears in the run records.
