@@ -1186,3 +1186,204 @@ cycle later, under a multicycle path with its own proof, gives the read 15 ns
 and moves the bound to the logic paths, but adds one cycle to the hit latency
 (7 of the 7 allowed) and a stage to the forwarding of back-to-back hits. A faster
 macro or a higher supply is outside the kit's views.
+
+
+20. The Low-Power Block
+-----------------------
+
+20.1 Targets
+^^^^^^^^^^^^
+
+The low-power block hse_lp is the function of release 1.1 at 115 MHz with
+clock gating, and it is released as 1.3. The chip carries four of these
+blocks, which drew about 190 mW together on the trace workload in release 1.1.
+The one target that changes is given in the following table. Every other target
+of sections 11 to 16 holds, including insertion delay and skew over gated and
+ungated registers alike, and the block keeps the abstract of 1.1.
+
+=============================  ===========  ===========  ==============================================
+Target                         1.1          hse_lp       Basis
+=============================  ===========  ===========  ==============================================
+Power, trace workload          47.40 mW     <= 38.0 mW   Sign-off power check, typical corner, func,
+                                                         hist_clk 8.70 ns, a fifth below 1.1
+=============================  ===========  ===========  ==============================================
+
+The RTL is that of release 1.1 with a patch of its own applied after the patch
+of ECO 1. Outline, ports, pin positions and pin order are those of the 1.1
+final layout, and sign-off compares them with it. Synthesis, placement, clock
+trees and routing are made again, with the macros where sections 12.1 and 12.2
+place them.
+
+20.2 Power of Release 1.1
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The sign-off power check of the 1.1 layout gives 47.40 mW, by kind as in the
+following table (``scripts/power_units.py`` on the 1.1 sign-off run).
+
+=================  ========
+Kind               mW
+=================  ========
+Sequential         27.09
+Clock tree         10.61
+Macros             7.30
+Combinational      2.41
+Leakage            0.01
+Total              47.40
+=================  ========
+
+The registers of each unit, summed from the same run, draw the power of the
+next table. A register whose clock runs costs 4.6 to 4.8 uW whether or not its
+value changes, and the register block draws 4.95 mW although it loads only on
+register writes. The slot buffer's delay line is already behind a clock gate,
+which is why its 4,427 registers cost 0.77 uW each.
+
+==================  =========  ======  ==========
+Unit                Registers  mW      uW each
+==================  =========  ======  ==========
+Bank pipes          1,464      7.54    5.15
+Register block      1,027      4.95    4.82
+Slot buffer         4,427      3.40    0.77
+Sweep pass 2        562        2.64    4.69
+Post-processing     511        2.34    4.57
+Sweep pass 1        370        1.73    4.68
+Lanes               356        1.71    4.80
+Crossbar            180        1.00    5.53
+Sweep control       120        0.57    4.73
+Result buffer       117        0.50    4.27
+Slot mappers        69         0.32    4.64
+Crossing            92         0.28    3.07
+AHB                 52         0.10    2.02
+==================  =========  ======  ==========
+
+20.3 Register Groups
+^^^^^^^^^^^^^^^^^^^^
+
+Every register group that shares one load condition and has at least 8
+registers gets a clock gate, and the gate replaces the group's hold
+multiplexer, so that the group loads in exactly the cycles of 1.1 and a wrong
+enable changes its value. The share of cycles in which each group loads was
+measured on the workload run of the testbench (23,992 hist_clk cycles at
+8.70 ns, three frames, ``make gate-activity`` on the patched RTL) and is given
+in the following table, with the gates by unit.
+
+====================  =====  =========  ===============================================  ============
+Unit                  Gates  Registers  Load condition                                   Share
+====================  =====  =========  ===============================================  ============
+Register block        48     986        A register write for each fraction (4) and       0.2% each,
+                                        window (32), a bus access for the request        2.0% for the
+                                        capture and read data, frame end for             bus gates,
+                                        wave_count, an event or a carry for the          22.9% for
+                                        counter halves                                   stalls
+Sweep pass 1          3      366        Group valid, accumulate valid, slot result       12.8%, 12.8%,
+                                                                                         0.4%
+Sweep pass 2          5      554        Slot total, limit steps, local sums, prefix      0.4% to
+                                        sums, search                                     12.8%
+Post-processing       6      505        Operand load and working registers of each       0.6% and 7.0%
+                                        of the three steps                               to 8.6%
+Sweep control         2      75         Sweep start for the fractions, sweep end for     0.2%
+                                        the cycle count
+Result buffer         3      96         Each percentile queue entry, read data           0.2%, 1.8%
+====================  =====  =========  ===============================================  ============
+
+The hit counter's low half and the control registers of each unit (valid,
+busy and done flags, handshakes) stay on the free clock, since they change in
+most cycles or are single bits. The bank pipes, lanes, crossbar, slot mappers,
+crossing and AHB are not gated. Their registers load in most cycles of a frame,
+and their loads depend on the hit valid, which arrives late in the cycle on the
+read-increment-write loop.
+
+The gates of registers with a reset value are also open while the reset is
+asserted. In silicon those registers reset asynchronously, but a simulation
+that starts with the reset already low sees no falling edge, and without the
+open gate such a register would keep its start value where 1.1 loads its reset
+value. Each gate is an instance of hse_clock_gate, and scan_en holds every gate
+open in shift, so every register shifts. The reset bypass of the reset
+synchronizers is a kit multiplexer in the low-power block, because synthesis of
+the gated RTL had merged it with the synchronizer's reset and put hist_rst_n
+in front of the bus read data.
+
+20.4 Gates in the Clock Tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each gate is a sink of the main tree and the root of its own branch, and the
+tree builder balances the gated branches against the rest of the domain, so
+the gate sits as far above its registers as its branch is deep. The net into
+each gate's clock input reaches no register, so it is a trunk net on Metal4
+and Metal5, which the trunk report checks. The gate's clock arrives ahead of
+its registers by the delay of its branch, and the enable path loses that lead.
+For an enable launched by a register of the free tree the setup budget is:
+
+    8.70 - 0.26 - lead - t_setup(gate) - skew
+
+With a lead of 0.46 to 0.66 ns and a gate setup of about 0.2 ns at the slow
+corner, the enables have about 7.4 ns, against 1 to 7 levels of logic. Hold at
+the fast corner gains the lead. Both are reported for every gate by
+``make hselp-gate-timing`` on the hand-off parasitics.
+
+The result macros face each other across their own channel with their writers
+between them. Balancing the gated branches can hang one of them a level deeper
+than the other, after the registers that write it, so the flow of the
+low-power block joins both clock pins to one leaf driver
+(``flow/result_leaf.tcl``, set by ``lowpower/hse_lp_config.mk``).
+
+20.5 The Clock Tree's Own Power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The hist_clk tree of 1.1 has the cells, wire and power of the following table,
+above the slot buffer's gate and below it (``make clock-tree-power`` on the 1.1
+layout and its sign-off power run).
+
+=================  ======  =====  =========  ========  =========================================
+Part               Sinks   Cells  Wire, mm   mW        Cells by size
+=================  ======  =====  =========  ========  =========================================
+Above the gates    4,870   830    108.3      9.61      buf_4 688, buf_8 124, buf_16 18
+Below the gate     4,395   666    67.6       0.86      inv_4 545, inv_8 94, buf_16 21, 5 others
+=================  ======  =====  =========  ========  =========================================
+
+Nine tenths of the tree's power is above the gate, in the leaf buffers of the
+free registers and their wire. Gating moves about 2,580 of those registers
+below gates that are open in a tenth of the cycles or less, so about half of
+the leaf buffers above the gates stop switching with them.
+
+20.6 Macro Enables
+^^^^^^^^^^^^^^^^^^
+
+The counter macros already draw only on an access. Port A is enabled for an
+update read or a sweep read and port B for a write, and the result macros are
+enabled for a write or a bus read alone. Their 7.30 mW follows the hits and the
+sweeps, so the macro enables are not changed.
+
+20.7 Sizing Recovery
+^^^^^^^^^^^^^^^^^^^^
+
+The combinational cells draw 2.41 mW, most of it on the hit path, which closes
+with the least slack. Downsizing the cells of paths with slack after closure
+would recover a part of that, at the cost of a new closure of the hit path and
+the macro read. It does not pay against the recovery of the gates and is not
+applied.
+
+20.8 Expected Power
+^^^^^^^^^^^^^^^^^^^
+
+The saving of each gated unit is its registers, times their cost in 1.1, times
+the share of cycles in which their gates are closed. The tree above the gates
+loses about half of its leaf level with them. The expected power is given in
+the following table.
+
+===========================  ========
+Group                        mW
+===========================  ========
+Release 1.1                  47.40
+Register block               -4.72
+Sweep pass 2                 -2.33
+Post-processing              -2.19
+Sweep pass 1                 -1.57
+Result buffer                -0.41
+Sweep control                -0.35
+Clock tree above the gates   about -3
+Expected                     about 32.8
+Goal                         38.0
+===========================  ========
+
+The run record Low-Power Block gives the power that sign-off measured, by kind
+and by unit.
