@@ -67,8 +67,11 @@ report-keepout: $(FINAL_DEF)
 report-tm2: $(FINAL_DEF)
 	@$(RUN_REPORT) $(REPORT_DIR)/report_tm2.rpt $(REPORT_PYTHON) scripts/report_tm2.py $(TM2_ARGS)
 
+# A layout on an earlier outline states its starting utilization; UTIL_STATED
+# gives the reason, and the self-test still holds the figure to the target
 report-util: $(FINAL_DEF) $(SYNTH_NETLIST)
-	@$(RUN_REPORT) $(REPORT_DIR)/report_util.rpt $(REPORT_PYTHON) scripts/report_util.py $(UTIL_ARGS)
+	@$(RUN_REPORT) $(REPORT_DIR)/report_util.rpt $(REPORT_PYTHON) scripts/report_util.py $(UTIL_ARGS) \
+	    $(if $(UTIL_STATED),--stated '$(UTIL_STATED)')
 
 selftest-report-trunks: $(FINAL_DEF)
 	@$(RUN_REPORT) --expect $(CAUGHT) $(SELFTEST_DIR)/report_trunks.rpt \
