@@ -1315,9 +1315,10 @@ For an enable launched by a register of the free tree the setup budget is:
 
     8.70 - 0.26 - lead - t_setup(gate) - skew
 
-With a lead of 0.46 to 0.66 ns and a gate setup of about 0.2 ns at the slow
-corner, the enables have about 7.4 ns, against 1 to 7 levels of logic. Hold at
-the fast corner gains the lead. Both are reported for every gate by
+With a lead of 0.45 to 0.77 ns for the new gates (1.01 ns for the slot
+buffer's, which clocks 4,395 registers) and a gate setup of about 0.2 ns at
+the slow corner, the enables have 7.2 to 7.5 ns, against 1 to 7 levels of
+logic. Hold at the fast corner gains the lead. Both are reported for every gate by
 ``make hselp-gate-timing`` on the hand-off parasitics.
 
 The result macros face each other across their own channel with their writers

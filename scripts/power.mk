@@ -133,13 +133,14 @@ idle-inputs:
 # $(call idle_sim,DIR,PLUSARGS) dumps the window into DIR/idle.vcd. The
 # bench ends the dump with $dumpoff, which writes every signal as unknown,
 # and the power tool would take that as a toggle of every net, so the dump
-# is cut there.
+# is cut there. The real variables of the SRAM models are left out, since
+# they are no nets and the power tool stops on a value with a fraction.
 define idle_sim
 @mkdir -p $(1)
 @rm -f $(1)/idle_dump.vcd $(1)/idle.vcd
 @$(RUN_REPORT) $(1)/idle_sim.log $(call sim_netlist,hse_idle_tb,$(IDLE_NETLIST) $(IDLE_BENCH) \
     $(call sim_threads,$(POWER_THREADS)),+window_cycles=$(IDLE_WINDOW) +dump=$(1)/idle_dump.vcd $(2))
-@awk '/^\$$dumpoff/ {exit} {print}' $(1)/idle_dump.vcd > $(1)/idle.vcd
+@awk '/^\$$dumpoff/ {exit} /^\$$var real / {next} /^r/ {next} {print}' $(1)/idle_dump.vcd > $(1)/idle.vcd
 @rm -f $(1)/idle_dump.vcd
 endef
 
