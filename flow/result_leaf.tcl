@@ -8,7 +8,8 @@
 # one macro a level deeper than the other when it balances the gated
 # branches, and that macro is then clocked after the registers that drive
 # it. Every result macro's clock pin therefore joins the leaf net of the
-# first one, and a leaf buffer left without a load is removed.
+# first one. A buffer of the tree left without a load is removed, and so is
+# each buffer above it that then drives nothing.
 
 set block   [ord::get_db_block]
 set macros  [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
@@ -25,17 +26,28 @@ foreach inst [lrange $macros 1 end] {
     $pin disconnect
     $pin connect $shared
 
-    # Remove the leaf buffer that drove the pin alone
-    set loads [lmap iterm [$old getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-    set driver [$old getFirstOutput]
-    if {[llength $loads] == 0 && $driver ne "NULL" && [is_tree_cell [[$driver getInst] getMaster]]} {
+    # Remove the buffers that drove the pin alone, from the leaf upwards
+    set net $old
+    while {$net ne "NULL"} {
+        set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+        set driver [$net getFirstOutput]
+        if {[llength $loads] > 0 || [llength [$net getBTerms]] > 0 || $driver eq "NULL"} {
+            break
+        }
+        set master [[$driver getInst] getMaster]
+        if {![is_tree_cell $master] || [$master findMTerm GCLK] ne "NULL"} {
+            break
+        }
         set buffer [$driver getInst]
+        set input [lindex [lmap iterm [$buffer getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
+        set above [$input getNet]
         foreach iterm [$buffer getITerms] {
             $iterm disconnect
         }
         odb::dbInst_destroy $buffer
-        odb::dbNet_destroy $old
+        odb::dbNet_destroy $net
         incr removed
+        set net $above
     }
 }
 
@@ -43,4 +55,14 @@ set loads [expr {[llength [$shared getITerms]] - 1}]
 if {$loads > $::env(CTS_CLUSTER_SIZE)} {
     fail "result macro leaf [$shared getName] drives $loads loads"
 }
-puts "result macros: [llength $macros] on [$shared getName], $removed leaf buffers removed"
+
+# No cell of the tree may be left driving nothing
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        fail "clock net [$net getName] has a driver and no load"
+    }
+}
+puts "result macros: [llength $macros] on [$shared getName], $removed tree buffers removed"
