@@ -91,13 +91,13 @@ endif
 # The register groups within 0.8 ns of the limit at the grade's period, at the
 # slow corner with the hand-off parasitics: of the 1.1 layout for the plan,
 # and of the grade's own layout for its run record
-NEAR_ARGS = NEAR_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' NEAR_CORNER=slow_1p08V_125C \
-            NEAR_SDC=constraints/hse_125_func.sdc NEAR_MARGIN=0.8 NEAR_DETAIL=6
+NEAR_ARGS = TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=slow_1p08V_125C \
+            TIMING_SDC=constraints/hse_125_func.sdc NEAR_MARGIN=0.8 NEAR_DETAIL=6
 
 $(GRADE)/plan/near_paths_%.rpt: build/%/final.v build/%/handoff/hse_slow_1p08V_125C.spef \
-        scripts/near_paths.tcl constraints/hse_125_func.sdc $(SDC_SOURCES)
+        scripts/near_paths.tcl scripts/timing_load.tcl constraints/hse_125_func.sdc $(SDC_SOURCES)
 	@mkdir -p $(@D)
-	$(NEAR_ARGS) NEAR_NETLIST=build/$*/final.v NEAR_SPEF=build/$*/handoff/hse_slow_1p08V_125C.spef \
+	$(NEAR_ARGS) TIMING_NETLIST=build/$*/final.v TIMING_SPEF=build/$*/handoff/hse_slow_1p08V_125C.spef \
 	    $(STA) scripts/near_paths.tcl > $@.log 2>&1 || { tail -n 20 $@.log; exit 1; }
 	mv -f $@.log $@
 

@@ -3,17 +3,7 @@
 # Enable timing and clock lead of every clock gate
 # ------------------------------------------------------------------------------
 
-# One corner and one mode, as sign-off times them
-foreach lib $::env(GATE_TIMING_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(GATE_TIMING_NETLIST)
-link_design $::env(DESIGN_TOP)
-read_spef $::env(GATE_TIMING_SPEF)
-
-set ::clock_tree_built 1
-set ::hse_corner $::env(GATE_TIMING_CORNER)
-read_sdc $::env(GATE_TIMING_SDC)
+source scripts/timing_load.tcl
 
 set check $::env(GATE_TIMING_CHECK)
 
@@ -102,7 +92,7 @@ foreach gate $gates {
     lappend rows [list $name [llength $arrivals] $gate_clock $lead $slack $start]
 }
 
-puts "clock gates of $::env(GATE_TIMING_NETLIST), $check at $::env(GATE_TIMING_CORNER)"
+puts "clock gates of $::env(TIMING_NETLIST), $check at $::env(TIMING_CORNER)"
 puts "lead: the earliest register behind the gate less the gate's own clock arrival"
 puts ""
 puts [format "%-40s %9s %9s %9s %9s  %s" gate registers "clock ns" "lead ns" "slack ns" "worst enable start"]

@@ -3,17 +3,7 @@
 # Register groups within a margin of their setup limit
 # ------------------------------------------------------------------------------
 
-# One corner and one mode, as sign-off times them
-foreach lib $::env(NEAR_LIBS) {
-    read_liberty $lib
-}
-read_verilog $::env(NEAR_NETLIST)
-link_design $::env(DESIGN_TOP)
-read_spef $::env(NEAR_SPEF)
-
-set ::clock_tree_built 1
-set ::hse_corner $::env(NEAR_CORNER)
-read_sdc $::env(NEAR_SDC)
+source scripts/timing_load.tcl
 
 set margin $::env(NEAR_MARGIN)
 set detail $::env(NEAR_DETAIL)

@@ -220,19 +220,19 @@ gate-timing:
 	    test -f $$input || { echo "CANNOT RUN: $$input is missing"; exit 2; }; \
 	done
 	@$(RUN_REPORT) $(REPORT_DIR)/gate_timing_setup.rpt env GATE_TIMING_CHECK=setup \
-	    GATE_TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' GATE_TIMING_CORNER=slow_1p08V_125C \
-	    GATE_TIMING_NETLIST=$(BUILD)/final.v GATE_TIMING_SPEF=$(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef \
-	    GATE_TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
+	    TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=slow_1p08V_125C \
+	    TIMING_NETLIST=$(BUILD)/final.v TIMING_SPEF=$(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
 	@$(RUN_REPORT) $(REPORT_DIR)/gate_timing_hold.rpt env GATE_TIMING_CHECK=hold \
-	    GATE_TIMING_LIBS='$(LIB_FAST) $(MACRO_LIBS_FAST)' GATE_TIMING_CORNER=fast_1p32V_m40C \
-	    GATE_TIMING_NETLIST=$(BUILD)/final.v GATE_TIMING_SPEF=$(GATE_TIMING_DIR)/hse_fast_1p32V_m40C.spef \
-	    GATE_TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
+	    TIMING_LIBS='$(LIB_FAST) $(MACRO_LIBS_FAST)' TIMING_CORNER=fast_1p32V_m40C \
+	    TIMING_NETLIST=$(BUILD)/final.v TIMING_SPEF=$(GATE_TIMING_DIR)/hse_fast_1p32V_m40C.spef \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
 
 selftest-gate-timing:
 	@$(RUN_REPORT) --expect 'RESULT gate timing: FAIL, .* misses setup' $(SELFTEST_DIR)/gate_timing_setup.rpt \
 	    env GATE_TIMING_CHECK=setup GATE_TIMING_SPOIL=1 \
-	    GATE_TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' GATE_TIMING_CORNER=slow_1p08V_125C \
-	    GATE_TIMING_NETLIST=$(BUILD)/final.v GATE_TIMING_SPEF=$(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef \
-	    GATE_TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
+	    TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=slow_1p08V_125C \
+	    TIMING_NETLIST=$(BUILD)/final.v TIMING_SPEF=$(GATE_TIMING_DIR)/hse_slow_1p08V_125C.spef \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) scripts/gate_timing.tcl
 
 .PHONY: gate-timing selftest-gate-timing
