@@ -47,3 +47,19 @@ hse_eco1,setup_slack_ns,0.816644
 hse_eco1,synth_cells,41848
 hse_eco1,timed_endpoints,43894
 hse_eco1,wire_length_um,2.9858e+06
+hse_lp,bench_hits_per_kcycle,3136
+hse_lp,bench_peak_hits_per_kcycle,4000
+hse_lp,bench_sweep_cycles,1024
+hse_lp,cell_area_um2,949245
+hse_lp,core_area_um2,4.23277e+06
+hse_lp,die_area_um2,4.4176e+06
+hse_lp,excepted_endpoints,5522
+hse_lp,exceptions,12
+hse_lp,hold_slack_ns,0.026125
+hse_lp,max_delays_ns,8.7
+hse_lp,period_ns,8.7
+hse_lp,power_mw,32.2103
+hse_lp,setup_slack_ns,0.879596
+hse_lp,synth_cells,35877
+hse_lp,timed_endpoints,44007
+hse_lp,wire_length_um,2.83923e+06
