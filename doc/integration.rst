@@ -446,3 +446,49 @@ The figures of this section come from the sign-off run of
 ``make hse125-reports`` and the hand-off reports of ``make hse125-handoff``,
 all on the layout that ``make hse125`` built from commit 28de198 (run record
 The 125 MHz Grade).
+
+
+12. Release 1.3, the Low-Power Block
+------------------------------------
+
+Release 1.3 is the function of release 1.1 at 115 MHz with its register clocks
+gated, at about two thirds of the power. Its abstract is that of 1.1, so the
+chip swaps the views without a floorplan change. For the chip it changes the
+following, and nothing else.
+
+- Abstract. Outline, ports, pin positions, pin order, obstructions and the
+  reserved tracks are those of the 1.1 abstract, and sign-off held outline,
+  ports, pins and pin order to the 1.1 final layout. The LEF in
+  ``views/hse_lp`` differs from that of 1.1 only in the antenna figures of the
+  pins, because the wiring inside the block is new. The chip's antenna check
+  must read the new figures.
+- Constraints. The constraints are those of 1.0 and 1.1
+  (``constraints/hse_func.sdc`` and ``constraints/hse_shift.sdc``), and the
+  hand-off constraints are built from them by ``make hselp-handoff`` into
+  ``build/hse_lp/handoff``. The block adds no port and no mode. scan_en holds
+  every clock gate open, so the shift mode of section 7 shifts every register.
+- Timing models. The Liberty models in ``views/hse_lp`` are those of the
+  block's own layout and replace those of 1.1. The abstract and constraint
+  checks passed with the same counts as on 1.0 to 1.2 (197 signal pins, 2,412
+  slacks of 6 scenes).
+- Clock trees. The trees were built anew, with the 68 gates inside the block.
+  At the slow corner hist_clk arrives at the registers and macros between
+  1.444 and 1.999 ns (skew 0.555 ns) and hclk between 0.400 and 0.471 ns
+  (skew 0.071 ns), against a latest arrival of 1.697 ns and 0.509 ns in 1.1.
+  The chip's hist_clk tree must balance the rasterizer against this latency,
+  as section 3.1 describes.
+- Timing. Setup of hist_clk at the slow corner is +0.880 ns, and hold at the
+  fast corner is +0.026 ns, on a path from a gated register of
+  post-processing into a result macro. The gate enables have +3.189 ns of
+  setup and +0.329 ns of hold.
+- Power. The workload takes 32.21 mW at the typical corner with hist_clk at
+  8.70 ns, against 47.40 mW in 1.1, so the four blocks of the chip draw about
+  129 mW where they drew about 190 mW. Enabled without traffic, the block
+  takes 16.93 mW against 33.90 mW. The static IR drop from the chip's
+  TopMetal2 crossings is 0.067% on each rail, so section 6.5 holds.
+
+The figures of this section come from the sign-off run of
+``signoff/hse_lp.toml`` that recorded the block's figures, the clock report of
+``make hselp-reports``, the idle power runs of ``make idle-power`` and the
+hand-off reports of ``make hselp-handoff``, all on the layout that
+``make hselp`` built from commit 45b633f (run record The Low-Power Block).

@@ -75,6 +75,31 @@ TopMetal2                        No shape, no TopMetal2 line
 The grade's clock tree was built anew on its own placement, so its count of
 trunk nets differs from that of 1.0.
 
+Release 1.3, the low-power block in build/hse_lp (runs/hse_lp.rst), has its own
+synthesis, placement, clock trees and routing on the 1.1 outline and holds the
+same rules. Its 68 clock gates (sg13g2_slgcp_1, six pins with the supplies)
+are flagged and padded like the slot buffer's gate of 1.0, and the net into
+each gate's clock input is a trunk net. The same
+reports, run on its final DEF by ``make hselp-reports`` on the layout that
+``make hselp`` built from commit 45b633f, gave the results in the following
+table.
+
+===============================  ===========================================
+Rule                             Result on the layout of release 1.3
+===============================  ===========================================
+Clock trunks on Metal4 and       387 trunk nets of 1,651 clock nets, no wire
+Metal5                           outside the two layers, 156.2 um of pin
+                                 access; each of the 68 gates fed by a trunk
+                                 net
+Padding                          30,302 flagged cells of 40 masters, no miss
+Reserved Metal5 tracks           95,535 Metal5 shapes, no miss
+Keep-out                         No cell, no shape of 1,597,818
+TopMetal2                        No shape, no TopMetal2 line
+===============================  ===========================================
+
+The gated netlist has fewer cells than that of 1.1, since the gates replace the
+hold multiplexers, so fewer cells are flagged for padding.
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the
@@ -91,7 +116,8 @@ The report traces the clock trees from the ports hist_clk and hclk through
 buffers, inverters and clock gates, where only the clock input (CLK) of a gate
 carries the clock on to its output. A net is a trunk when none of its loads is a
 sink, so that every load passes the clock on. Antenna diodes are not counted as
-loads. The trunk nets of the final layout are given in the following table.
+loads. The net into the clock input of every clock gate must be a trunk, and
+the report fails where one reaches a register or a macro. The trunk nets of the final layout are given in the following table.
 
 ==========  ===========  ==========================================
 Clock       Trunk nets   Note

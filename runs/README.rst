@@ -211,6 +211,76 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0
      - 0 (router and DRC deck with the extra rules)
      - 2,293,704
+   * - Low-power synthesis, first (commit 08bef8f)
+     - -1.32 (estimate)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 2,029,230
+   * - Low-power detailed placement, first (commit 08bef8f)
+     - -0.78 (hist_rst_n to hrdata[0])
+     - -2.55
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Low-power synthesis (commit 4119dcd)
+     - -0.44 (estimate)
+     - not recorded
+     - not timed
+     - not routed
+     - not routed
+     - 2,024,299
+   * - Low-power detailed placement (commit 4119dcd)
+     - +0.74
+     - 0.00
+     - not timed
+     - not routed
+     - not routed
+     - not recorded
+   * - Low-power final, flow timing (commit 4119dcd)
+     - +0.89
+     - 0.00
+     - +0.050 (fast)
+     - 0
+     - 0 (router)
+     - 2,255,132
+   * - Low-power sign-off, not recorded (layout of commit 4119dcd)
+     - +0.769
+     - 0.00
+     - +0.029 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,255,129
+   * - Low-power clock tree, slow (commit 45b633f)
+     - +0.81
+     - 0.00
+     - +0.100 (fast)
+     - not routed
+     - not routed
+     - 2,248,539
+   * - Low-power global route, slow (commit 45b633f)
+     - +0.85
+     - 0.00
+     - +0.100 (fast)
+     - 0
+     - not routed
+     - not recorded
+   * - Low-power final, flow timing (commit 45b633f)
+     - +0.94
+     - 0.00
+     - +0.060 (fast)
+     - 0
+     - 0 (router)
+     - 2,255,408
+   * - Low-power sign-off (layout of commit 45b633f)
+     - +0.880
+     - 0.00
+     - +0.026 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,255,424
 
 2. Records
 ----------
@@ -236,4 +306,9 @@ figures of hse_eco1 too. The 125 MHz Grade records the plan run on the 1.1
 layout, the grade's runs from synthesis with the one that failed, and the
 sign-off of the grade, whose figures ``signoff.csv`` holds as well. Extra DRC
 Rules records the kit's extra rules on the 1.0 and 1.1 layouts, and Release
-1.2 the release runs of the three configurations from a clean checkout.
+1.2 the release runs of the three configurations from a clean checkout. The
+Low-Power Block records the runs of the block with its clock gates from the
+plan to the recorded sign-off, with the ones that failed, the power before and
+after by kind and by unit, and the idle power, and ``signoff.csv`` holds its
+figures as well. Release 1.3 records the release runs of the four
+configurations from a clean checkout.

@@ -40,6 +40,7 @@ Layout      Configuration          Rules   Markers     Time
 1.0         hse                    862     0           5,394 s (90 min)
 1.1         hse_eco1               862     0           5,416 s (90 min)
 1.2         hse_125, full run      862     0           2,301 s (38 min)
+1.3         hse_lp, full run       862     0           2,135 s (36 min)
 ==========  =====================  ======  ==========  ==================
 
 The verdict lines of the two runs were as follows.
@@ -57,6 +58,12 @@ passed with no marker, so there was nothing to fix. The two runs used 2 cores
 each, and the sign-off command then runs the extra rules as one job. The
 grade's full run uses 8 cores, across which the command splits the extra rules
 into six jobs, which took it 38 minutes.
+
+``make drc-extra`` now gives the command the cores of a full run
+(SIGNOFF_CORES, 8). It was not run again on 1.0 and 1.1 after the change,
+whose results above stand. The recorded sign-off run of the low-power block,
+with the extra rules on 8 cores, took 2,135 s (36 min) for the drc group
+(run record The Low-Power Block).
 
 3. Not Checked
 --------------
