@@ -301,8 +301,11 @@ reports on the block's layout (``make hselp-reports``) all passed.
    RESULT scan shift: passed, 8 chains, 2346 edges
    RESULT hit latency: passed, worst 6 cycles (limit 7)
 
-The trunk report also found every one of the 68 gates fed by a trunk net. The
-hand-off checks of ``make hselp-handoff`` passed with 197 signal pins in the
+The trunk report also found every one of the 68 gates fed by a trunk net.
+Besides the sign-off's equiv and rtl checks, the equivalence checker proved
+the final netlist equal to the patched RTL with scan_en at 0
+(``make hselp-equiv EQ_NETLIST=build/hse_lp/final.v``: EQUIVALENT, exit 0, in
+69 s), as it did for the placed netlist. The hand-off checks of ``make hselp-handoff`` passed with 197 signal pins in the
 abstract and 2,412 slacks of 6 scenes in agreement.
 
 7. Verification of the Gates
