@@ -10,41 +10,10 @@ from collections import defaultdict
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(sys.argv[0])))
 from layout_report import PASS, CannotRun, Layout, options, run
-from report_trunks import passes_clock, is_diode, wire_items, segment_length
+from report_trunks import clock_tree, wire_items, segment_length
 
 
-# ---- Tree --------------------------------------------------------------------
-
-def tree_parts(block, port):
-    """Each net of the tree below a clock port, with the gate it lies behind
-    ('' above every gate) and its count of sinks"""
-    bterm = block.findBTerm(port)
-    if bterm is None or bterm.getNet() is None:
-        raise CannotRun(f"the layout has no clock port {port}")
-    parts = {}
-    pending = [(bterm.getNet(), "")]
-    while pending:
-        net, gate = pending.pop()
-        if net.getName() in parts:
-            continue
-        sinks = 0
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal() or is_diode(iterm):
-                continue
-            output = passes_clock(iterm)
-            if output is None:
-                sinks += 1
-                continue
-            next_net = iterm.getInst().findITerm(output).getNet()
-            if next_net is None:
-                continue
-            below = gate
-            if output == "GCLK":
-                below = iterm.getInst().getName()
-            pending.append((next_net, below))
-        parts[net.getName()] = (net, gate, sinks)
-    return parts
-
+# ---- Tree ------------------------------------------------------------------
 
 def wire_length(layout, net):
     return sum(layout.microns(segment_length(boxes[0])) for kind, boxes in wire_items(net) if kind == "segment")
@@ -79,13 +48,13 @@ def main():
     layout = Layout(args.def_file, args.lef, sections=("COMPONENTS", "NETS", "PINS"))
     layout.require_routing(False, "the clock wire")
     power = read_power(args.instances)
-    parts = tree_parts(layout.block, args.clock)
+    parts = clock_tree(layout.block, [args.clock])
 
     # Cells of the tree are the drivers of its nets: buffers, inverters and gates
     rows = defaultdict(lambda: {"nets": 0, "sinks": 0, "wire": 0.0, "cells": defaultdict(int), "power": 0.0,
                                 "gates": set()})
     missing = []
-    for name, (net, gate, sinks) in parts.items():
+    for name, (net, sinks, _, gate) in parts.items():
         key = "above the gates" if gate == "" else "below the gates"
         row = rows[key]
         row["nets"] += 1

@@ -46,15 +46,17 @@ def is_diode(iterm):
 
 
 def clock_tree(block, ports):
-    """Every net of the trees below the clock ports, as {net: (sinks, root)}."""
+    """Every net of the trees below the clock ports, as {net: (net, sinks,
+    root, gate)}, where gate is the clock gate that the net lies behind, or
+    '' above every gate."""
     tree = {}
     for port in ports:
         bterm = block.findBTerm(port)
         if bterm is None or bterm.getNet() is None:
             raise CannotRun(f"the layout has no clock port {port}")
-        pending = [bterm.getNet()]
+        pending = [(bterm.getNet(), "")]
         while pending:
-            net = pending.pop()
+            net, gate = pending.pop()
             if net.getName() in tree:
                 continue
             sinks = 0
@@ -67,8 +69,8 @@ def clock_tree(block, ports):
                     continue
                 next_net = iterm.getInst().findITerm(output).getNet()
                 if next_net is not None:
-                    pending.append(next_net)
-            tree[net.getName()] = (net, sinks, port)
+                    pending.append((next_net, iterm.getInst().getName() if output == "GCLK" else gate))
+            tree[net.getName()] = (net, sinks, port, gate)
     return tree
 
 
@@ -188,7 +190,7 @@ def measure(layout, net, levels, reach, access_limit):
 def gate_inputs(tree):
     """Nets that feed the clock input of a clock gate, with their sinks"""
     found = []
-    for net, sinks, _ in tree.values():
+    for net, sinks, _, _ in tree.values():
         for iterm in net.getITerms():
             if iterm.isInputSignal() and passes_clock(iterm) == "GCLK":
                 found.append((net, sinks, iterm.getInst().getName()))
@@ -200,7 +202,7 @@ def spoil_gate_input(layout, tree):
     for net, sinks, gate in gate_inputs(tree):
         if sinks:
             continue
-        for other, other_sinks, _ in tree.values():
+        for other, other_sinks, _, _ in tree.values():
             if other_sinks == 0:
                 continue
             for iterm in other.getITerms():
@@ -254,7 +256,7 @@ def main():
     # The net into a clock gate's clock input is a trunk, so it reaches no
     # register or macro
     leaf_inputs = [(net.getName(), sinks, gate) for net, sinks, gate in gate_inputs(tree) if sinks]
-    trunks = sorted((net for net, sinks, _ in tree.values() if sinks == 0), key=lambda item: item.getName())
+    trunks = sorted((net for net, sinks, _, _ in tree.values() if sinks == 0), key=lambda item: item.getName())
     if not trunks:
         raise CannotRun(f"no clock net of {' '.join(ports)} lies above the leaves, so the layout has no tree")
     unrouted = [net.getName() for net in trunks if net.getWire() is None]
