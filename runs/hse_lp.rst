@@ -37,9 +37,10 @@ Plan   Gate activity of the patched RTL on the         68 gates, 6,976 registers
                                                        stopped on a result macro clocked after its
                                                        writers
 2      Reset bypass as a kit multiplexer, one leaf     Synthesis 35,887 cells; final +0.89 ns; sign-off
-       driver for the result pair                      passed 31 checks at 32.51 mW; the project's
+       driver for the result pair                      passed 31 checks at 32.51 mW, all but the
+                                                       record, which had no row yet; the project's
                                                        clock report read 0.625 ns of skew
-3      Tree built to 0.35 ns of skew                   Clock report 0.561 ns; one tree buffer left
+3      Tree built to 0.35 ns of skew                   Clock report 0.570 ns; one tree buffer left
                                                        without a load, which the trunk report could
                                                        not read
 4      Every buffer that drives nothing removed up     Final +0.94 ns, clock report 0.548 ns; the
@@ -79,20 +80,22 @@ Final                 +0.94          +0.15          +0.06        router 0, anten
   1 hung a level below result macro 0 and was clocked 0.036 ns (slow) and
   0.075 ns (fast) after pct_head, which drives it. Both clock pins now share
   one leaf driver (``flow/result_leaf.tcl``, under RESULT_SHARED_LEAF).
-- Run 2 passed every check of sign-off, but the project's clock report on the
-  extracted layout, with the 5% derate, read 0.625 ns of hist_clk skew, from
-  the clock pin of counter macro 6 (1.205 ns) to the slot buffer's gated delay
-  line (1.830 ns). The tree had been built to -max_skew 0.40 ns, and the tree
-  builder reported 0.555 ns by the timer with derates. Trees built on the
-  placed layout of run 2 gave the following, and 0.35 ns was taken.
+- Run 2 passed every check of sign-off but the record, which had no row yet,
+  but the project's clock report on the extracted layout, with the 5% derate,
+  read 0.625 ns of hist_clk skew, from the clock pin of counter macro 6
+  (1.205 ns) to the slot buffer's gated delay line (1.830 ns). The tree had
+  been built to -max_skew 0.40 ns, and the tree builder reported 0.555 ns by
+  the timer with derates. Clock tree stages on the placed layout of run 2 gave
+  the following (the rows of 0.40 and 0.35 ns at 4 threads), and 0.35 ns was
+  taken. Its whole flow at 8 threads then read 0.561 ns in the report.
 
-  ========  =================  ================  ===================
-  Limit     Skew by the timer  Lead, fast        Result
-  ========  =================  ================  ===================
-  0.40 ns   0.555 ns           +0.048 ns         0.625 ns in report
-  0.35 ns   0.498 ns           +0.051 ns         0.561 ns in report
-  0.30 ns   0.406 ns           -0.016 ns         lead check fails
-  ========  =================  ================  ===================
+  ========  =================  ====================  ===================
+  Limit     Skew by the timer  Macro lead, fast      Result
+  ========  =================  ====================  ===================
+  0.40 ns   0.555 ns           +0.059 ns             0.625 ns in report
+  0.35 ns   0.498 ns           +0.051 ns             taken
+  0.30 ns   0.406 ns           -0.016 ns             lead check fails
+  ========  =================  ====================  ===================
 
   At 0.30 ns the sweep address registers of sweep control arrive ahead of a
   counter macro at the fast corner.
