@@ -27,6 +27,10 @@ dict set ::tool_options clock_tree        [list -max_skew $::env(CTS_MAX_SKEW)]
 # where it stands, and must not place a crowded die again
 dict set ::tool_options eco_repair_timing [list -skip_cell_moves -skip_placing_again]
 
+# The metal-only route cures antennas with metal bridges alone, which add no
+# cell; laypnr's default cure places diodes and fill
+dict set ::tool_options metal_route       [list -bridge_antennas]
+
 # ---- Net layers --------------------------------------------------------------
 
 # The router's clock range skips a net that reaches the clock pin of a clock
