@@ -1,0 +1,162 @@
+#!/usr/bin/env python3
+# ------------------------------------------------------------------------------
+# metal_compare.py
+# Nets that differ between a base DEF and its ECO
+# ------------------------------------------------------------------------------
+
+import argparse
+import re
+import sys
+
+from splice_def import CANNOT_RUN, MISMATCH, WIRING, CannotRun, NetsSection, first_difference, read_names
+
+KEYWORDS = {"+", "ROUTED", "FIXED", "COVER", "NOSHIELD", "NEW", "RECT", "MASK", "VIRTUAL", "TAPER",
+            "TAPERRULE", "STYLE", "(", ")", "*", "N", "S", "E", "W", "FN", "FS", "FE", "FW"}
+NUMBER = re.compile(r"^-?\d+$")
+
+
+# ---- Layers ------------------------------------------------------------------
+
+def read_lef_layers(path):
+    """Routing and cut layers of a technology LEF in their order, and the
+    layers of each of its vias"""
+    try:
+        with open(path, encoding="latin-1") as handle:
+            lines = handle.read().split("\n")
+    except OSError as error:
+        raise CannotRun(f"can't read {path}: {error}")
+    layers = []
+    vias = {}
+    block = None
+    for line in lines:
+        words = line.split("#")[0].split()
+        if not words:
+            continue
+        # LEF keywords are case-insensitive, and the kit writes some in mixed case
+        words[0] = words[0].upper()
+        if block is None:
+            if words[0] in ("PROPERTYDEFINITIONS", "UNITS"):
+                block = (words[0], words[0])
+            elif words[0] in ("LAYER", "VIA", "VIARULE", "SITE", "MACRO", "NONDEFAULTRULE") and len(words) > 1:
+                block = (words[0], words[1])
+                if words[0] == "VIA":
+                    vias[words[1]] = set()
+            continue
+        kind, name = block
+        if words[:2] == ["END", name]:
+            block = None
+        elif kind == "LAYER" and words[0] == "TYPE" and words[1] in ("ROUTING", "CUT"):
+            layers.append(name)
+        elif kind == "VIA" and words[0] == "LAYER":
+            vias[name].add(words[1])
+    if not layers:
+        raise CannotRun(f"{path} defines no routing layer")
+    return layers, vias
+
+
+def read_def_vias(lines):
+    """Layers of the vias that a DEF defines itself"""
+    vias = {}
+    inside = False
+    for line in lines:
+        if line.startswith("VIAS "):
+            inside = True
+        elif line.startswith("END VIAS"):
+            break
+        elif inside:
+            match = re.match(r"^\s*- (\S+) .*\+ LAYERS (\S+) (\S+) (\S+)", line)
+            if match:
+                vias[match.group(1)] = set(match.group(2, 3, 4))
+    return vias
+
+
+def allowed_layers(order, lowest, highest):
+    if lowest not in order or highest not in order or order.index(lowest) > order.index(highest):
+        raise CannotRun(f"{lowest} to {highest} is no range of layers of the LEF")
+    return set(order[order.index(lowest):order.index(highest) + 1])
+
+
+def wiring_layers(lines, vias):
+    """Layers that the wiring of one NETS entry uses, vias by all their layers"""
+    text = " ".join(line for line in lines if WIRING.match(line)).replace(";", " ")
+    layers = set()
+    for statement in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |\bNEW ", text):
+        words = statement.split()
+        if not words:
+            continue
+        layers.add(words[0])
+        for word in words[1:]:
+            if word in KEYWORDS or NUMBER.match(word):
+                continue
+            if word not in vias:
+                raise CannotRun(f"via {word} is defined in neither the LEF nor the DEF")
+            layers |= vias[word]
+    return layers
+
+
+# ---- Main --------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Lists the nets whose DEF entries differ between two layouts.")
+    parser.add_argument("--base", required=True, help="DEF before the change")
+    parser.add_argument("--final", required=True, help="DEF after the change")
+    parser.add_argument("--nets", required=True, help="names of the nets that may differ, one a line")
+    parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--layers", required=True, nargs=2, metavar=("LOWEST", "HIGHEST"),
+                        help="lowest and highest metal that may change")
+    args = parser.parse_args()
+
+    try:
+        allowed_nets = set(read_names(args.nets))
+        order, vias = read_lef_layers(args.lef)
+        allowed = allowed_layers(order, *args.layers)
+        base = NetsSection(args.base)
+        final = NetsSection(args.final)
+        vias.update(read_def_vias(base.before))
+        added = [name for name in final.names if name not in base.entries]
+        removed = [name for name in base.names if name not in final.entries]
+        changed = [name for name in base.names
+                   if name in final.entries and base.entries[name] != final.entries[name]]
+        outside = {}
+        for name in added + removed + changed:
+            for design in (base, final):
+                if name in design.entries:
+                    layers = wiring_layers(design.entries[name], vias) - allowed
+                    if layers:
+                        outside.setdefault(name, set()).update(layers)
+    except CannotRun as error:
+        print(f"compare: {error}", file=sys.stderr)
+        return CANNOT_RUN
+
+    faults = []
+    outside_same = base.before == final.before and base.after == final.after
+    if base.before != final.before:
+        faults.append("text before the nets differs: " + first_difference(base.before, final.before))
+    if base.after != final.after:
+        faults.append("text after the nets differs: " + first_difference(base.after, final.after))
+    unlisted = [name for name in added + removed + changed if name not in allowed_nets]
+    if unlisted:
+        faults.append(f"{len(unlisted)} nets differ that the list leaves out, such as {unlisted[:5]}")
+    if outside:
+        examples = [f"{name} on {' '.join(sorted(layers))}" for name, layers in list(outside.items())[:5]]
+        faults.append(f"{len(outside)} changed nets have wires off {' '.join(args.layers)} before or after, "
+                      f"such as {examples}")
+
+    layers_above = sorted(set(order) - allowed, key=order.index)
+    print(f"{'nets in base':34s} {len(base.names)}")
+    print(f"{'nets in final':34s} {len(final.names)}")
+    print(f"{'nets changed':34s} {len(changed)}")
+    print(f"{'nets added':34s} {len(added)}")
+    print(f"{'nets removed':34s} {len(removed)}")
+    print(f"{'listed nets unchanged':34s} {len(allowed_nets - set(changed) - set(added) - set(removed))}")
+    print(f"{'unlisted nets changed':34s} {len(unlisted)}")
+    print(f"{'changed nets with wires off range':34s} {len(outside)}")
+    print(f"{'text outside the nets':34s} {'same' if outside_same else 'differs'}")
+    print(f"{'layers unchanged':34s} {' '.join(layers_above) if not faults else 'not shown'}")
+    for fault in faults:
+        print(f"compare: {fault}", file=sys.stderr)
+    return MISMATCH if faults else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
