@@ -1,0 +1,497 @@
+# ------------------------------------------------------------------------------
+# eco2.tcl
+# ECO 2 netlist edit on the spare cells of the routed base
+# ------------------------------------------------------------------------------
+
+source flow/common.tcl
+source flow/timing.tcl
+source flow/scan_trace.tcl
+source flow/product_rules.tcl
+source eco/eco_netlist.tcl
+
+# ---- Start database ----------------------------------------------------------
+
+read_corners
+read_db $::env(ECO_START)
+set ::clock_tree_built 1
+read_modes
+source $::env(SET_RC_TCL)
+source_tool_hooks
+
+set block [ord::get_db_block]
+set tech  [ord::get_db_tech]
+set start_cells [cell_state]
+set start_pins [net_pins]
+index_registers
+
+# ---- Layers ------------------------------------------------------------------
+
+# Only the layers from Metal1 to ROUTE_LAYERS' top may change, so every net
+# that the edit touches must lie on them in the base already
+lassign $::env(ROUTE_LAYERS) lowest highest
+set allowed {}
+set inside 0
+foreach layer [$tech getLayers] {
+    if {[$layer getName] eq $lowest} {
+        set inside 1
+    }
+    if {$inside && [$layer getType] in {ROUTING CUT}} {
+        lappend allowed [$layer getName]
+    }
+    if {[$layer getName] eq $highest} {
+        break
+    }
+}
+if {[llength $allowed] == 0} {
+    fail "ROUTE_LAYERS ($::env(ROUTE_LAYERS)) names no layers"
+}
+
+proc wire_layers {net} {
+    set layers {}
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        return $layers
+    }
+    set iterator [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+                set via [$shape getVia]
+            }
+            foreach box [$via getBoxes] {
+                lappend layers [[$box getTechLayer] getName]
+            }
+        } else {
+            lappend layers [[$shape getTechLayer] getName]
+        }
+    }
+    return [lsort -unique $layers]
+}
+
+proc on_allowed_layers {net} {
+    foreach layer [wire_layers $net] {
+        if {$layer ni $::allowed} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# ---- Spares ------------------------------------------------------------------
+
+# A spare is free while every input that the base tied is still on a tie net
+# of its group
+set spare_pattern "^$::env(SPARE_PREFIX)_g(\[0-9\]+)_(\[a-z0-9_\]+)_(\[0-9\]+)\$"
+set tie_pattern "^$::env(SPARE_PREFIX)_g\[0-9\]+_lo_\[0-9\]+\$"
+
+proc is_tie_net {net} {
+    return [expr {$net ne "NULL" && [regexp $::tie_pattern [$net getName]]}]
+}
+
+set spares [dict create]
+foreach inst [$block getInsts] {
+    if {[regexp $spare_pattern [$inst getName] match group kind index] && $kind ni {tie}} {
+        dict lappend spares $kind $inst
+    }
+}
+if {[dict size $spares] == 0} {
+    fail "the start database holds no spare named $::env(SPARE_PREFIX)_g*"
+}
+set claimed {}
+set claim_lines {}
+set flop_spans [dict create]
+
+proc tied_inputs {inst} {
+    set pins {}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [is_tie_net [$iterm getNet]]} {
+            lappend pins $iterm
+        }
+    }
+    return $pins
+}
+
+proc is_free {inst} {
+    if {[lsearch -exact $::claimed $inst] >= 0} {
+        return 0
+    }
+    set tied [tied_inputs $inst]
+    if {[$inst findITerm CLK] ne "NULL"} {
+        return [expr {[llength $tied] == 1 && [[lindex $tied 0] getMTerm] ne "NULL" &&
+                      [[[lindex $tied 0] getMTerm] getName] eq "D"}]
+    }
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [lsearch -exact $tied $iterm] < 0} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# Mean of the driver cells of the given nets, the place that a gate joins
+proc net_centre {nets} {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach net $nets {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            foreach bterm [$net getBTerms] {
+                foreach pin [$bterm getBPins] {
+                    set box [$pin getBBox]
+                    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
+                    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
+                    incr count
+                }
+            }
+            continue
+        }
+        lassign [centre [$driver getInst]] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+    }
+    if {$count == 0} {
+        fail "no placed driver among [lmap net $nets {$net getName}]"
+    }
+    return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+# The nearest free spare of a kind whose own nets the change may reroute
+proc claim {kind x y extra_nets} {
+    if {![dict exists $::spares $kind]} {
+        fail "the base has no spare of kind $kind"
+    }
+    set best ""
+    foreach inst [dict get $::spares $kind] {
+        if {![is_free $inst]} {
+            continue
+        }
+        set nets [lmap iterm [tied_inputs $inst] {$iterm getNet}]
+
+        # A flop at the end of a chain would put its state on a scan output
+        if {[$inst findITerm Q] ne "NULL"} {
+            if {[llength [[[$inst findITerm Q] getNet] getBTerms]] > 0} {
+                continue
+            }
+            lappend nets [[$inst findITerm Q] getNet]
+            foreach pin $extra_nets {
+                lappend nets [[$inst findITerm $pin] getNet]
+            }
+        }
+        set usable 1
+        foreach net $nets {
+            if {![on_allowed_layers $net]} {
+                set usable 0
+            }
+        }
+        if {!$usable} {
+            continue
+        }
+        set span [distance $inst $x $y]
+        if {$best eq "" || $span < [lindex $best 0]} {
+            set best [list $span $inst]
+        }
+    }
+    if {$best eq ""} {
+        fail "no free spare of kind $kind is left on the layers $::allowed"
+    }
+    lassign $best span inst
+    lappend ::claimed $inst
+    $inst setDoNotTouch 0
+    return [list $inst $span]
+}
+
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    fail "[$inst getName] has no output"
+}
+
+proc move_pin {iterm net} {
+    set old [$iterm getNet]
+    if {$old ne "NULL"} {
+        $old setDoNotTouch 0
+        $iterm disconnect
+    }
+    $net setDoNotTouch 0
+    $iterm connect $net
+}
+
+# A spare gate of the given kind on the given input nets, near the logic that
+# it joins; its output drives a new net named after the function
+proc spare_gate {kind name args} {
+    set nets {}
+    foreach {pin net} $args {
+        lappend nets $net
+    }
+    lassign [net_centre $nets] x y
+    lassign [claim $kind $x $y {}] inst span
+    foreach {pin net} $args {
+        set iterm [$inst findITerm $pin]
+        if {$iterm eq "NULL"} {
+            fail "spare [$inst getName] has no pin $pin"
+        }
+        move_pin $iterm $net
+    }
+    foreach iterm [tied_inputs $inst] {
+        fail "input [[$iterm getMTerm] getName] of [$inst getName] stays tied"
+    }
+    set output [new_net eco2_${name}_net]
+    move_pin [output_pin $inst] $output
+    lappend ::claim_lines [format "%-26s %-30s %-8s %8.1f" $name [$inst getName] $kind [microns $span]]
+    return $output
+}
+
+# A spare flop of a domain is reserved first, so that the logic can read its
+# Q, and takes the register's function when its D is loaded; clock, reset and
+# scan stay as the base stitched them
+proc reserve_flop {kind x y extra_nets} {
+    lassign [claim $kind $x $y $extra_nets] inst span
+    dict set ::flop_spans $inst $span
+    return [list $inst [[$inst findITerm Q] getNet]]
+}
+
+proc load_flop {inst name d_net} {
+    move_pin [$inst findITerm D] $d_net
+    lappend ::claim_lines [format "%-26s %-30s %-8s %8.1f" $name [$inst getName] \
+        [lindex [split [$inst getName] _] 2]_flop [microns [dict get $::flop_spans $inst]]]
+}
+
+# A free inverter whose input stays on its tie net gives a constant 1
+proc spare_one {name x y} {
+    lassign [claim inv $x $y {}] inst span
+    set output [new_net eco2_${name}_net]
+    move_pin [output_pin $inst] $output
+    lappend ::claim_lines [format "%-26s %-30s %-8s %8.1f" $name [$inst getName] inv [microns $span]]
+    return $output
+}
+
+# ---- Base nets by structure --------------------------------------------------
+
+# The change reads nets of the base that synthesis named freely; each is
+# found from register and port pins, and the cells on the way must be the
+# expected ones
+proc pin_net {inst pin} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fail "[$inst getName]/$pin is not connected"
+    }
+    return [$iterm getNet]
+}
+
+proc driver_cell {net masters} {
+    set driver [driver_of $net]
+    if {$driver eq ""} {
+        fail "net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] getName] ni $masters} {
+        fail "net [$net getName] is driven by [[$inst getMaster] getName], not by one of $masters"
+    }
+    return $inst
+}
+
+# ---- Timing before the change ------------------------------------------------
+
+proc timing_table {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+    set lines [list [format "%-6s %-5s %9s %10s %6s %9s %10s %6s" mode corner \
+        "setup WNS" "setup TNS" ends "hold WNS" "hold TNS" ends]]
+    foreach {scene mode corner} {slow func slow fast func fast shift_slow shift slow shift_fast shift fast} {
+        lassign [scene_slack $scene max] setup_worst setup_total setup_count
+        lassign [scene_slack $scene min] hold_worst hold_total hold_count
+        lappend lines [format "%-6s %-5s %9.3f %10.3f %6d %9.3f %10.3f %6d" $mode $corner \
+            $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
+    }
+    return [join $lines "\n"]
+}
+
+set timing_before [timing_table $build/eco2_start.spef]
+puts "timing before the change\n$timing_before"
+
+# ---- Drop record (hist_clk) --------------------------------------------------
+
+# swap_now is the D net of sweep_done, and the a21oi before it holds
+# !write_valid at A2, next to swap_pending at A1
+set sweep_done   [register u_result_buf.sweep_done]
+set swap_now     [pin_net $sweep_done D]
+set swap_gate    [driver_cell $swap_now {sg13g2_nor2_1}]
+set swap_term    [pin_net $swap_gate B]
+set term_gate    [driver_cell $swap_term {sg13g2_a21oi_1}]
+set pending_q    [q_net u_result_buf.swap_pending]
+if {[pin_net $term_gate A1] ne $pending_q} {
+    fail "the swap term does not read swap_pending at A1"
+}
+set write_idle   [pin_net $term_gate A2]
+
+# drop_seen = !swap_now & (swap_pending & write_valid | drop_seen)
+lassign [net_centre [list $swap_now $pending_q]] x y
+lassign [reserve_flop hist_flop $x $y {}] drop_flop drop_q
+lassign [reserve_flop hist_flop $x $y {}] sweep_flop sweep_dropped_q
+set write_valid  [spare_gate inv write_valid A $write_idle]
+set drop_hold_n  [spare_gate a21oi drop_hold_n A1 $pending_q A2 $write_valid B1 $drop_q]
+set drop_next    [spare_gate nor2 drop_seen_next A $swap_now B $drop_hold_n]
+load_flop $drop_flop u_result_buf.drop_seen $drop_next
+
+# sweep_dropped follows drop_seen by one cycle
+load_flop $sweep_flop u_result_buf.sweep_dropped $drop_q
+
+# ---- Held flag (hist_clk, no reset) ------------------------------------------
+
+# sweep_done is the toggle's D against its Q, both local to the crossing,
+# where the Q of sweep_done itself runs across the die
+set toggle       [register u_cdc.done_toggle]
+set toggle_d     [pin_net $toggle D]
+set toggle_q     [q_net u_cdc.done_toggle]
+driver_cell $toggle_d {sg13g2_xor2_1}
+lassign [centre $toggle] x y
+set held_one     [spare_one held_dropped_reset $x $y]
+lassign [reserve_flop hist_flop $x $y {RESET_B}] held_flop held_q
+set done_select  [spare_gate xor2 sweep_done_local A $toggle_d B $toggle_q]
+set held_next    [spare_gate mux2 held_dropped_next A0 $held_q A1 $sweep_dropped_q S $done_select]
+load_flop $held_flop u_cdc.held_dropped $held_next
+move_pin [$held_flop findITerm RESET_B] $held_one
+
+# ---- Interrupt bit (hclk) ----------------------------------------------------
+
+# The base's decode of bits 0 and 1 is read from the saturated bit's cells:
+# its status register's next state is inv(a22oi(nand2(hwdata[1], status
+# write), status, pulse, held_saturated)), and its enable's is
+# inv(a22oi(write_n, enable, write, hwdata[1]))
+set status_reg   [register u_ahb.saturated_status]
+set status_inv   [driver_cell [pin_net $status_reg D] {sg13g2_inv_1 sg13g2_inv_2}]
+set status_aoi   [driver_cell [pin_net $status_inv A] {sg13g2_a22oi_1}]
+set clear_nand   [driver_cell [pin_net $status_aoi A1] {sg13g2_nand2_1}]
+set done_pulse   [pin_net $status_aoi B1]
+driver_cell $done_pulse {sg13g2_xor2_1}
+set hwdata_1     [port_input_net hwdata\[1\]]
+set status_write [pin_net $clear_nand B]
+if {[pin_net $clear_nand A] ne $hwdata_1} {
+    set status_write [pin_net $clear_nand A]
+    if {[pin_net $clear_nand B] ne $hwdata_1} {
+        fail "the clear of SATURATED does not read hwdata\[1\]"
+    }
+}
+
+set enable_reg   [register u_ahb.saturated_enable]
+set enable_inv   [driver_cell [pin_net $enable_reg D] {sg13g2_inv_1 sg13g2_inv_2}]
+set enable_aoi   [driver_cell [pin_net $enable_inv A] {sg13g2_a22oi_1}]
+set enable_n     [pin_net $enable_aoi A1]
+set enable_write [pin_net $enable_aoi B1]
+if {[pin_net $enable_aoi B2] ne $hwdata_1} {
+    fail "the enable of SATURATED does not load hwdata\[1\]"
+}
+set hwdata_2     [port_input_net hwdata\[2\]]
+
+# dropped_status = pulse & held_dropped | dropped_status & !(write & hwdata[2])
+lassign [centre $status_reg] x y
+lassign [reserve_flop hclk_flop $x $y {}] status_flop status_q
+set clear_n      [spare_gate nand2 dropped_clear_n A $hwdata_2 B $status_write]
+set status_n     [spare_gate a22oi dropped_status_n A1 $clear_n A2 $status_q B1 $done_pulse B2 $held_q]
+set status_next  [spare_gate inv dropped_status_next A $status_n]
+load_flop $status_flop u_ahb.dropped_status $status_next
+
+# dropped_enable loads hwdata[2] with the other enables
+lassign [centre $enable_reg] x y
+lassign [reserve_flop hclk_flop $x $y {}] enable_flop enable_q
+set enable_n2    [spare_gate a22oi dropped_enable_n A1 $enable_n A2 $enable_q B1 $enable_write B2 $hwdata_2]
+set enable_next  [spare_gate inv dropped_enable_next A $enable_n2]
+load_flop $enable_flop u_ahb.dropped_enable $enable_next
+
+# irq takes the third enabled bit through an AND-OR in front of its D pin
+set irq_reg      [register u_ahb.irq]
+set irq_d        [[$irq_reg findITerm D] getNet]
+set irq_next     [spare_gate a21o irq_next A1 $status_q A2 $enable_q B1 $irq_d]
+move_pin [$irq_reg findITerm D] $irq_next
+
+# hrdata[1] is a21o(read_data, respond, nor2b(a22oi(status, status address,
+# enable, enable address), !local read)); bit 2 takes the same select nets
+set hrdata_1     [buffer_input [port_output_buffer hrdata\[1\]]]
+set read_aoi     [driver_cell [$hrdata_1 getNet] {sg13g2_a21o_1}]
+set local_bit    [driver_cell [pin_net $read_aoi B1] {sg13g2_nor2b_1}]
+set local_read_n [pin_net $local_bit B_N]
+set address_aoi  [driver_cell [pin_net $local_bit A] {sg13g2_a22oi_1}]
+set saturated_q  [q_net u_ahb.saturated_status]
+set saturated_e  [q_net u_ahb.saturated_enable]
+if {[pin_net $address_aoi B1] eq $saturated_q && [pin_net $address_aoi A2] eq $saturated_e} {
+    set status_select [pin_net $address_aoi B2]
+    set enable_select [pin_net $address_aoi A1]
+} elseif {[pin_net $address_aoi A1] eq $saturated_q && [pin_net $address_aoi B2] eq $saturated_e} {
+    set status_select [pin_net $address_aoi A2]
+    set enable_select [pin_net $address_aoi B1]
+} else {
+    fail "the read of bit 1 does not select the saturated registers by address"
+}
+
+set hrdata_2     [buffer_input [port_output_buffer hrdata\[2\]]]
+set read_old     [$hrdata_2 getNet]
+set read_n       [spare_gate a22oi dropped_read_n A1 $status_q A2 $status_select B1 $enable_q B2 $enable_select]
+set read_value   [spare_gate nor2 dropped_read A $read_n B $local_read_n]
+set read_next    [spare_gate a21o hrdata_2 A1 $read_value A2 $read_value B1 $read_old]
+move_pin $hrdata_2 $read_next
+
+# ---- Touched nets ------------------------------------------------------------
+
+# Every net whose pins changed loses its wires and is routed again by the
+# metal stage; none of them may leave the layers that change
+set end_pins [net_pins]
+set touched {}
+dict for {name pins} $end_pins {
+    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
+        lappend touched $name
+    }
+}
+dict for {name pins} $start_pins {
+    if {![dict exists $end_pins $name]} {
+        fail "net $name was removed"
+    }
+}
+set high {}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {![on_allowed_layers $net]} {
+        lappend high "$name ([wire_layers $net])"
+    }
+}
+if {[llength $high] > 0} {
+    fail "touched nets with wires above the layers that change: [join $high {, }]"
+}
+foreach name $touched {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+
+# No cell may be added, removed, moved or resized
+set end_cells [cell_state]
+if {$end_cells ne $start_cells} {
+    fail "the edit changed a cell"
+}
+
+# ---- Outputs -----------------------------------------------------------------
+
+set handle [open $::env(ROUTE_NETS) w]
+puts $handle [join [lsort $touched] "\n"]
+close $handle
+
+set report [open $reports/eco2.rpt w]
+puts $report "timing before the change\n$timing_before\n"
+puts $report [format "%-26s %-30s %-8s %8s" function spare kind "um away"]
+puts $report [join $claim_lines "\n"]
+puts $report "\nspares claimed: [llength $claimed]"
+puts $report "nets touched: [llength $touched]"
+puts $report "layers that change: $allowed"
+close $report
+puts "spares claimed: [llength $claimed], nets touched: [llength $touched]"
+
+write_def $::env(PATCHED_DEF)
