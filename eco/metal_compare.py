@@ -94,6 +94,40 @@ def wiring_layers(lines, vias):
     return layers
 
 
+# ---- Renamed cells -----------------------------------------------------------
+
+def read_renames(path):
+    """Pairs of base and final names of cells that the change renamed"""
+    renames = {}
+    try:
+        with open(path, encoding="ascii") as handle:
+            for number, line in enumerate(handle, 1):
+                words = line.split()
+                if not words:
+                    continue
+                if len(words) != 2:
+                    raise CannotRun(f"{path}:{number}: a line must hold a base name and a final name")
+                renames[words[1]] = words[0]
+    except (OSError, UnicodeDecodeError) as error:
+        raise CannotRun(f"can't read {path}: {error}")
+    return renames
+
+
+def named_back(lines, renames):
+    """Lines with the final names of renamed cells put back to the base names.
+    The components then differ only in order, so that section is sorted."""
+    if not renames:
+        return lines
+    pattern = re.compile(r"(?<=[\s(])(" + "|".join(re.escape(name) for name in renames) + r")(?=\s)")
+    result = [pattern.sub(lambda match: renames[match.group(1)], line) for line in lines]
+    try:
+        start = next(index for index, line in enumerate(result) if line.startswith("COMPONENTS "))
+        end = result.index("END COMPONENTS", start)
+    except (StopIteration, ValueError):
+        return result
+    return result[:start + 1] + sorted(result[start + 1:end]) + result[end:]
+
+
 # ---- Main --------------------------------------------------------------------
 
 def main():
@@ -104,6 +138,7 @@ def main():
     parser.add_argument("--lef", required=True, help="technology LEF")
     parser.add_argument("--layers", required=True, nargs=2, metavar=("LOWEST", "HIGHEST"),
                         help="lowest and highest metal that may change")
+    parser.add_argument("--renamed", help="cells that the change renamed, a base and a final name a line")
     args = parser.parse_args()
 
     try:
@@ -112,6 +147,14 @@ def main():
         allowed = allowed_layers(order, *args.layers)
         base = NetsSection(args.base)
         final = NetsSection(args.final)
+        renames = read_renames(args.renamed) if args.renamed else {}
+        missing = [name for name in renames if not any(name in line for line in final.before)]
+        if missing:
+            raise CannotRun(f"renamed cells not in {args.final}: {missing[:5]}")
+        final.before = named_back(final.before, renames)
+        base.before = named_back(base.before, {name: name for name in renames.values()})
+        for name in final.names:
+            final.entries[name] = named_back(final.entries[name], renames)
         vias.update(read_def_vias(base.before))
         added = [name for name in final.names if name not in base.entries]
         removed = [name for name in base.names if name not in final.entries]

@@ -33,7 +33,7 @@ $(error OUT_DEF is set without ROUTE_NETS)
 endif
 
 # The layers are no file, so the stamp lists them beside the checksums
-$(OUT_DEF).sha: $(PATCHED_DEF) $(ROUTE_NETS) $(BASE_DEF) $(METAL_ROUTE_SCRIPTS) $(TECH_LEF) $(STDCELL_LEF) \
+$(OUT_DEF).sha: $(PATCHED_DEF) $(ROUTE_NETS) $(BASE_DEF) $(RENAMED) $(METAL_ROUTE_SCRIPTS) $(TECH_LEF) $(STDCELL_LEF) \
         $(MACRO_LEFS) $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_LAYERS $(ROUTE_LAYERS)"; } > $@.new
@@ -54,7 +54,7 @@ $(OUT_DEF): $(OUT_DEF).sha
 	    || { tail -n 20 $(METAL_ROUTE_LOGS)/metal_check.log; \
 	         echo "read-back check failed, log in $(METAL_ROUTE_LOGS)/metal_check.log"; exit 1; }
 	$(if $(BASE_DEF),python3 eco/metal_compare.py --base $(BASE_DEF) --final $@.new --nets $(ROUTE_NETS) \
-	    --lef $(TECH_LEF) --layers $(ROUTE_LAYERS))
+	    --lef $(TECH_LEF) --layers $(ROUTE_LAYERS) $(if $(RENAMED),--renamed $(RENAMED)))
 	@mv -f $@.new $@
 
 metal-route: $(OUT_DEF)

@@ -147,7 +147,7 @@ reason = "saturation flag loaded with the sweep-done toggle and held until the n
 [[crossing]]
 scheme = "qualified"
 from   = ["u_cdc.held_dropped"]
-reason = "dropped-swap flag loaded with the sweep-done toggle and held until the next toggle, at least 63 hist_clk cycles later; hclk samples it only with the synchronized toggle"
+reason = "dropped-swap flag that changes only at the end of a sweep_done cycle, with the flip of the sweep-done toggle, and is held at least 63 hist_clk cycles; hclk samples it only with sweep_done_hclk"
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -168,13 +168,14 @@ built     = "$layout/handoff/hse_func_*.lib"
 # ------------------------------------------------------------------------------
 
 # A metal-only change: the cells, fill included, stay where the base put them,
-# and the layers above Metal5 keep every shape. The base keeps the 1.1
-# abstract, so ports, pins and outline are those of 1.1 as well.
+# and the layers above Metal5 keep every shape. Metal1 gains only the bottom
+# enclosures of new Via1 cuts, which lie inside the cells' pins. The base keeps
+# the 1.1 abstract, so ports, pins and outline are those of 1.1 as well.
 [frozen]
 start  = "build/spare/final.def"
 keep   = ["base_layers", "ports", "pins", "pin_order", "outline"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
-reason = "wafers of the spare-cell base are held before Metal1, and the change orders the masks from Metal1 to Metal5 again"
+reason = "wafers of the spare-cell base are held before Metal1, and the change orders the masks from Via1 to Metal5 again"
 
 # Targets of the ECO plan (Lisieux-HSE Specification, section 22.4): no cell
 # added, removed, moved or resized, and nets rerouted within twice the plan

@@ -100,9 +100,24 @@ foreach inst [$block getInsts] {
 if {[dict size $spares] == 0} {
     fail "the start database holds no spare named $::env(SPARE_PREFIX)_g*"
 }
+# Spares whose pins the router found shut in by held wires are left out
+set excluded {}
+set handle [open $::env(SPARE_EXCLUDE)]
+foreach line [split [read $handle] "\n"] {
+    set name [lindex [split $line "#"] 0]
+    if {[string trim $name] ne ""} {
+        if {[$block findInst [string trim $name]] eq "NULL"} {
+            fail "excluded spare [string trim $name] is not in the start database"
+        }
+        lappend excluded [string trim $name]
+    }
+}
+close $handle
+
 set claimed {}
 set claim_lines {}
 set flop_spans [dict create]
+set renamed {}
 
 proc tied_inputs {inst} {
     set pins {}
@@ -115,7 +130,7 @@ proc tied_inputs {inst} {
 }
 
 proc is_free {inst} {
-    if {[lsearch -exact $::claimed $inst] >= 0} {
+    if {[lsearch -exact $::claimed $inst] >= 0 || [$inst getName] in $::excluded} {
         return 0
     }
     set tied [tied_inputs $inst]
@@ -258,10 +273,14 @@ proc reserve_flop {kind x y extra_nets} {
     return [list $inst [[$inst findITerm Q] getNet]]
 }
 
+# The flop takes the instance name that synthesis of the patched RTL gives the
+# register, since sign-off pairs registers and crossings by name
 proc load_flop {inst name d_net} {
     move_pin [$inst findITerm D] $d_net
-    lappend ::claim_lines [format "%-26s %-30s %-8s %8.1f" $name [$inst getName] \
-        [lindex [split [$inst getName] _] 2]_flop [microns [dict get $::flop_spans $inst]]]
+    set spare [$inst getName]
+    lappend ::claim_lines [format "%-26s %-30s %-8s %8.1f" $name $spare \
+        [lindex [split $spare _] 2]_flop [microns [dict get $::flop_spans $inst]]]
+    lappend ::renamed [list $inst $spare [synthesized_name $::env(ECO_NETLIST) $name]]
 }
 
 # A free inverter whose input stays on its tie net gives a constant 1
@@ -333,13 +352,15 @@ if {[pin_net $term_gate A1] ne $pending_q} {
 }
 set write_idle   [pin_net $term_gate A2]
 
-# drop_seen = !swap_now & (swap_pending & write_valid | drop_seen)
+# drop_seen = swap_pending & write_valid | drop_seen & !swap_now, the set
+# first as in the RTL
 lassign [net_centre [list $swap_now $pending_q]] x y
 lassign [reserve_flop hist_flop $x $y {}] drop_flop drop_q
 lassign [reserve_flop hist_flop $x $y {}] sweep_flop sweep_dropped_q
-set write_valid  [spare_gate inv write_valid A $write_idle]
-set drop_hold_n  [spare_gate a21oi drop_hold_n A1 $pending_q A2 $write_valid B1 $drop_q]
-set drop_next    [spare_gate nor2 drop_seen_next A $swap_now B $drop_hold_n]
+set pending_n    [spare_gate inv swap_pending_n A $pending_q]
+set swap_drop    [spare_gate nor2 swap_drop A $pending_n B $write_idle]
+set swap_now_n   [spare_gate inv swap_now_n A $swap_now]
+set drop_next    [spare_gate a21o drop_seen_next A1 $drop_q A2 $swap_now_n B1 $swap_drop]
 load_flop $drop_flop u_result_buf.drop_seen $drop_next
 
 # sweep_dropped follows drop_seen by one cycle
@@ -414,11 +435,11 @@ set irq_next     [spare_gate a21o irq_next A1 $status_q A2 $enable_q B1 $irq_d]
 move_pin [$irq_reg findITerm D] $irq_next
 
 # hrdata[1] is a21o(read_data, respond, nor2b(a22oi(status, status address,
-# enable, enable address), !local read)); bit 2 takes the same select nets
+# enable, enable address), local read)); bit 2 takes the same select nets
 set hrdata_1     [buffer_input [port_output_buffer hrdata\[1\]]]
 set read_aoi     [driver_cell [$hrdata_1 getNet] {sg13g2_a21o_1}]
 set local_bit    [driver_cell [pin_net $read_aoi B1] {sg13g2_nor2b_1}]
-set local_read_n [pin_net $local_bit B_N]
+set local_read   [pin_net $local_bit B_N]
 set address_aoi  [driver_cell [pin_net $local_bit A] {sg13g2_a22oi_1}]
 set saturated_q  [q_net u_ahb.saturated_status]
 set saturated_e  [q_net u_ahb.saturated_enable]
@@ -435,8 +456,8 @@ if {[pin_net $address_aoi B1] eq $saturated_q && [pin_net $address_aoi A2] eq $s
 set hrdata_2     [buffer_input [port_output_buffer hrdata\[2\]]]
 set read_old     [$hrdata_2 getNet]
 set read_n       [spare_gate a22oi dropped_read_n A1 $status_q A2 $status_select B1 $enable_q B2 $enable_select]
-set read_value   [spare_gate nor2 dropped_read A $read_n B $local_read_n]
-set read_next    [spare_gate a21o hrdata_2 A1 $read_value A2 $read_value B1 $read_old]
+set read_value   [spare_gate inv dropped_read A $read_n]
+set read_next    [spare_gate a21o hrdata_2 A1 $local_read A2 $read_value B1 $read_old]
 move_pin $hrdata_2 $read_next
 
 # ---- Touched nets ------------------------------------------------------------
@@ -473,9 +494,15 @@ foreach name $touched {
 }
 
 # No cell may be added, removed, moved or resized
-set end_cells [cell_state]
-if {$end_cells ne $start_cells} {
+if {[cell_state] ne $start_cells} {
     fail "the edit changed a cell"
+}
+
+# The flops taken get their registers' names last, so that the nets of their
+# clock, reset and scan pins count as unchanged
+foreach entry $renamed {
+    lassign $entry inst spare name
+    $inst rename $name
 }
 
 # ---- Outputs -----------------------------------------------------------------
@@ -484,10 +511,20 @@ set handle [open $::env(ROUTE_NETS) w]
 puts $handle [join [lsort $touched] "\n"]
 close $handle
 
+set handle [open $::env(RENAMED) w]
+foreach entry $renamed {
+    puts $handle [join [lrange $entry 1 2] " "]
+}
+close $handle
+
 set report [open $reports/eco2.rpt w]
 puts $report "timing before the change\n$timing_before\n"
 puts $report [format "%-26s %-30s %-8s %8s" function spare kind "um away"]
 puts $report [join $claim_lines "\n"]
+puts $report "\nflops renamed after their registers:"
+foreach entry $renamed {
+    puts $report [format "  %-30s %s" {*}[lrange $entry 1 2]]
+}
 puts $report "\nspares claimed: [llength $claimed]"
 puts $report "nets touched: [llength $touched]"
 puts $report "layers that change: $allowed"
