@@ -652,3 +652,158 @@ closure record, and E1 to E8 as the table of section 5 gives, by the patched
 testbench on the RTL of release 1.1. L1 to L7 are covered as the table of
 section 6 gives, on the RTL of the low-power block. Each covering run or
 report is named above as it appears in the run records.
+
+8. Review of ECO 2
+------------------
+
+ECO 2, the DROPPED bit of release 1.4, changes the register map and adds a flag
+to the sweep-done crossing, so the plan of the change was reviewed before its
+RTL was written. The review worked from the requirements, the Interface
+Specification and the plan of the change alone (Specification, sections 22.1 to
+22.3). It took the cases of a drop in the cycle in which HOLD is cleared, HOLD
+cleared at the first result write of the next sweep, a clear pass between a
+drop and the next swap, a W1C and an IRQ_ENABLE write in the setting cycle, and
+each reset alone with a drop recorded. The findings are given in the following
+table. E0 is the hist_clk edge at which a swap is taken, and R1 the first hclk
+edge that samples hresetn at 1. The bench runs are those of the testbench
+patched by ECO 2, on the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - medium
+     - hist_rst_n alone clears done_synced and done_seen without a clock. After
+       an odd number of flips both are 1 and clear at different moments, so a
+       runt pulse can set a status bit, DROPPED and SATURATED from old flags,
+       with no swap, or leave a register and irq unsettled for a cycle.
+     - None in ECO 2. Bits 0 and 1 have had the hazard since releases 1.0 and
+       1.1, and a registered pulse would change their set path and latency on
+       a metal change of the 1.3 function. Specification 22.2 and Interface
+       Specification 9.1 state it.
+     - Not run. Zero-delay simulation cannot show the runt, and no timing
+       simulation with SDF is run.
+   * - D2
+     - medium
+     - A swap just after hresetn was said to set none of its bits in the plan
+       and all or none in the interface, and the window could not be derived.
+     - The release chain is given. A swap at E0 up to one hist_clk cycle
+       after R1 sets no bit, one at the next hist_clk edge all or none, a
+       later one all, and each clears the record (Specification 22.2, Interface
+       Specification 9.2).
+     - Bench run reset_ahb: seven windows of one hist_clk cycle from 6.1 ns
+       before to 54.8 ns after the releasing edge, lost 7.7 ns and set 14.9 ns
+       after R1, and no DROPPED at the next swap
+   * - D3
+     - medium
+     - The bits were said to be set 2 to 3 hclk cycles after the swap. They
+       come at the third or fourth hclk edge after E0, so a check of three
+       cycles fails at half the phases.
+     - The third or fourth edge, the fifth with a late synchronizer, 48.7 to
+       68.7 ns after E0 (Interface Specification 8.2, Specification 22.2).
+     - Bench run ahb: 15 polled sets, set at the third and fourth edge, 51.9
+       to 68.7 ns after E0
+   * - D4
+     - medium
+     - The concurrent-request rows named the cycle of "a swap", several hclk
+       edges before the set, and no bus phase, so a read aimed there returns
+       the old bits twice.
+     - The setting cycle is the hclk cycle that ends at the set edge, and an
+       access meets the set when its data phase is that cycle (Interface
+       Specification 8.2 and 10, Specification 22.3).
+     - Bench run ahb: W1C of 4, 7 and 3 and DROPPED enabled from two edges
+       before to two after a set with DROPPED, W1C of 4 and 7 without, reads at
+       every edge around each set
+   * - D5
+     - low
+     - "Set or not" for a reset in the setting cycle was stated for both
+       resets, while hresetn resets the three registers.
+     - Limited to hist_rst_n. After hresetn the bits read 0.
+     - Bench runs reset_ahb (hresetn in six steps of the crossing) and
+       reset_hist (hist_rst_n in five)
+   * - D6
+     - low
+     - "DROPPED is never set while HOLD stays 0" reads as if DROPPED came only
+       with HOLD at 1, while it is set as HOLD clears.
+     - DROPPED needs HOLD at 1 at a completion since the previous swap, HOLD
+       may read 0 when it is set, and the published buffer is complete
+       (Interface Specification 8.2).
+     - Bench run clearhold: CTRL.HOLD and the front words read after a swap
+       with DROPPED. Every run checks DROPPED at 0 while HOLD stays 0.
+   * - D7
+     - low
+     - The clear-pass row said a pending swap stays pending, which is false
+       when HOLD is cleared during the pass, and a sweep before the pass can
+       drop a swap.
+     - Plan row and Interface Specification 5.3 amended, 5.3 added to the
+       sections of the change.
+     - Bench run clearhold: a pass behind a drop, HOLD cleared during a pass
+       with CLEAR_BUSY at 1, and CLEAR_REQ as a sweep falls due behind a held
+       swap
+   * - D8
+     - low
+     - held_dropped was said to load with each flip, but it loads in each
+       sweep_done cycle, also without a flip while hresetn holds the hist half.
+     - Stated once, as the load of held_saturated, with the reason why no
+       sample takes a load without a flip (Specification 22.1).
+     - Assertion held_dropped_stable_at_done in every run, with hresetn over
+       swaps in reset_ahb
+   * - D9
+     - low
+     - The set term was named but not its gates. With held_dropped on a
+       multiplexer select, its change at any hclk phase can glitch
+       dropped_status, and the port was labelled hclk.
+     - dropped_set is one two-input AND, which the metal change keeps, and
+       sweep_dropped_hclk is labelled a hist_clk register read only with
+       sweep_done_hclk (Specification 22.1).
+     - Not run as a test. The glitch needs a timing simulation with SDF, and
+       the RTL of the patch gives the single gate.
+   * - D10
+     - low
+     - A driver of release 1.3 that writes all ones to IRQ_ENABLE and clears
+       bits 0 and 1 gets an endless interrupt after a drop.
+     - A note for such software in section 1 of the Interface Specification.
+     - Bench run ahb: IRQ_ENABLE of all ones, irq kept by a W1C of 3 and
+       dropped by a W1C of 4
+   * - D11
+     - low
+     - held_dropped has no reset, so as the last flop of a chain it leaves
+       scan_out unknown in the four-state reset simulation until the first
+       swap.
+     - The spare taken for it must not end a chain (Specification 22.1), and
+       the ECO stage avoids a chain-end spare.
+     - The four-state reset simulation of the ECO 2 layout
+   * - D12
+     - low
+     - The ECO plan of section 22.4 is one line, with no sign-off
+       configuration or tests.
+     - Section 22.4 is written with the ECO stage. The tests are those of
+       this table. Each reset alone meets a swap with DROPPED in each step of
+       the crossing, and both together in two.
+     - Bench runs reset_hist, reset_ahb and reset_both
+
+The cases that the review found right were made cases of the patched testbench
+too, in the runs clearhold, ahb, reset_hist, reset_ahb, reset_both and enable:
+HOLD cleared before the next sweep's first result write and one and two cycles
+after the first clear that drops the swap, two drops before one swap with a
+saturated frame among the dropped, each reset alone and both together with a
+drop recorded, bit 2 read back in both registers, irq with each enable alone,
+and drops in frames with ENABLE at 0.
+
+Twenty-six single changes of the new logic were run against the whole patched
+testbench (``make eco2-mutants``), and 23 were caught. The other three change
+nothing that the ports can show, and the list gives the reason of each. A set of
+drop_seen that yields to swap_now, and a clear of it by sweep_done in place of
+swap_now, differ only in cycles where swap_now and swap_drop cannot meet or
+after held_dropped has loaded. sweep_dropped without its reset follows
+drop_seen from the first hist_clk edge after the reset, long before a swap can
+load held_dropped from it. A list with a survivor marked as caught fails the
+run (``make eco2-mutants-selftest``). The function checks of the ECO 2 sign-off
+configuration (lock, design, bench, coverage and mutants) pass on the patched
+RTL, and the locked testbench of release 1.3 still passes on its own RTL.

@@ -16,13 +16,21 @@ publishes 128 result words, which software reads over AHB-Lite. This document
 gives everything that is visible at the ports and registers. The design behind
 it is described in the Lisieux-HSE Specification.
 
-This document describes release 1.1, which is release 1.0 with ECO 1. ECO 1 adds
-bit 1 of IRQ_STATUS and IRQ_ENABLE, SATURATED, which tells software that a sweep
-found a counter at 65,535 (section 8.2), and makes irq the OR of both enabled
-status bits. In release 1.0 bit 1 of both registers read 0 and ignored writes.
-Nothing else at the ports or registers changed. Release 1.2 is the same
-function with hist_clk at 125 MHz, and everything in this document holds for it
-too, with cycle counts of hist_clk taken at its period.
+This document describes release 1.4. Release 1.1 is release 1.0 with ECO 1,
+which adds bit 1 of IRQ_STATUS and IRQ_ENABLE, SATURATED, to tell software that
+a sweep found a counter at 65,535 (section 8.2). In release 1.0 bit 1 of both
+registers read 0 and ignored writes. Release 1.2 is the function of release 1.1
+with hist_clk at 125 MHz, with cycle counts of hist_clk taken at its period, and
+release 1.3 is the function of release 1.1 with its register clocks gated.
+Release 1.4 is release 1.3 with ECO 2, which adds bit 2 of both registers,
+DROPPED, to tell software that the results of a frame were dropped while HOLD
+deferred a swap (section 8.2), and makes irq the OR of the three enabled status
+bits. Everything in this document holds for releases 1.1 to 1.3 as well, except
+that bit 2 of both registers reads 0 and ignores writes there and irq is the OR
+of bits 0 and 1. Nothing else at the ports or registers changed. Note that
+software written for those releases that writes all ones to IRQ_ENABLE enables
+DROPPED in release 1.4, and its interrupt handler must then clear IRQ_STATUS[2]
+too, or irq stays high after the first drop.
 
 2. Ports
 --------
@@ -173,7 +181,8 @@ raised. If HOLD is 1, the swap is deferred and STATUS.SWAP_PENDING is 1. When HO
 is cleared while the back buffer is still complete, the deferred swap and its
 SWEEP_DONE are taken then. When the next sweep writes its first result word into
 the back buffer, a deferred swap is dropped, SWAP_PENDING returns to 0 and no
-SWEEP_DONE or SATURATED is raised for that frame.
+SWEEP_DONE, SATURATED or DROPPED is raised for that frame. The drop is reported
+instead by DROPPED with the next swap that is taken (section 8.2).
 
 A consistent set of 128 words can be read by setting HOLD, reading the words and
 clearing HOLD. A swap that came between the interrupt and the setting of HOLD
@@ -190,7 +199,10 @@ counters in 512 cycles, and then lets the FIFOs run again. Hits that left their
 FIFO before the stop are cleared. Hits still in a FIFO are counted after the
 clear. A sweep that is running or due finishes first. If the last frame-end
 markers leave the crossbar during the drain, the sweep runs first with the lanes
-still stopped, and the clear follows. The result buffers are not affected.
+still stopped, and the clear follows. The result buffers are not affected, and
+a deferred swap and the drop record (section 8.2) are kept. Clearing HOLD
+during the pass takes a deferred swap as section 5.2 gives. A sweep that runs
+before the pass writes result words and can drop a deferred swap.
 
 6. Result Words
 ---------------
@@ -264,8 +276,9 @@ Address                 Name              Domain  Access  Content
 ======================  ================  ======  ======  =====================================================
 0x000                   CTRL              hist    RW      Control (section 7.2)
 0x004                   STATUS            hist    RO      Status (section 7.3)
-0x008                   IRQ_STATUS        hclk    W1C     [0] SWEEP_DONE, [1] SATURATED
-0x00C                   IRQ_ENABLE        hclk    RW      [0] SWEEP_DONE enable, [1] SATURATED enable
+0x008                   IRQ_STATUS        hclk    W1C     [0] SWEEP_DONE, [1] SATURATED, [2] DROPPED
+0x00C                   IRQ_ENABLE        hclk    RW      [0] SWEEP_DONE enable, [1] SATURATED enable,
+                                                          [2] DROPPED enable
 0x010                   LINK_STATUS       hclk    RO      [0] HIST_RESET
 0x014                   FRAME_COUNT       hist    RO      Frames ended
 0x018                   WAVE_COUNT        hist    RO      Lane-0 waveform ends in the last ended frame
@@ -389,20 +402,42 @@ Bit  Field       Set when
 0    SWEEP_DONE  A swap of the result buffers is taken (section 5.2)
 1    SATURATED   A swap is taken and the buffer that becomes the front holds a slot whose
                  word 0 has SATURATED = 1
+2    DROPPED     A swap is taken after one or more deferred swaps were dropped since the
+                 previous swap taken, or since the hist reset when none was taken
 ===  ==========  ===========================================================================
 
-Both bits are set 2 to 3 hclk cycles after the swap, and SATURATED in the same
-hclk cycle as SWEEP_DONE. A swap that HOLD defers sets both at the deferred swap,
-from the words of the buffer that it publishes, and a dropped swap sets neither.
-A clear pass writes no result words and sets neither. While CTRL.CLEAR is 0, a
-counter that stays at 65,535 sets SATURATED at every swap. When a swap comes in
-the cycle of a clearing write, each bit that the swap sets stays set, so that no
-sweep is lost, and a bit that only the write names is cleared.
+The bits of a swap are set together at the third or fourth rising edge of hclk
+after the hist_clk edge at which the swap is taken, or at the fifth when the
+first flop of the synchronizer resolves late. The hclk cycle that ends at that
+edge is the setting cycle of the swap. SATURATED and DROPPED are thus set in the
+same hclk cycle as SWEEP_DONE, and a read shows the bits of one swap together,
+except after a hist reset in the setting cycle (section 9.1). A swap that HOLD
+defers sets them at the deferred swap, SATURATED from the words of the buffer
+that it publishes, and a dropped swap sets none of them. A clear pass writes no
+result words and sets none of them. While CTRL.CLEAR is 0, a counter that stays
+at 65,535 sets SATURATED at every swap.
 
-irq is a register that holds the OR of IRQ_STATUS[1:0] AND IRQ_ENABLE[1:0], so it
-follows both registers one hclk cycle later. An IRQ_ENABLE write in the cycle in
-which a status bit is set takes effect with it, and irq follows both one cycle
-later.
+An access meets a set when its data phase is the setting cycle. A write takes
+effect at the edge that ends its data phase, and a read returns the registers as
+they stand during the data phase. A clearing write in the setting cycle leaves
+each bit that the swap sets at 1, so that no sweep is lost, and clears a bit that
+only the write names. A read in the setting cycle returns the bits before the
+set, and the next read returns all the bits of the swap.
+
+DROPPED tells software that the results of at least one frame were never
+published. Only a deferred swap can be dropped, so DROPPED can be set only if
+HOLD was 1 when a back buffer completed since the previous swap taken, or since
+the hist reset. HOLD may read 0 by the time DROPPED is set. The buffer that the
+swap publishes is complete, and the dropped frames are earlier ones. A drop is
+recorded in the hist domain until the next swap is taken, which reports the
+record with its SWEEP_DONE and clears it. DROPPED is therefore set once for any
+number of drops between two swaps taken, and the SATURATED of a dropped frame is
+not reported. The record is also cleared by a swap whose bits hresetn loses
+(section 9.2), and the hist reset clears it.
+
+irq is a register that holds the OR of IRQ_STATUS[2:0] AND IRQ_ENABLE[2:0], so it
+follows both registers one hclk cycle later. An IRQ_ENABLE write in the setting
+cycle takes effect with the set, and irq follows both one cycle later.
 
 9. Resets
 ---------
@@ -428,12 +463,23 @@ LINK_STATUS.HIST_RESET                 1 from assertion until the release has   
                                        passed the hclk synchronizer
 Pending hist transfer                  Ends with ERROR                            Abandoned without response
 Register crossing                      Both halves reset                          Both halves reset
-SWEEP_DONE, SATURATED in flight        Lost                                       Lost
+Bits of a swap in flight               Lost                                       Lost
+Drop record not yet reported           Cleared, so those drops are not reported   Kept until the next swap taken
 =====================================  =========================================  =====================================
 
-A swap is in flight from the swap until its bits are set in IRQ_STATUS. A reset
-that asserts in the hclk cycle in which they are set may leave each of the two
-bits set or not, because the reset and the setting edge are not ordered.
+A swap is in flight from the swap until its bits are set in IRQ_STATUS. A
+hist_rst_n that asserts in the setting cycle may leave each of the three bits set
+or not, because the reset and the setting edge are not ordered. After an hresetn
+in the setting cycle the three bits read 0, as after any hresetn. The drop
+record is the state in the hist domain behind DROPPED (section 8.2).
+
+A hist_rst_n asserted alone can, rarely, set a status bit or leave irq unsettled
+for one hclk cycle, also when no swap is in flight. The reset clears both flops
+of the sweep-done synchronizer in the hclk half of the crossing without a clock.
+When they hold 1, they can clear at different times and pass a short pulse,
+which can set any of the three bits, SATURATED and DROPPED from the flags of the
+last swap, or leave a status register unsettled for one cycle. Bits 0 and 1 have
+behaved so since releases 1.0 and 1.1.
 
 9.2 Release
 ^^^^^^^^^^^
@@ -449,9 +495,14 @@ release is not accepted, because hit_ready is still 0.
 After hresetn is released, a transfer in the first hclk cycle is served. A
 transfer cut by hresetn receives no response, and a write among them may or may
 not have taken effect. No transfer is replayed after either reset. A swap taken
-within one hclk cycle and three hist_clk cycles after the release of hresetn
-can set neither SWEEP_DONE nor SATURATED, because the hist_clk half of the
-register crossing leaves reset through an hclk register and its synchronizer.
+while hresetn is asserted, or at a hist_clk edge up to one hist_clk cycle after
+the first hclk edge that samples hresetn at 1, sets none of SWEEP_DONE,
+SATURATED and DROPPED, because the hist_clk half of the register crossing leaves
+reset through an hclk register and its synchronizer. A swap taken at the next
+hist_clk edge may set none of them, and a later swap sets all the bits that it
+carries. A swap sets either all the bits that it carries or none, and one whose
+bits are lost still clears the drop record, so the drops before it are never
+reported.
 
 9.3 Minimum Length
 ^^^^^^^^^^^^^^^^^^
@@ -489,7 +540,13 @@ A WINDOW write and hits in flight                              Hits accepted aft
 CTRL.ENABLE and a frame in progress                            Takes effect at the next frame start, or at once while no
                                                                beat of the frame has been accepted (section 4.3)
 CTRL.HOLD and a completing back buffer                         Swap deferred while HOLD is 1 at the completing edge
-HOLD clearing and the next sweep's first result write          Swap taken if HOLD clears first, dropped otherwise
+HOLD clearing and the next sweep's first result write          Swap taken if HOLD is 0 in a hist_clk cycle before the cycle
+                                                               of that write, dropped if HOLD is first 0 in that cycle or
+                                                               later (section 7.5)
+A drop in the cycle in which HOLD is cleared                   The result write wins, and the swap is dropped and sets no
+                                                               bit. DROPPED is set with the SWEEP_DONE of the next swap
+                                                               taken, that of the sweep being written if HOLD stays 0
+Drops of several deferred swaps before one swap is taken       One DROPPED, set with the SWEEP_DONE of that swap
 RESULT reads and a swap                                        Each read is served from the front buffer at its serving
                                                                edge, so a set of reads may span two frames unless HOLD is 1
 CLEAR_REQ and hits                                             Hits out of their FIFO before the stop are cleared, later
@@ -501,12 +558,25 @@ AHB access to a hist register and hist_rst_n                   ERROR, pending or
 AHB access to an hclk register and hist_rst_n                  Served with zero wait states
 AHB transfer and hresetn                                       No response, effect free, and the first transfer after the
                                                                release is served
-A swap and a clearing write of IRQ_STATUS in one hclk cycle    Each bit that the swap sets stays set, and a bit that only
-                                                               the write names is cleared
-A swap and an IRQ_ENABLE write in one hclk cycle               Both take effect, and irq follows both one cycle later
+A clearing write of IRQ_STATUS in the setting cycle of a swap  Each bit that the swap sets stays set, DROPPED included, and
+                                                               a bit that only the write names is cleared (section 8.2)
+An IRQ_ENABLE write in the setting cycle of a swap             Both take effect for all three bits, and irq follows both
+                                                               one cycle later
+An IRQ_STATUS read in the setting cycle of a swap              The read returns the bits before the swap sets them, and
+                                                               the next read returns all the bits of that swap
 HOLD and SATURATED                                             SATURATED follows the swap: set at a deferred swap from the
                                                                published buffer, not set for a dropped swap
+HOLD and DROPPED                                               DROPPED follows the swap: set at a swap taken after a drop,
+                                                               deferred or not, never set for a dropped swap
 CLEAR_REQ and IRQ_STATUS                                       No bit is set by a clear pass
+A clear pass between a drop and the next swap taken            The drop stays recorded, and the next swap taken sets
+                                                               DROPPED. The pass itself neither drops nor takes a swap
+                                                               (section 5.3)
+hist_rst_n alone with a drop recorded and not yet reported     The record is cleared and no DROPPED is set for it.
+                                                               IRQ_STATUS keeps the bits that it holds
+hresetn alone with a drop recorded and not yet reported        The record is kept, and the next swap taken sets DROPPED
+                                                               with SWEEP_DONE, unless it comes in the window of section
+                                                               9.2, which loses its bits and clears the record
 hist_rst_n between the frame-end beats of the lanes            Markers lost, and the rasterizer must restart all lanes at
                                                                a frame start
 =============================================================  ==============================================================

@@ -1388,3 +1388,654 @@ Goal                         38.0
 
 The run record Low-Power Block gives the power that sign-off measured, by kind
 and by unit.
+
+
+21. Spare Cells
+---------------
+
+21.1 Targets
+^^^^^^^^^^^^
+
+The block hse_spare is the low-power block of section 20 with spare cells in
+its base layers, and it is the base of release 1.4. The chip holds its wafers
+before Metal1, so a late change of function that the spares can take costs
+metal masks only. Function, clocks, modes and every target of section 20 hold,
+with the power goal lowered to 34.0 mW, about 5% above the 32.21 mW of release
+1.3. The RTL and synthesis are those of release 1.3, and the outline, ports,
+pin positions and pin order are those of the 1.1 final layout.
+
+The spares are placed in groups. Every group holds the same gates and its own
+tie cells, and some groups hold spare flops as well. The plan is kept in
+``spare/spare_plan.toml``, which the insertion stage and the spare check both
+read, and the figures below are those of that file.
+
+21.2 Kinds and Counts
+^^^^^^^^^^^^^^^^^^^^^
+
+ECO 1 took 29 gates (and2 8, nor2b 5, mux2 4, or2 3, nor4 2, and4 2, xor2,
+nor2 and and3), five scan flops and the tree buffers of those flops. Mapped
+onto inverting gates of one stage, as spares must be to serve any function, it
+needs about 19 inverters, 15 two-input NOR, 14 two-input NAND, one three-input
+NAND, four multiplexers and one XOR. The changes that a block of this kind
+meets are a status or enable bit with its read path, a changed decode or
+enable, a register added to a crossing, and repair of hold and setup. Each
+group therefore holds the gates of the following table.
+
+=============  ======================  =====  =====  ==================================================
+Kind           Cell                    Count  Pins   Use
+=============  ======================  =====  =====  ==================================================
+inv            sg13g2_inv_1            2      1      Inversion, constant 1 from the tie net
+nand2          sg13g2_nand2_1          2      2      Decode, AND with an inverter
+nor2           sg13g2_nor2_1           2      2      Enable, OR with an inverter
+nand3          sg13g2_nand3_1          1      3      Three-input decode
+nor3           sg13g2_nor3_1           1      3      Three-input OR
+a21oi          sg13g2_a21oi_1          1      3      Set and hold term of a status bit
+a21o           sg13g2_a21o_1           1      3      AND2 with B1 left on the tie net, AND-OR term
+o21ai          sg13g2_o21ai_1          1      3      OR-AND term, clear of a status bit
+a22oi          sg13g2_a22oi_1          1      4      Bit of a two-way read multiplexer
+xor2           sg13g2_xor2_1           1      2      Toggle and compare
+mux2           sg13g2_mux2_1           1      3      Read select, hold multiplexer of a new register
+buf            sg13g2_buf_1            1      1      Fanout and setup repair
+delay          sg13g2_dlygate4sd3_1    1      1      Hold repair
+diode          sg13g2_antennanp        1      1      Antenna repair of a rerouted net
+=============  ======================  =====  =====  ==================================================
+
+A group thus holds 17 gates with 37 input pins. The tie cells are
+sg13g2_tielo, and each drives at most 8 inputs, the fanout limit of the
+constraints, so a group has five of them. Within the 200 um of section 21.4 a
+change beside the units of section 21.5 reaches about ten groups, which hold
+twice the inverters, NAND and NOR gates that ECO 1 needed.
+
+21.3 Spare Flops
+^^^^^^^^^^^^^^^^
+
+The spare flops are scan flops with reset (sg13g2_sdfrbpq_1, the scan flop of
+the flow), so that a register added by a change shifts and resets like every
+other. They are inserted after the first global placement and before the
+chains are stitched, and the stitch step puts them into the chains and counts
+them in the balance like the registers of the design. They are given in the
+following table.
+
+==========  =====  ========  =====================================  ===============================
+Kind        Count  Clock     Reset, from the reference register     Beside
+==========  =====  ========  =====================================  ===============================
+hist_flop   20     hist_clk  u_result_buf.sweep_done                u_regs 6, u_result_buf 4,
+                                                                    u_sweep_ctrl 2, u_post 2,
+                                                                    u_sweep_pass1 2,
+                                                                    u_sweep_pass2 2, u_cdc 2
+hclk_flop   8      hclk      u_ahb.irq_status (hresetn)             u_ahb 4, u_cdc 4
+==========  =====  ========  =====================================  ===============================
+
+Each flop's CLK pin is on the root net of its clock, so that the tree builder
+gives it a leaf of the free tree like any ungated register. RESET_B is on the
+net that drives RESET_B of the reference register, SCE is on scan_en, and D is
+on a tie net of the group. The hclk flops lie beside the AHB unit and the
+crossing. The stitch step puts every flop of hclk into the one chain that
+already changes clock, behind its lockup latch, so the spares of hclk add no
+second change of clock. With the 28 spares the chains hold 9,377 flops, 1,172
+or 1,173 to a chain.
+
+21.4 Pitch
+^^^^^^^^^^
+
+An ECO net runs from the logic of the change to a spare and back. Its length
+is set by the drive of a _1 cell at the slow corner, with the wire values of the
+flow (the platform's signal wire, 2.07 ohm/um and 0.173 fF/um). The figures
+are derived in the following table from the kit's slow Liberty, at an input
+transition of 0.17 ns.
+
+======================================  ======================================
+Item                                    Value
+======================================  ======================================
+Drive of inv_1, nand2_1, buf_1 (rise)   4.4 kohm
+Drive of nor2_1, a21oi_1 (rise)         9.1 kohm
+Wire delay behind a 4.4 kohm drive      0.80 ps/um with the 5% derate
+Distributed wire delay at 200 um        7 ps
+_1 gate into a 200 um net and one pin   0.28 ns (inv_1) to 0.49 ns (a21oi_1)
+_1 gate into a neighbour's pin          0.10 ns to 0.19 ns
+Output transition into a 200 um net     0.25 ns to 0.51 ns
+======================================  ======================================
+
+The units that changes reach have their worst setup paths at 8.70 ns on the
+read path of the register block (u_regs.rdata, +1.32 ns) and on the result
+read (u_result_buf.rd_data, +1.44 ns), from the near-path script on the 1.3
+hand-off parasitics at the slow corner. Sweep control has +2.23 ns, and the
+crossing and the AHB unit have more than 4 ns. One spare level put into
+u_regs.rdata with a 200 um net on each side costs at most about 0.7 ns, which
+leaves half of the slack for extraction and the change's own logic. An ECO net
+may therefore take 200 um. The groups stand on a pitch of 170 um, so that no
+point of the standard-cell area is farther than 170 um from a group's centre,
+and 30 um are left for legalization. In a trial of the stage on the global
+placement of release 1.3, detailed placement and the clock tree stage moved
+the spares by 1.8 um on average and by 20.5 um at most.
+
+21.5 Placement
+^^^^^^^^^^^^^^
+
+The insertion stage finds the standard-cell area by query: the rows, the
+macros, the hard and soft placement blockages (the keep-out, the macro halos,
+the column gap and the channels kept for clock trunks) and the core. The core
+is cut into squares of about 170 um. In each square the group takes the box of
+100 sites by 4 rows (48.0 x 15.1 um) nearest the square's centre that lies on
+rows and at least 10 um from every macro and blockage, and a square without
+such a box gets no group. Where a point of the rows clear of the macros and
+blockages is then still farther than the pitch from every group, a group is
+added at the free box nearest that point. Beside the register block (u_regs),
+the crossing (u_cdc), the AHB unit (u_ahb) and the sweep and result units
+(u_sweep_ctrl, u_sweep_pass1, u_sweep_pass2, u_result_buf, u_post) the groups
+stand at half the pitch. Each of these units is found by the instance names of its cells,
+and the box of its cells from the 20th to the 80th percentile in x and in y is
+cut into squares of about 85 um. A square gets a group where no other group's
+centre lies within 63.75 um of its box's centre. With the placement of release
+1.3 this gives 109 groups on the pitch and 45 beside the units, 154 in all, and
+the stage fails outside 130 to 180. The stage also fails when a point of the
+rows clear of the macros and blockages lies farther than 200 um from every
+group. The one-row strip between the keep-out and counter macro 1, where no
+group box fits, is only reported, and lies up to 316 um from a group.
+
+No group lies in the keep-out or over a macro. The spare cells have pins and
+obstructions on Metal1 alone, so no spare is on the reserved Metal5 tracks,
+which the stage checks for every spare master. The cells of a group are spread
+evenly over its box, ties among the gates that they serve, and are placed
+(status PLACED) for the detailed placement of stage 3_2, which pads them and
+legalizes them with the rest.
+
+21.6 Connections
+^^^^^^^^^^^^^^^^
+
+Every input of a spare gate is tied low by a tie cell of its group, because the
+kit wants gate inputs on tie cells and not on the rails. The outputs are left
+open. The spare gates, their tie cells and the tie nets are dont_touch, so that
+no repair resizes, buffers or removes them and the splitting of tie cells
+before the clock tree leaves the tie nets whole. The spare flops are not
+dont_touch, because the tree builder must connect their clock pins to its
+leaves. No timing path passes through a spare gate, and the spare flops add
+only their scan shift and reset paths.
+
+21.7 Cost
+^^^^^^^^^
+
+The spares' share of the block is given in the following table, for 154
+groups. The clock power of a spare flop of hist_clk is that of a free register
+of release 1.1 (4.7 uW, section 20.2) and its share of the 1.3 tree above the
+gates (5.27 mW over 2,288 sinks, 2.3 uW), about 7 uW in all. A register of the
+AHB unit at 50 MHz drew 2.0 uW, so a spare of hclk is taken as 3 uW with its
+tree. The spare gates and ties do not switch and draw only their leakage,
+about 0.1 nW each at the typical corner.
+
+============================  ==============  ====================================
+Item                          Value           Basis
+============================  ==============  ====================================
+Cells                         3,416           154 x 22 and 28 flops
+Cell area                     0.0322 mm2      161.5 um2 of gates and 36.3 um2 of
+                                              ties a group, 63.5 um2 a flop
+Padding                       0.0068 mm2      12 padded gates a group and the flops
+Share of cell area            3.4%            0.95 mm2 of cells in release 1.3
+Utilization                   +0.76 points    Core of 4.233 mm2, 53.28% in 1.3
+Power, hist_clk flops         0.14 mW         20 x 7 uW
+Power, hclk flops             0.02 mW         8 x 3 uW
+Power, gates and ties         0.0003 mW       Leakage
+Expected power                32.4 mW         32.21 mW of release 1.3, goal 34.0
+============================  ==============  ====================================
+
+The padding rule holds for the spares as for every cell. The spare flops and
+the gates with five or more pins in the kit's LEF (every gate kind but inv,
+buf, delay and diode) get one free site on each side, and the padding report
+checks them on the final layout. The spare flops are 28 of the 9,377 sinks
+of the two trees and lie among registers of the units beside them, so the tree
+builder balances them with the leaves that it builds anyway and the skew of
+section 16.2 is not expected to change.
+
+21.8 Finding and Claiming
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A spare is named spare_gNNN_KIND_I, where NNN is its group, KIND a kind of
+sections 21.2 and 21.3 and I its index in the group. The tie cells are
+spare_gNNN_tie_I and their nets spare_gNNN_lo_I. The insertion stage lists
+every spare with its master and plan point in ``3_1_spares.cells`` of the build
+folder. A metal change looks up a spare by kind and takes the free one nearest
+the logic that it joins. It moves the inputs that it uses from the tie net to
+logic nets and joins the output to a new net, and every input that it does not
+use stays on the tie net. The database refuses a connection to a dont_touch
+cell or net, so the change first clears dont_touch on the spares and tie nets
+that it edits. Some functions are made from the kinds as in the following
+table.
+
+=============================  ================================================
+Function                       Spares
+=============================  ================================================
+AND2                           a21o with B1 on the tie net
+OR2                            nor2 and inv
+AND-OR of two bits             a22oi and inv
+Constant 1                     inv with its input on the tie net
+Register with enable           mux2 and hist_flop or hclk_flop
+=============================  ================================================
+
+A spare is claimed once any of its inputs (D for a flop) is on a net other
+than a tie net of its group, and a tie cell is claimed once it drives a pin
+outside its group. The spare check (``make spare-check``) reads the plan and
+the list and counts the spares of the final DEF by kind, claimed and free. It
+fails on a spare that is missing, that has another master, or that lies more
+than 30 um from its plan point. Given the DEF of the base layout, as for a
+metal-only change, it also fails on a spare whose place, orientation or master
+differs from the base. It fails when it cannot run.
+
+22. ECO 2, Dropped-Swap Flag
+----------------------------
+
+22.1 Change
+^^^^^^^^^^^
+
+Firmware that holds the result buffers with CTRL.HOLD while it reads them
+cannot tell that the results of a frame were dropped, because a dropped swap
+raises no bit (Interface Specification, section 5.2). Release 1.4 therefore
+adds bit 2 of IRQ_STATUS and IRQ_ENABLE, DROPPED. It is set in the same hclk
+cycle as the SWEEP_DONE of a swap that is taken after one or more deferred
+swaps were dropped since the previous swap taken, or since the hist reset when
+none was taken. irq becomes the OR of the three enabled status bits, and
+hrdata[2] reads bit 2 of both registers. Bit 2 follows bits 0 and 1 in reset,
+in a clearing write and under HOLD. Sections 1, 5.2, 5.3, 7.1, 8.2, 9.1, 9.2
+and 10 of the Interface Specification give the function. The change is made in
+the metal layers of the spare base of section 21, whose function is that of
+release 1.3. Its RTL change is a patch in ``eco/eco2`` that make applies after
+the low-power patch, and the RTL and scripts of release 1.3 are kept.
+
+The added registers are given in the following table.
+
+==============================  ========  ==============================================================
+Register                        Clock     Function
+==============================  ========  ==============================================================
+u_result_buf.drop_seen          hist_clk  Drop record. Set when a deferred swap is dropped (swap_drop),
+                                          cleared when a swap is taken (swap_now)
+u_result_buf.sweep_dropped      hist_clk  Takes drop_seen in every cycle, so in the sweep_done cycle it
+                                          holds the record as it stood when the swap was taken
+u_cdc.held_dropped              hist_clk  Takes sweep_dropped in every sweep_done cycle, as
+                                          held_saturated does, without a reset
+u_ahb.dropped_status            hclk      IRQ_STATUS[2], set by dropped_set, the AND of the sweep-done
+                                          pulse and held_dropped, and cleared by a write of 1 in a cycle
+                                          without a set
+u_ahb.dropped_enable            hclk      IRQ_ENABLE[2], written with bits 0 and 1
+==============================  ========  ==============================================================
+
+The units gain the ports of the following table. sweep_dropped_hclk carries
+held_dropped into the hclk unit under the name that the hclk side uses, as
+sweep_saturated_hclk carries held_saturated. It is a hist_clk register that
+changes only at the end of a sweep_done cycle, and hclk reads it only with
+sweep_done_hclk.
+
+============  ==================  ===  ========  ===================================================
+Unit          Port                Dir  Clock     Function
+============  ==================  ===  ========  ===================================================
+u_result_buf  sweep_dropped       out  hist_clk  Drop record of the swap in the sweep_done cycle
+u_cdc         sweep_dropped       in   hist_clk  From u_result_buf
+u_cdc         sweep_dropped_hclk  out  hist_clk  held_dropped, read in hclk only with sweep_done_hclk
+u_ahb         sweep_dropped_hclk  in   hist_clk  From u_cdc, into the AND of dropped_set alone
+============  ==================  ===  ========  ===================================================
+
+The record is set and cleared by two events that never fall in one cycle.
+swap_now needs either last_write or a pending swap in a cycle without a result
+write, and swap_drop needs a pending swap in a cycle with a result write. A
+pending swap and last_write never meet, because swap_pending is set only by a
+completing write and the next sweep writes its first word, which drops the
+pending swap, before its own last_write. The result buffer already asserts
+that last_write comes without swap_pending (single_pending_swap), and a new
+assertion holds that swap_now and swap_drop never meet (drop_apart_from_swap),
+so the record needs no priority between its set and its clear.
+
+sweep_done is registered one hist_clk cycle after swap_now. held_dropped loads
+sweep_dropped in every sweep_done cycle, so it loads at the edge that ends that
+cycle, the edge at which the toggle flips. sweep_dropped is the same one-cycle
+delay of drop_seen, so at that edge held_dropped takes the record as it stood
+in the swap_now cycle, before the swap cleared it. A swap taken when HOLD
+clears thus reports the drops before it, and the swap at the end of a sweep
+whose first word dropped a buffer reports that drop. An enable of swap_now on
+sweep_dropped would give the same value at that edge and could not be seen at
+any port, so it is left out. The record is cleared at the edge at which the
+swap is taken, whether or not its SWEEP_DONE reaches IRQ_STATUS. While hresetn
+holds the hist half of the crossing in reset, a swap still loads held_dropped
+but cannot flip the toggle. No hclk sample takes that value, because the host
+half leaves reset with done_seen and the synchronized toggle both at 0 and no
+pulse follows until the next flip, which loads held_dropped again.
+
+In u_ahb, dropped_status is written as irq_status and saturated_status are.
+dropped_set sets it, and a write to IRQ_STATUS with hwdata[2] at 1 clears it
+only in a cycle without a set. dropped_set is one two-input AND of
+sweep_done_hclk and held_dropped, and only its output feeds the rest of the
+logic of dropped_status. held_dropped changes at any phase of hclk while the
+pulse is 0, and the AND holds its output at 0 then, so the change cannot reach
+the register's input as a glitch. The metal change must keep that single gate,
+because a multiplexer with held_dropped on its select, or a gate that takes
+held_dropped with other terms, can pass a glitch near an hclk edge. The gate
+also keeps the unknown start value of held_dropped in a four-state simulation
+away from dropped_status. dropped_enable is loaded with the other two enables
+by a write to IRQ_ENABLE. irq is the registered OR of the three enabled bits,
+and a read returns bit 2 of either register on hrdata[2].
+
+No register of the change is behind a clock gate. The swap and hold registers
+of the result buffer, the crossing and the AHB unit are on the free clock in
+release 1.3 (section 20.3), and each new register is a single bit with its own
+load condition, below the eight registers for which a group gets a gate. Each
+new register that holds its value does so through its own logic (the set and
+clear terms of drop_seen and dropped_status, a hold multiplexer for
+held_dropped and dropped_enable), no gate enable changes and no gated group
+gains a register. drop_seen, sweep_dropped and held_dropped are on the free
+hist_clk tree, and dropped_status and dropped_enable on the hclk tree.
+
+drop_seen and sweep_dropped are reset by the hist reset (hist_rst_sync_n) with
+the swap state of the result buffer, and hresetn does not reset them.
+dropped_status and dropped_enable are reset by hresetn directly, as irq_status
+is. The reset of the host half of the crossing must not be used for them,
+because hist_rst_n asserts it too. held_dropped has no reset, like
+held_saturated. Every new register with a reset value is on a free clock, so a
+two-state simulation that starts with the reset low loads the reset value at
+each clock edge in reset, and no gate has to open in reset. held_dropped starts
+unknown in a four-state simulation and is read only with the pulse of a flip
+that loaded it, so no control output is unknown after reset. The reset of
+sweep_dropped cannot be seen at a port, since the register follows drop_seen,
+and it is kept so that the register starts known.
+
+The five registers are scan flops (sg13g2_sdfrbpq_1) and shift in the chains
+like every register. In the metal change they are spare flops of the base,
+which are stitched and counted in the chain balance already, so the chains keep
+their length and order and no lockup latch is added. The three hist_clk
+registers take spares of hist_clk and the two hclk registers spares of hclk,
+each clocked from a free leaf of its domain. The RESET_B pin of the spare that
+becomes held_dropped is moved to a constant 1. That spare must not be the last
+flop of its chain, because its scan_out would then stay unknown in the
+four-state reset simulation until the first swap. Scan adds no control of its
+own, because scan_en selects the scan input of every flop in shift.
+
+22.2 Crossing
+^^^^^^^^^^^^^
+
+held_dropped crosses to hclk as data that the sweep-done toggle qualifies, as
+held_saturated does (section 18.2). It has no synchronizer of its own, because
+one would let DROPPED be set a cycle before or after the SWEEP_DONE of its
+swap. The crossing adds no unsynchronized path, and the crossing check of
+sign-off lists u_cdc.held_dropped as a qualified crossing, which changes only
+at the end of a sweep_done cycle and is sampled only with sweep_done_hclk.
+
+held_dropped, held_saturated and done_toggle load at the same hist_clk edge,
+the one that ends the sweep_done cycle, one hist_clk cycle after the swap edge.
+hclk samples held_dropped only at the edge that ends a cycle of
+sweep_done_hclk, after the toggle has passed the two flops of u_done_sync and
+been compared with done_seen. That edge, at which the three status bits are
+set, is the third or fourth rising edge of hclk after the swap edge, or the
+fifth when the first synchronizer flop resolves late or the toggle path delay
+carries the flip past an hclk edge. At the nominal clocks the third or fourth
+edge comes 48.7 to 68.7 ns after the swap edge and at least 40 ns after the
+flip. The testbench measured the third and the fourth edge, 51.9 to 68.7 ns
+after the swap edge, over 15 sets at drifting phases polled at every hclk edge.
+Eleven of them carried DROPPED and ten all three bits, which were set at the
+same edge each time. held_dropped is loaded once per swap taken, and the loads
+are at least 63 hist_clk cycles (548 ns) apart for the reason that section 18.2
+gives, so the flag is stable from well before the sampling edge until well
+after it, also at the fifth edge.
+
+The path from held_dropped through dropped_set is bounded by the existing
+set_max_delay of 8.70 ns from hist_clk to hclk, which ignores clock latency,
+and its hold check is false, as for every crossing of the block. No constraint
+is added. The bound lies well inside the 40 ns from the flip to the earliest
+sampling edge. In shift both clocks run in phase from their ports, and the path
+is timed as a synchronous one, like that of held_saturated.
+
+held_dropped has no reset, so no reset can change it while hclk samples it,
+and each flip loads it at the edge of the flip. The first sample after any
+reset therefore reads the flag of the swap that flipped the toggle. Either
+reset clears done_toggle and the synchronizer of the host half, so a reset
+between the flip and the sampling edge loses the pulse, and the SWEEP_DONE,
+SATURATED and DROPPED of that swap are lost together. A hist_rst_n that
+asserts in the sampling cycle cuts the pulse at an unknown point of that
+cycle, so each of the three status bits may be set or not (Interface
+Specification, section 9.1). hresetn resets the three status registers
+themselves and holds them at 0 for the whole reset, so after hresetn they read
+0 whatever the phase. The hist reset clears drop_seen and sweep_dropped with
+the pending swap, so no record outlives a hist reset.
+
+hist_rst_n asserted alone also clears done_synced and done_seen without a
+clock. When the toggle has flipped an odd number of times since the crossing
+was last reset, both flops hold 1 and clear at slightly different moments, so
+sweep_done_hclk can be a runt pulse while no swap is in flight. An hclk edge
+within the runt can set any of the three status bits, SATURATED and DROPPED
+from the held flags of an earlier swap, or leave a status register and irq
+unsettled for one hclk cycle. Bits 0 and 1 have had this hazard since releases
+1.0 and 1.1. ECO 2 keeps it, because taking the set terms from a register
+reset with the host half would change the set path and the latency of bits 0
+and 1, which a metal change on the 1.3 function should not do. Section 9.1 of
+the Interface Specification states it. Zero-delay simulation cannot show the
+runt, and no timing simulation with SDF is run.
+
+hresetn releases the hist half of the crossing through host_reset_q and a
+reset synchronizer of hist_clk. host_reset_q takes hresetn at the first hclk
+edge that samples it at 1 (R1), and the synchronizer releases the hist half at
+the second hist_clk edge after R1, or at the third when its first flop
+resolves late. The toggle can flip only at the edge after that release, which
+is the flip of a swap taken at the release edge or later. A swap taken while
+hresetn is asserted, or at a hist_clk edge up to one hist_clk cycle after R1,
+therefore sets none of SWEEP_DONE, SATURATED and DROPPED. A swap taken at the
+next hist_clk edge sets all the bits that it carries, or none when the
+synchronizer resolves late, and a later swap sets all of them. While hresetn
+holds the hist half in reset, a swap still loads held_dropped and clears the
+record, which is the loss that the Interface Specification gives in section
+9.2. The testbench lost every bit of a swap taken 7.7 ns after R1 and saw all
+three set for one taken 14.9 ns after it, at 8.70 ns.
+
+22.3 Cases
+^^^^^^^^^^
+
+The cases in which two requests meet are given in the following table, with the
+outcome at the registers and the behaviour of the registers that gives it.
+HOLD is cleared in the first hist_clk cycle in which ctrl_hold is 0, which
+follows the edge at which the CTRL write takes effect (Interface
+Specification, section 7.5). W is the cycle of the next sweep's first result
+write after a completed back buffer is deferred. The setting cycle of a swap is
+the hclk cycle that ends at the edge at which its bits are set, and an access
+meets the set when its data phase is that cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 37 37
+
+   * - Case
+     - Outcome
+     - Register behaviour
+   * - HOLD cleared in a cycle before W, with a swap pending
+     - The deferred swap is taken in that cycle. It sets SWEEP_DONE, SATURATED
+       from the buffer that it publishes, and DROPPED when a drop is recorded.
+       The next swap taken sets DROPPED only after a new drop.
+     - swap_now is 1 (ctrl_hold 0, swap_pending 1, write_valid 0).
+       sweep_dropped takes drop_seen, which clears at that edge, and
+       held_dropped loads it with the flip one cycle later. In W swap_pending
+       is 0, so swap_drop is 0.
+   * - HOLD cleared in W (a drop in the cycle in which HOLD is cleared)
+     - The result write wins. The swap is dropped and sets no bit. The sweep
+       being written completes, and if HOLD is still 0 its swap sets
+       SWEEP_DONE and DROPPED.
+     - write_valid is 1, so swap_now is 0 and swap_drop sets drop_seen. At the
+       last write swap_now is 1 with drop_seen at 1. HOLD cleared later in
+       that sweep gives the same outcome, since no swap is then pending.
+   * - HOLD cleared at the edge that ends W
+     - As HOLD cleared in W.
+     - ctrl_hold is still 1 in W, so swap_drop is 1 and swap_now is 0.
+   * - HOLD kept at 1 over several drops, then cleared before the next W
+     - One swap is taken. It sets SWEEP_DONE, SATURATED from its own buffer,
+       and one DROPPED for all the drops.
+     - drop_seen stays 1 over further drops and completions. A completion with
+       HOLD at 1 sets swap_pending and leaves swap_now at 0.
+   * - A clear pass between a drop and the next swap taken
+     - The drop stays recorded, and the next swap taken sets DROPPED. The clear
+       pass writes no result word, so it neither drops nor takes a swap. HOLD
+       cleared during the pass takes the pending swap at once, as at any time,
+       and a sweep that runs before the pass can drop a pending swap.
+     - swap_drop stays 0 during the pass. swap_now is 1 only if HOLD is
+       cleared during it, with swap_pending 1 and write_valid 0. drop_seen
+       holds.
+   * - A drop and a swap taken in one cycle
+     - Cannot meet.
+     - swap_now needs last_write or write_valid at 0, swap_drop needs
+       swap_pending and write_valid, and last_write comes without
+       swap_pending. Both facts are asserted.
+   * - A write of 1 to IRQ_STATUS[2] in the setting cycle of a swap that
+       carries DROPPED
+     - DROPPED stays 1, as do the other bits of the swap. A bit that only the
+       write names is cleared.
+     - dropped_set takes precedence over the clear term of dropped_status
+       (status_write and hwdata[2]).
+   * - A write of 1 to IRQ_STATUS[2] in the setting cycle of a swap without a
+       drop
+     - DROPPED is cleared, and SWEEP_DONE is set.
+     - held_dropped is 0, so dropped_set is 0 and the clear applies.
+   * - An IRQ_ENABLE write in the setting cycle
+     - Both take effect at the edge that ends it, and irq at the next edge is
+       the OR of the new bits and the new enables.
+     - dropped_status and dropped_enable load at the same edge, and irq is
+       registered from their outputs.
+   * - An IRQ_STATUS read in the setting cycle
+     - The read returns the bits before the set, and the next read returns all
+       the bits of that swap.
+     - The read returns the outputs of the registers in the data phase, and
+       the three bits load at one edge.
+   * - hist_rst_n alone with a drop recorded and not yet reported
+     - The record is cleared with the pending swap, HOLD and the result
+       buffers. The first swap after the init pass sets DROPPED only for a drop
+       after the release. IRQ_STATUS, IRQ_ENABLE and irq are kept, a DROPPED
+       already set included. A drop in the cycle in which the reset asserts is
+       lost with it.
+     - drop_seen, sweep_dropped and swap_pending are reset by hist_rst_sync_n,
+       which asserts without a clock. dropped_status and dropped_enable are
+       reset by hresetn only.
+   * - hresetn alone with a drop recorded and not yet reported
+     - The record is kept, and IRQ_STATUS, IRQ_ENABLE and irq are 0. A swap
+       taken while hresetn is asserted, or up to one hist_clk cycle after the
+       first hclk edge that samples it at 1, sets none of the three bits. One
+       taken at the next hist_clk edge sets all the bits that it carries or
+       none, and a later one sets all of them. In every case the swap clears
+       the record, so a drop reported by a lost swap is not reported again.
+     - drop_seen has no hresetn term, and swap_now clears it at any swap.
+       done_toggle is reset while the hist half is, so a swap in that time
+       loads held_dropped without a flip.
+   * - Either reset between a swap that carries DROPPED and the setting edge
+     - SWEEP_DONE, SATURATED and DROPPED of that swap are lost together. A
+       hist_rst_n in the setting cycle may leave each of the three bits set or
+       not. After hresetn in the setting cycle the three bits read 0.
+     - Either reset clears done_toggle and u_done_sync. held_dropped keeps its
+       value until the next flip loads it. hresetn resets the three status
+       registers directly.
+   * - Both resets together with a drop recorded
+     - The effects of both. The record and the interrupt registers are
+       cleared.
+     - As for each reset alone.
+   * - A dropped frame with a saturated slot
+     - Its SATURATED is not reported. The next swap taken sets SATURATED from
+       its own buffer only, and DROPPED.
+     - sweep_saturated is loaded at each completing write (section 18.1),
+       apart from the drop record.
+   * - Frames with CTRL.ENABLE at 0
+     - Their sweeps still write result words, so drops and DROPPED are as in
+       any other frame.
+     - The result buffer does not read the frame enable.
+
+22.4 ECO Plan
+^^^^^^^^^^^^^
+
+ECO 2 is a metal-only change on the routed spare base of section 21
+(``build/spare/6_final.odb``). The script ``eco/eco2/eco2.tcl`` builds the new
+logic from spare cells and the pins of existing cells, and adds, removes,
+moves or resizes no cell. The nets of the base that the change reads were
+named freely by synthesis, so the script finds each of them from the pins of a
+named register or port and the kinds of the cells on the way, and it stops
+where the netlist has another shape. The logic of the following table is that
+of the patched RTL, gate by gate. The nets that it reads are swap_now (the D
+net of u_result_buf.sweep_done), !write_valid (the A2 input of the a21oi that
+feeds it), swap_pending, the D and Q nets of u_cdc.done_toggle, whose XOR is
+sweep_done next to the crossing, and, in the AHB unit, the decode of bits 0 and
+1: the status write, the enable write and its complement, the sweep-done
+pulse, the two address selects and the local read select.
+
+===========================  ===================================================  =========================
+Function                     Logic                                                Spares
+===========================  ===================================================  =========================
+swap_drop                    nor2(inv(swap_pending), !write_valid)                inv, nor2
+drop_seen next state         a21o(drop_seen, inv(swap_now), swap_drop), the       inv, a21o
+                             set first as in the RTL
+u_result_buf.drop_seen       D from its next state, hist reset                    hist_flop
+u_result_buf.sweep_dropped   D from drop_seen, hist reset                         hist_flop
+sweep_done at the crossing   xor2 of done_toggle's D and Q                        xor2
+u_cdc.held_dropped           mux2(held_dropped, sweep_dropped, sweep_done),       mux2, hist_flop, inv
+                             RESET_B on a constant 1
+u_ahb.dropped_status         inv(a22oi(nand2(hwdata[2], status write),            nand2, a22oi, inv,
+                             dropped_status, pulse, held_dropped)), hresetn       hclk_flop
+u_ahb.dropped_enable         inv(a22oi(enable write n, dropped_enable,            a22oi, inv, hclk_flop
+                             enable write, hwdata[2])), hresetn
+irq                          a21o(dropped_status, dropped_enable, old D net)      a21o
+                             in front of the D pin of u_ahb.irq
+hrdata[2]                    a21o(local read, inv(a22oi(status, status select,    a22oi, inv, a21o
+                             enable, enable select)), old net) in front of the
+                             port buffer
+===========================  ===================================================  =========================
+
+The script takes for each function the free spare of the kind nearest the
+mean of the cells that drive its inputs, and for a flop the one nearest the
+register whose neighbour it becomes. It skips a spare whose nets would have to
+leave the layers that change, and a flop that ends a scan chain, so that no
+scan output follows the flop without a reset (design review, finding D11). The claims of the run of record are given in ``build/eco2/reports/eco2.rpt``
+and in the run record of ECO 2. The 21 spares are 16 gates (6 inv, 3 a22oi,
+3 a21o, nor2, nand2, xor2 and mux2, the inv of the constant among them) and
+five flops, from eight groups beside the result buffer, the crossing and the
+AHB unit, at most 155 um from the logic that they join. A spare that the
+router finds shut in by held wires is listed in ``eco/eco2/spare_exclude.txt``
+with the router's message, and the script leaves it for the next of its kind.
+
+The flops take the instance names that synthesis of the patched RTL gives
+their registers, because equivalence and the crossing check of sign-off pair
+registers by name. A name is drawn on no mask, and the frozen check of
+sign-off compares the cells by master and place.
+
+The flops keep their clock, reset and scan as the base stitched them. The
+three of hist_clk are on free leaves of the hist_clk tree, and drop_seen and
+sweep_dropped keep the hist reset of the result buffer. The RESET_B pin of the
+flop that becomes held_dropped moves from its reset net to a spare inverter
+whose input stays on its tie net, since held_dropped has no reset (section
+22.2). The two of hclk are on leaves of the hclk tree with the reset of
+irq_status, which is hresetn. Every spare flop shifts in its chain as before,
+so the chains keep their length and order.
+
+The nets whose pins change are the 16 outputs of the spare gates, the Q nets
+of the five flops, which gain loads beside the chain, 16 nets of the base that
+the logic reads or that lose a pin (the D net of irq, the input of the
+hrdata[2] buffer and the reset net of the held_dropped flop among them) and 16
+tie nets that lose inputs, 53 in all. Each loses its wires
+and is routed again with every other net held (``eco/metal_route.tcl``), and
+the goal of ``signoff/hse_eco2.toml`` is twice that, 100.
+
+The masks are given by the wires of the nets that change. A first run with the
+plan limited to Metal1 to Metal3 stopped, because four nets that the change
+must read run on Metal4 and Metal5 in the base: !write_valid (Metal4 and
+Metal5), swap_now, swap_pending and the buffered hwdata[2] (Metal4). The
+router routes a net whole, so a new load on such a net moves its wires on
+those layers too, and no fewer masks will do for a change that reads these
+signals. The route may use the layers from Metal2 to Metal5, with Metal1 for
+pin access only, and it reaches every pin with Via1 from Metal2, so Metal1
+keeps every shape. Eight masks change, Via1 to Metal5, and Metal1, TopVia1,
+TopMetal1, TopVia2 and TopMetal2 stay, as do all layers below Metal1. The
+sign-off configuration holds the base layers and those five metal and via
+layers against the base's final DEF, and the report of section 22.5 lists the
+GDS layers that differ.
+
+The new paths are short against the period. The longest of the change's own
+nets is about 360 um, and !write_valid, which reaches the result macros' write
+enables, is 800 um as before. The hist_clk logic is two levels between
+registers with 8.70 ns, and the hclk logic two to three levels with 20 ns. The setup and hold slack of every mode and corner
+are therefore expected to stay those of the base, within the spread of
+extraction, and the timing of the start database and of the final layout are
+both written to the stage's report.
+
+22.5 Masks
+^^^^^^^^^^
+
+``make mask-report`` compares the GDS of the base and of ECO 2 layer by layer
+and lists the layers that differ, which are the masks that the chip orders
+again. Cells of equal content are matched first, and the exclusive OR of each
+layer is computed where anything is left unmatched, so the comparison is
+exact. It fails when a layer outside Via1 to Metal5 differs, or when it
+cannot run.
