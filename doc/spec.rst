@@ -2006,7 +2006,10 @@ the logic reads or that lose a pin (the D net of irq, the input of the
 hrdata[2] buffer and the reset net of the held_dropped flop among them) and 16
 tie nets that lose inputs, 53 in all. Each loses its wires
 and is routed again with every other net held (``eco/metal_route.tcl``), and
-the goal of ``signoff/hse_eco2.toml`` is twice that, 100.
+the goal of ``signoff/hse_eco2.toml`` is twice that, 100. Its goals allow no
+cell moved or resized. The figures of added and removed cells pair cells by
+name, so the five renamed flops count in both, and their goals are 5, while
+the base_layers rule holds every cell to the master and place of the base.
 
 The masks are given by the wires of the nets that change. A first run with the
 plan limited to Metal1 to Metal3 stopped, because four nets that the change
