@@ -1612,13 +1612,17 @@ Register with enable           mux2 and hist_flop or hclk_flop
 =============================  ================================================
 
 A spare is claimed once any of its inputs (D for a flop) is on a net other
-than a tie net of its group, and a tie cell is claimed once it drives a pin
-outside its group. The spare check (``make spare-check``) reads the plan and
-the list and counts the spares of the final DEF by kind, claimed and free. It
-fails on a spare that is missing, that has another master, or that lies more
-than 30 um from its plan point. Given the DEF of the base layout, as for a
-metal-only change, it also fails on a spare whose place, orientation or master
-differs from the base. It fails when it cannot run.
+than a tie net of its group, or once the output of a spare gate drives a net,
+as that of an inverter giving a constant 1 does. A tie cell is claimed once it
+drives a pin outside its group. The spare check (``make spare-check``) reads
+the plan and the list and counts the spares of the final DEF by kind, claimed
+and free. It fails on a spare that is missing, that has another master, or
+that lies more than 30 um from its plan point. Given the DEF of the base
+layout, as for a metal-only change, it also fails on a spare whose place,
+orientation or master differs from the base. A change may give a spare flop
+the name of the register that it becomes, and against the base the check then
+finds it as the one cell of that master, place and orientation, and counts it
+as claimed. It fails when it cannot run.
 
 22. ECO 2, Dropped-Swap Flag
 ----------------------------

@@ -109,7 +109,12 @@ $(BUILD)/3_1_gpl.odb: $(BUILD)/3_1_gpl.sha
 	@if grep -E '\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(LOGS)/3_1_gpl.log; then \
 	    rm -f $@; echo "stage 3_1_gpl failed: a constraint matches nothing"; exit 1; fi
 
-$(BUILD)/3_1_stitch.sha: $(BUILD)/3_1_gpl.odb flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_COMMON) FORCE
+# A variant may insert cells between global placement and the stitch, and
+# names the stage that the stitch starts from
+STITCH_START ?= 3_1_gpl
+export STITCH_START
+
+$(BUILD)/3_1_stitch.sha: $(BUILD)/$(STITCH_START).odb flow/scan_stitch.tcl flow/scan_trace.tcl $(STAGE_COMMON) FORCE
 	$(content_stamp)
 
 $(BUILD)/3_1_stitch.odb: $(BUILD)/3_1_stitch.sha

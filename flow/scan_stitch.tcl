@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/scan_trace.tcl
 
-load_stage 3_1_gpl
+load_stage $::env(STITCH_START)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 
