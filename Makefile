@@ -112,6 +112,11 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include eco/eco1/eco1.mk
 -include grade/hse_125.mk
 -include lowpower/hse_lp.mk
+-include spare/hse_spare.mk
+-include eco/metal_route.mk
+-include eco/eco2/eco2.mk
+-include scripts/masks.mk
+-include flow/signoff.mk
 
 # Detailed placement is the last stage that CI runs
 PLACE_DEF  ?= $(BUILD)/3_2_dpl.def

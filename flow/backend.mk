@@ -149,24 +149,6 @@ signoff-hse: final
 	$(MAKE) reports || status=1; \
 	exit $$status
 
-# The releases are the 1.0 layout, its ECO (1.1), the 125 MHz grade (1.2) and
-# the low-power block (1.3), each signed off whatever the others' verdicts.
-# The four layouts are built first. The grade is signed off beside the other
-# three, which run in turn, and its output follows theirs.
-SIGNOFF_GRADE_LOG = build/signoff_hse125.log
-
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory -j 3 eco1 hse125-handoff hselp-handoff || status=1; \
-	mkdir -p $(dir $(SIGNOFF_GRADE_LOG)); \
-	$(MAKE) --no-print-directory signoff-hse125 > $(SIGNOFF_GRADE_LOG) 2>&1 & grade=$$!; \
-	$(MAKE) --no-print-directory signoff-hse || status=1; \
-	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
-	$(MAKE) --no-print-directory signoff-hselp || status=1; \
-	wait $$grade || status=1; \
-	cat $(SIGNOFF_GRADE_LOG); \
-	exit $$status
-
 signoff-quick: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only slack,electrical --out build/signoff/quick
 
@@ -191,4 +173,4 @@ route: $(BUILD)/5_2_drt.odb
 eco:   $(BUILD)/5_3_eco.odb
 final: $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds $(BUILD)/final.png
 
-.PHONY: cts grt route eco final signoff signoff-hse signoff-quick drc-extra
+.PHONY: cts grt route eco final signoff-hse signoff-quick drc-extra

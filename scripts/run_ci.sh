@@ -10,7 +10,7 @@ results=build/ci/results
 rm -rf "$results"
 mkdir -p "$results"
 
-# Each step leaves its verdict in a file of its own, since the three lanes
+# Each step leaves its verdict in a file of its own, since the lanes
 # below run as separate processes
 step() {
     local name="$1"
@@ -50,10 +50,19 @@ lowpower_step() {
     make hselp-src && signoff run signoff/hse_lp.toml -j 8 --out "$1" "${@:2}"
 }
 
+# The spare-cell base has the sources of the low-power block, and ECO 2 its
+# own patches on top
+spare_step() {
+    make hselp-src && signoff run signoff/hse_spare.toml -j 8 --out "$1" "${@:2}"
+}
+eco2_step() {
+    make eco2-src && signoff run signoff/hse_eco2.toml -j 8 --out "$1" "${@:2}"
+}
+
 # ---- Sources -----------------------------------------------------------------
 
 # The patched copies are made once, before the lanes that read them
-step sources      make eco1-src hse125-src hselp-src
+step sources      make eco1-src hse125-src hselp-src eco2-src
 
 # ---- Specification side ------------------------------------------------------
 
@@ -93,13 +102,23 @@ lowpower_lane() {
     step lowpower_flow make hselp-place
 }
 
+# ---- Spare-cell base and ECO 2 -----------------------------------------------
+spare_lane() {
+    step spare_function spare_step build/ci/spare_function --only lock,design,bench,coverage,mutants
+    step eco2_function eco2_step build/ci/eco2_function --only lock,design,bench,coverage,mutants
+    step spare_flow   make spare-place
+    step spare_check_selftest make selftest-spare-check SPARE_CHECK_DEF=build/spare/3_2_dpl.def
+}
+
 function_lane &
 function_pid=$!
 layout_lane &
 layout_pid=$!
 lowpower_lane &
 lowpower_pid=$!
-wait "$function_pid" "$layout_pid" "$lowpower_pid"
+spare_lane &
+spare_pid=$!
+wait "$function_pid" "$layout_pid" "$lowpower_pid" "$spare_pid"
 
 # ---- Summary -----------------------------------------------------------------
 
@@ -109,7 +128,7 @@ echo
 for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
             flow equiv early floorplan floorplan_selftest grade_flow \
             lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
-            lowpower_flow; do
+            lowpower_flow spare_function eco2_function spare_flow spare_check_selftest; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
