@@ -196,3 +196,25 @@ eco2-mutants-selftest: $(ECO2_SRC)/design.json $(ECO2_MUTANTS)
 	    $(ECO2_DIR)/mutants.sh $(ECO2_MUTANT_WORK)/selftest/mutants.txt $(ECO2_SRC) $(ECO2_MUTANT_WORK)/selftest/runs
 
 .PHONY: eco2-mutant-bench eco2-mutants eco2-mutants-selftest
+
+# ---- Paths of the change -----------------------------------------------------
+
+# The new registers and outputs at slow setup and fast hold, with the hand-off
+# parasitics of the layout as it stands
+ECO2_HANDOFF = $(ECO2)/handoff
+
+eco2-paths:
+	@for input in $(ECO2)/final.v $(ECO2_HANDOFF)/hse_slow_1p08V_125C.spef $(ECO2_HANDOFF)/hse_fast_1p32V_m40C.spef; do \
+	    test -f $$input || { echo "CANNOT RUN: $$input is missing"; exit 2; }; \
+	done
+	@mkdir -p $(ECO2)/reports
+	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_setup.rpt env ECO_PATH_CHECK=setup \
+	    TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=slow_1p08V_125C \
+	    TIMING_NETLIST=$(ECO2)/final.v TIMING_SPEF=$(ECO2_HANDOFF)/hse_slow_1p08V_125C.spef \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) $(ECO2_DIR)/eco2_paths.tcl
+	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_hold.rpt env ECO_PATH_CHECK=hold \
+	    TIMING_LIBS='$(LIB_FAST) $(MACRO_LIBS_FAST)' TIMING_CORNER=fast_1p32V_m40C \
+	    TIMING_NETLIST=$(ECO2)/final.v TIMING_SPEF=$(ECO2_HANDOFF)/hse_fast_1p32V_m40C.spef \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) $(ECO2_DIR)/eco2_paths.tcl
+
+.PHONY: eco2-paths

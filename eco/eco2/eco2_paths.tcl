@@ -1,0 +1,41 @@
+# ------------------------------------------------------------------------------
+# eco2_paths.tcl
+# Worst paths into the logic of ECO 2
+# ------------------------------------------------------------------------------
+
+source scripts/timing_load.tcl
+
+# The registers of the change, the irq register behind its new AND-OR, and
+# the hrdata[2] port behind its new AND-OR
+set ends {}
+foreach name {u_result_buf.drop_seen u_result_buf.sweep_dropped u_cdc.held_dropped
+              u_ahb.dropped_status u_ahb.dropped_enable u_ahb.irq} {
+    set cells [get_cells -quiet "${name}\$*"]
+    if {[llength $cells] != 1} {
+        puts "CANNOT RUN: register $name is not in $::env(TIMING_NETLIST)"
+        exit 2
+    }
+    lappend ends [get_pins -of_objects $cells -filter "name == D"]
+}
+lappend ends [get_ports hrdata[2]]
+
+set delay [expr {$::env(ECO_PATH_CHECK) eq "setup" ? "max" : "min"}]
+set worst ""
+foreach end $ends {
+    set path [lindex [find_timing_paths -to $end -path_delay $delay -group_path_count 1] 0]
+    if {$path eq ""} {
+        puts "CANNOT RUN: no $::env(ECO_PATH_CHECK) path ends at [get_full_name $end]"
+        exit 2
+    }
+    set slack [get_property $path slack]
+    puts [format "%-40s %-36s %8.3f" [get_full_name $end] [get_full_name [get_property $path startpoint]] $slack]
+    if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack [get_full_name $end]]
+    }
+}
+report_checks -to [lindex $ends 0] -path_delay $delay -format full_clock_expanded
+if {[lindex $worst 0] < 0} {
+    puts "RESULT ECO 2 paths: FAIL, worst $::env(ECO_PATH_CHECK) slack [lindex $worst 0] ns at [lindex $worst 1]"
+    exit 1
+}
+puts [format "RESULT ECO 2 paths: passed, worst %s slack %.3f ns at %s" $::env(ECO_PATH_CHECK) {*}$worst]
