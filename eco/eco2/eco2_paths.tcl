@@ -30,12 +30,12 @@ foreach end $ends {
     set slack [get_property $path slack]
     puts [format "%-40s %-36s %8.3f" [get_full_name $end] [get_full_name [get_property $path startpoint]] $slack]
     if {$worst eq "" || $slack < [lindex $worst 0]} {
-        set worst [list $slack [get_full_name $end]]
+        set worst [list $slack [get_full_name $end] $end]
     }
 }
-report_checks -to [lindex $ends 0] -path_delay $delay -format full_clock_expanded
+report_checks -to [lindex $worst 2] -path_delay $delay -format full_clock_expanded
 if {[lindex $worst 0] < 0} {
     puts "RESULT ECO 2 paths: FAIL, worst $::env(ECO_PATH_CHECK) slack [lindex $worst 0] ns at [lindex $worst 1]"
     exit 1
 }
-puts [format "RESULT ECO 2 paths: passed, worst %s slack %.3f ns at %s" $::env(ECO_PATH_CHECK) {*}$worst]
+puts [format "RESULT ECO 2 paths: passed, worst %s slack %.3f ns at %s" $::env(ECO_PATH_CHECK) {*}[lrange $worst 0 1]]
