@@ -492,3 +492,55 @@ The figures of this section come from the sign-off run of
 ``make hselp-reports``, the idle power runs of ``make idle-power`` and the
 hand-off reports of ``make hselp-handoff``, all on the layout that
 ``make hselp`` built from commit 45b633f (run record The Low-Power Block).
+
+13. Release 1.4, Spare Cells and ECO 2
+--------------------------------------
+
+Release 1.4 is the low-power block of release 1.3 with spare cells in its base
+layers, hse_spare, and the metal layers of ECO 2, hse_eco2, which adds the
+DROPPED bit. The chip takes the base layers of hse_spare into its tape-out and
+the metal masks of ECO 2 after the wafers held before Metal1, so that the
+change costs metal masks only. For the chip it changes the following, and
+nothing else.
+
+- Base layers. hse_spare holds 3,416 spare cells in 154 groups and 28 spare
+  scan flops (Specification, section 21), placed with the rest of the block.
+  Every layer below Metal1 of the chip's tape-out comes from hse_spare, and
+  ECO 2 keeps them, its fill included, as sign-off's frozen check holds.
+- Masks of ECO 2. The layers that differ between the two layouts are Via1,
+  Metal2, Via2, Metal3, Via3, Metal4, Via4 and Metal5 (``make mask-report``),
+  so the chip orders these eight masks again. Metal1, TopVia1, TopMetal1,
+  TopVia2 and TopMetal2 are those of hse_spare, and the chip's own TopMetal2
+  grid of section 6.4 is unchanged.
+- Register map. IRQ_STATUS and IRQ_ENABLE gain bit 2, DROPPED (Interface
+  Specification, sections 7.1 and 8.2). irq becomes the OR of the three
+  enabled bits. Firmware of release 1.3 that writes all ones to IRQ_ENABLE
+  enables DROPPED too, and must then clear bit 2 as it clears the others.
+- Abstract. Outline, ports, pin positions, pin order, obstructions and the
+  reserved tracks are those of the 1.1 abstract, and sign-off held them to the
+  1.1 final layout for hse_spare and to hse_spare for ECO 2. The LEF in
+  ``views/eco2`` is that of hse_spare with the supply pins in another order.
+  The block adds no port and no mode.
+- Hand-off views. The views of release 1.4 are those of ECO 2 (``make
+  eco2-handoff`` into ``build/eco2/handoff``: GDS, netlists, SPEF by corner,
+  SDC by mode, LEF and Liberty), and ``views/eco2`` keeps the LEF and the
+  Liberty models, which replace those of 1.3.
+- Constraints. The constraints are those of 1.0 to 1.3, and the hand-off
+  constraints of ECO 2 are built from them by ``make eco2-handoff``.
+- Clock trees. The trees of hse_spare were built anew with the spare flops
+  among the sinks, and ECO 2 keeps them. At the slow corner hist_clk arrives
+  at the registers and macros of ECO 2 by 1.758 ns at the latest (skew
+  0.536 ns) and hclk by 0.488 ns (skew 0.070 ns). The chip's hist_clk tree
+  must balance the rasterizer against this latency, as section 3.1 describes.
+- Timing. Setup of hist_clk at the slow corner is +1.026 ns and hold at the
+  fast corner +0.042 ns, on a scan input port, in both layouts. The logic of
+  ECO 2 has +3.542 ns of setup and +0.150 ns of hold.
+- Power. The workload takes 32.33 mW at the typical corner with hist_clk at
+  8.70 ns, against 32.21 mW in release 1.3, and the static IR drop from the
+  chip's TopMetal2 crossings is at most 0.058%, so section 6.5 holds.
+
+The figures of this section come from the sign-off runs of
+``signoff/hse_spare.toml`` and ``signoff/hse_eco2.toml`` that recorded the
+figures of the two layouts, from ``make eco2-reports``, ``make eco2-paths``
+and ``make mask-report``, on the layouts of the run records The Spare-Cell
+Base and ECO 2.

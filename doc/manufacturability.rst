@@ -100,6 +100,36 @@ TopMetal2                        No shape, no TopMetal2 line
 The gated netlist has fewer cells than that of 1.1, since the gates replace the
 hold multiplexers, so fewer cells are flagged for padding.
 
+Release 1.4 is the spare-cell base in build/spare (runs/spare.rst) and ECO 2
+in build/eco2 (runs/eco2.rst), which changes only the metal and via layers of
+the base. The spare flops and the spare gates with five or more pins in the
+kit's LEF are flagged and padded like every other cell, and the spares lie
+outside the keep-out and have no shape on the reserved Metal5 tracks. The same
+reports, run by ``make spare-reports`` on the layout that ``make spare`` built
+from the sources of commit d22ec2f and by ``make eco2-reports`` on the layout
+of commit 4fa8f75, gave the results in the following table.
+
+===============================  ==========================  ==========================
+Rule                             hse_spare                   hse_eco2
+===============================  ==========================  ==========================
+Clock trunks on Metal4 and       409 trunk nets of 1,655     As the base
+Metal5                           clock nets, no wire
+                                 outside the two layers,
+                                 145.7 um of pin access
+Padding                          32,178 flagged cells of 41  As the base
+                                 masters, no miss
+Reserved Metal5 tracks           85,828 Metal5 shapes, no    85,828 Metal5 shapes, no
+                                 miss                        miss
+Keep-out                         No cell, no shape of        No cell, no shape of
+                                 1,634,616                   1,634,864
+TopMetal2                        No shape                    No shape
+===============================  ==========================  ==========================
+
+ECO 2 routes 53 nets again on Metal2 to Metal5 with every other wire held,
+and its route stage checks the reserved tracks and the keep-out as
+obstructions of the DEF, so its counts differ from the base only by the new
+wires.
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the

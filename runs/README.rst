@@ -282,6 +282,21 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0 (router and DRC deck with the extra rules)
      - 2,255,424
 
+   * - Spare-cell base sign-off (layout of commit d22ec2f)
+     - +1.026
+     - 0.00
+     - +0.042 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,288,973
+   * - ECO 2 sign-off (layout of commit 4fa8f75)
+     - +1.026
+     - 0.00
+     - +0.042 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,288,973
+
 2. Records
 ----------
 
@@ -311,4 +326,10 @@ Low-Power Block records the runs of the block with its clock gates from the
 plan to the recorded sign-off, with the ones that failed, the power before and
 after by kind and by unit, and the idle power, and ``signoff.csv`` holds its
 figures as well. Release 1.3 records the release runs of the four
-configurations from a clean checkout.
+configurations from a clean checkout. The Spare-Cell Base records the base of
+release 1.4 with its spare cells, the runs that set its pitch, the spares by
+kind and their cost against 1.3, and ECO 2 records the dropped-swap flag made
+on the spare cells of the routed base, with the runs that failed, the spares
+taken, the nets and masks that changed and the timing before and after;
+``signoff.csv`` holds the figures of both. Release 1.4 records the release
+runs of the six configurations from a clean checkout.

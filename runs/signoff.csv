@@ -47,6 +47,22 @@ hse_eco1,setup_slack_ns,0.816644
 hse_eco1,synth_cells,41848
 hse_eco1,timed_endpoints,43894
 hse_eco1,wire_length_um,2.9858e+06
+hse_eco2,bench_hits_per_kcycle,3136
+hse_eco2,bench_peak_hits_per_kcycle,4000
+hse_eco2,bench_sweep_cycles,1024
+hse_eco2,cell_area_um2,982793
+hse_eco2,core_area_um2,4.23277e+06
+hse_eco2,die_area_um2,4.4176e+06
+hse_eco2,excepted_endpoints,5562
+hse_eco2,exceptions,12
+hse_eco2,hold_slack_ns,0.041972
+hse_eco2,max_delays_ns,8.7
+hse_eco2,period_ns,8.7
+hse_eco2,power_mw,32.3332
+hse_eco2,setup_slack_ns,1.02631
+hse_eco2,synth_cells,35790
+hse_eco2,timed_endpoints,44127
+hse_eco2,wire_length_um,2.87095e+06
 hse_lp,bench_hits_per_kcycle,3136
 hse_lp,bench_peak_hits_per_kcycle,4000
 hse_lp,bench_sweep_cycles,1024
@@ -63,3 +79,19 @@ hse_lp,setup_slack_ns,0.879596
 hse_lp,synth_cells,35877
 hse_lp,timed_endpoints,44007
 hse_lp,wire_length_um,2.83923e+06
+hse_spare,bench_hits_per_kcycle,3136
+hse_spare,bench_peak_hits_per_kcycle,4000
+hse_spare,bench_sweep_cycles,1024
+hse_spare,cell_area_um2,982793
+hse_spare,core_area_um2,4.23277e+06
+hse_spare,die_area_um2,4.4176e+06
+hse_spare,excepted_endpoints,5562
+hse_spare,exceptions,12
+hse_spare,hold_slack_ns,0.041972
+hse_spare,max_delays_ns,8.7
+hse_spare,period_ns,8.7
+hse_spare,power_mw,32.3318
+hse_spare,setup_slack_ns,1.02631
+hse_spare,synth_cells,35877
+hse_spare,timed_endpoints,44119
+hse_spare,wire_length_um,2.86812e+06
