@@ -67,19 +67,26 @@ spare-check:
 SPARE_SPOILS = drop move master nudge
 SPARE_CLAIMS = claim rename
 
+# On a layout whose spares a change has claimed, such as that of ECO 2, the
+# base layout is given too, and one claim more is expected than it holds
 selftest-spare-check:
 	@mkdir -p $(SPARE_SELFTEST)
-	@for spoil in $(SPARE_SPOILS) $(SPARE_CLAIMS); do \
+	@claimed=$$($(SPARE_CHECK) --def $(SPARE_CHECK_DEF) $(if $(SPARE_BASE_DEF),--base $(SPARE_BASE_DEF)) \
+	    | sed -n 's/^claimed spares: //p'); \
+	test -n "$$claimed" || { echo "self-test: the check does not pass the layout as it stands"; exit 2; }; \
+	expected=$$((claimed + 1)); \
+	for spoil in $(SPARE_SPOILS) $(SPARE_CLAIMS); do \
 	    python3 scripts/check_spares.py spoil --how $$spoil --def $(SPARE_CHECK_DEF) --cells $(SPARE_CHECK_CELLS) \
 	        --plan $(SPARE_PLAN) --out $(SPARE_SELFTEST)/$$spoil.def > $(SPARE_SELFTEST)/$$spoil.log 2>&1 \
 	        || { cat $(SPARE_SELFTEST)/$$spoil.log; echo "self-test: no spoiled copy ($$spoil)"; exit 1; }; \
-	    base=; case $$spoil in nudge|rename) base="--base $(SPARE_CHECK_DEF)";; esac; \
+	    base="--base $(or $(SPARE_BASE_DEF),$(SPARE_CHECK_DEF))"; \
+	    case $$spoil in nudge|rename) ;; *) base="$(if $(SPARE_BASE_DEF),$$base)";; esac; \
 	    status=0; $(SPARE_CHECK) --def $(SPARE_SELFTEST)/$$spoil.def $$base > $(SPARE_SELFTEST)/$$spoil.rpt 2>&1 \
 	        || status=$$?; \
 	    grep -hE '^(spoiled|renamed|FAIL|RESULT)' $(SPARE_SELFTEST)/$$spoil.log $(SPARE_SELFTEST)/$$spoil.rpt; \
 	    case " $(SPARE_CLAIMS) " in \
 	    *" $$spoil "*) \
-	        if [ $$status -ne 0 ] || ! grep -q '^claimed spares: 1$$' $(SPARE_SELFTEST)/$$spoil.rpt; then \
+	        if [ $$status -ne 0 ] || ! grep -q "^claimed spares: $$expected\$$" $(SPARE_SELFTEST)/$$spoil.rpt; then \
 	            echo "self-test: the check gave status $$status on a claimed spare ($$spoil)"; exit 1; fi; \
 	        echo "self-test: one claimed spare ($$spoil) is counted and passes, as it must";; \
 	    *) \
