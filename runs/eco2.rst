@@ -173,8 +173,16 @@ keep-out, TopMetal2, clock trees at each corner (hist_clk insertion 1.758 ns
 and skew 0.536 ns at the slow corner), utilization, reset simulation, scan
 shift, hit latency, the spare check and the mask report.
 
-7. Not Run
-----------
+7. Self-Tests and What Was Not Run
+----------------------------------
+
+``make eco2-selftest-reports`` ran the self-test of every project report on
+the ECO 2 layout. Each report failed its spoiled input as it must, the mask
+report included, but the self-test of the spare check failed: its claim cases
+expected exactly one claimed spare and read the renamed flops without the
+base. Commit 709f702 gives it the base layout and expects one claim more than
+the layout holds, and ``make selftest-spare-check`` with the ECO 2 layout and
+its base then passed all six cases, as it does on the placed and final base.
 
 The glitch test of review finding D9 and the runt test of finding D1 need a
 timing simulation with SDF, which is not run (Design Review, section 8). The

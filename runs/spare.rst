@@ -142,9 +142,10 @@ insertion 1.702 ns and skew 0.528 ns, hclk 0.478 ns and 0.069 ns at the slow
 corner), utilization (51.03% stated, 54.08% final), reset simulation, scan
 shift over the eight chains, hit latency (6 cycles) and the spare check.
 
-6. Not Run
-----------
+6. Self-Tests and What Was Not Run
+----------------------------------
 
-The self-tests of the other reports (``make spare-selftest-reports``) were
-not run on this layout. The density rules of the kit were not run, as for
-every release.
+``make spare-selftest-reports`` ran the self-test of every project report on
+this layout, the spare check's included, and each report failed its spoiled
+input as it must. The density rules of the kit were not run, as for every
+release.
