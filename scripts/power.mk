@@ -203,8 +203,9 @@ selftest-clock-tree-power:
 GATE_MUTANTS = tests/gate_activity/enable_mutants.txt
 
 gate-mutants: $(GATE_MUTANTS) gate-sources
-	@$(RUN_REPORT) $(REPORT_DIR)/gate_mutants.rpt scripts/gate_mutants.sh $(GATE_MUTANTS) $(GATE_SOURCES) \
-	    $(POWER_WORK)/gate_mutants
+	@$(RUN_REPORT) $(REPORT_DIR)/gate_mutants.rpt scripts/mutants.sh --label "gate mutants" \
+	    --check "the gate activity checks" --verdict reports/gate_activity.rpt $(GATE_MUTANTS) $(GATE_SOURCES) \
+	    $(POWER_WORK)/gate_mutants GATE_SOURCES=@SOURCES@ GATE_NETLIST= REPORT_DIR=@WORK@/reports gate-activity
 
 .PHONY: gate-mutants
 

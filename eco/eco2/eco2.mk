@@ -64,7 +64,7 @@ ECO2_PATCHED = $(ECO2)/eco2_patched.def
 ECO2_NETS    = $(ECO2)/eco2_nets.txt
 ECO2_RENAMED = $(ECO2)/eco2_renamed.txt
 
-$(ECO2)/eco2.sha: $(ECO2_START) $(ECO2_NETLIST) $(ECO2_DIR)/eco2.tcl $(ECO2_DIR)/spare_exclude.txt eco/eco_netlist.tcl flow/scan_trace.tcl flow/product_rules.tcl \
+$(ECO2)/eco2.sha: $(ECO2_START) $(ECO2_NETLIST) $(ECO2_DIR)/eco2.tcl $(ECO2_DIR)/spare_exclude.txt eco/eco_netlist.tcl eco/eco_spares.tcl flow/scan_trace.tcl flow/product_rules.tcl \
         $(RCX_RULES) $(BACKEND_COMMON) FORCE
 	$(content_stamp)
 
@@ -84,7 +84,7 @@ $(ECO2)/final.def: $(ECO2_PATCHED) $(ECO2_NETS) $(ECO2_RENAMED) FORCE
 
 # The final session reads the spliced DEF back, writes the database, netlist
 # and parasitics, and times every mode and corner again
-$(ECO2)/final.sha: $(ECO2)/final.def $(ECO2_DIR)/eco2_final.tcl flow/route_checks.tcl flow/product_rules.tcl \
+$(ECO2)/final.sha: $(ECO2)/final.def eco/eco_final.tcl flow/route_checks.tcl flow/product_rules.tcl \
         flow/clock_tree.tcl $(RCX_RULES) \
         $(BACKEND_COMMON) FORCE
 	$(content_stamp)
@@ -92,8 +92,8 @@ $(ECO2)/final.sha: $(ECO2)/final.def $(ECO2_DIR)/eco2_final.tcl flow/route_check
 $(ECO2)/6_final.odb $(ECO2)/final.v $(ECO2)/final.spef &: $(ECO2)/final.sha
 	@mkdir -p $(ECO2_LOGS)
 	@echo "stage eco2_final"
-	@BUILD=$(ECO2) FINAL_DEF=$(ECO2)/final.def \
-	    $(PNR) $(ECO2_DIR)/eco2_final.tcl > $(ECO2_LOGS)/eco2_final.log 2>&1 \
+	@BUILD=$(ECO2) FINAL_DEF=$(ECO2)/final.def ECO_NAME=eco2 \
+	    $(PNR) eco/eco_final.tcl > $(ECO2_LOGS)/eco2_final.log 2>&1 \
 	    || { tail -n 40 $(ECO2_LOGS)/eco2_final.log; echo "stage eco2_final failed, log in $(ECO2_LOGS)/eco2_final.log"; exit 1; }
 
 $(ECO2)/final.gds.sha: $(ECO2)/final.def flow/merge_gds.py $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) \
@@ -163,6 +163,8 @@ endif
 ECO2_MUTANTS     := $(ECO2_DIR)/mutants.txt
 ECO2_MUTANT_WORK := build/eco2_tb_mutants
 ECO2_RUN_REPORT  := scripts/run_report.sh
+ECO2_MUTANT_RUN   = scripts/mutants.sh --label "eco2 mutants" --check "the bench" --verdict run.log
+ECO2_MUTANT_CHECK = ECO2_BENCH_SOURCES=@SOURCES@ ECO2_BENCH_LOGS=@WORK@/runs eco2-mutant-bench
 
 # The bench of one copy, every run of its design.json, four at a time on one
 # thread each
@@ -177,13 +179,13 @@ eco2_key = $(shell python3 -c 'import functools, json, sys; \
 eco2-mutant-bench:
 	@test -f $(ECO2_BENCH_SOURCES)/design.json \
 	    || { echo "CANNOT RUN: $(ECO2_BENCH_SOURCES)/design.json is missing (make eco2-src)"; exit 2; }
-	@$(ECO2_DIR)/bench.sh $(ECO2_BENCH_SOURCES)/design.json $(ECO2_BENCH_LOGS) $(ECO2_BENCH_JOBS) \
+	@scripts/bench.sh $(ECO2_BENCH_SOURCES)/design.json $(ECO2_BENCH_LOGS) $(ECO2_BENCH_JOBS) \
 	    $(call sim_sources,$(call eco2_key,bench.top),$(call eco2_key,files) $(call eco2_key,bench.files) \
 	    $(call sim_threads,1),)
 
 eco2-mutants: $(ECO2_SRC)/design.json $(ECO2_MUTANTS)
-	@$(ECO2_RUN_REPORT) $(ECO2_MUTANT_WORK)/eco2_mutants.rpt $(ECO2_DIR)/mutants.sh $(ECO2_MUTANTS) $(ECO2_SRC) \
-	    $(ECO2_MUTANT_WORK)/runs
+	@$(ECO2_RUN_REPORT) $(ECO2_MUTANT_WORK)/eco2_mutants.rpt $(ECO2_MUTANT_RUN) $(ECO2_MUTANTS) $(ECO2_SRC) \
+	    $(ECO2_MUTANT_WORK)/runs $(ECO2_MUTANT_CHECK)
 
 # The self-test lists a survivor without its reason, as if the bench killed it,
 # and the runner must fail it
@@ -193,7 +195,8 @@ eco2-mutants-selftest: $(ECO2_SRC)/design.json $(ECO2_MUTANTS)
 	    > $(ECO2_MUTANT_WORK)/selftest/mutants.txt
 	@test -s $(ECO2_MUTANT_WORK)/selftest/mutants.txt || { echo "self-test: the list holds no survivor to spoil"; exit 2; }
 	@$(ECO2_RUN_REPORT) --expect 'survives the bench' $(ECO2_MUTANT_WORK)/selftest/eco2_mutants.rpt \
-	    $(ECO2_DIR)/mutants.sh $(ECO2_MUTANT_WORK)/selftest/mutants.txt $(ECO2_SRC) $(ECO2_MUTANT_WORK)/selftest/runs
+	    $(ECO2_MUTANT_RUN) $(ECO2_MUTANT_WORK)/selftest/mutants.txt $(ECO2_SRC) $(ECO2_MUTANT_WORK)/selftest/runs \
+	    $(ECO2_MUTANT_CHECK)
 
 .PHONY: eco2-mutant-bench eco2-mutants eco2-mutants-selftest
 
@@ -201,20 +204,24 @@ eco2-mutants-selftest: $(ECO2_SRC)/design.json $(ECO2_MUTANTS)
 
 # The new registers and outputs at slow setup and fast hold, with the hand-off
 # parasitics of the layout as it stands
-ECO2_HANDOFF = $(ECO2)/handoff
+ECO2_HANDOFF        = $(ECO2)/handoff
+ECO2_PATH_REGISTERS = u_result_buf.drop_seen u_result_buf.sweep_dropped u_cdc.held_dropped u_ahb.dropped_status u_ahb.dropped_enable u_ahb.irq
+ECO2_PATH_PORTS     = hrdata[2]
 
 eco2-paths:
 	@for input in $(ECO2)/final.v $(ECO2_HANDOFF)/hse_slow_1p08V_125C.spef $(ECO2_HANDOFF)/hse_fast_1p32V_m40C.spef; do \
 	    test -f $$input || { echo "CANNOT RUN: $$input is missing"; exit 2; }; \
 	done
 	@mkdir -p $(ECO2)/reports
-	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_setup.rpt env ECO_PATH_CHECK=setup \
+	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_setup.rpt env ECO_PATH_CHECK=setup ECO_LABEL='ECO 2' \
+	    ECO_PATH_REGISTERS='$(ECO2_PATH_REGISTERS)' ECO_PATH_PORTS='$(ECO2_PATH_PORTS)' \
 	    TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=slow_1p08V_125C \
 	    TIMING_NETLIST=$(ECO2)/final.v TIMING_SPEF=$(ECO2_HANDOFF)/hse_slow_1p08V_125C.spef \
-	    TIMING_SDC=$(SDC_FUNC) $(STA) $(ECO2_DIR)/eco2_paths.tcl
-	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_hold.rpt env ECO_PATH_CHECK=hold \
+	    TIMING_SDC=$(SDC_FUNC) $(STA) eco/eco_paths.tcl
+	@scripts/run_report.sh $(ECO2)/reports/eco2_paths_hold.rpt env ECO_PATH_CHECK=hold ECO_LABEL='ECO 2' \
+	    ECO_PATH_REGISTERS='$(ECO2_PATH_REGISTERS)' ECO_PATH_PORTS='$(ECO2_PATH_PORTS)' \
 	    TIMING_LIBS='$(LIB_FAST) $(MACRO_LIBS_FAST)' TIMING_CORNER=fast_1p32V_m40C \
 	    TIMING_NETLIST=$(ECO2)/final.v TIMING_SPEF=$(ECO2_HANDOFF)/hse_fast_1p32V_m40C.spef \
-	    TIMING_SDC=$(SDC_FUNC) $(STA) $(ECO2_DIR)/eco2_paths.tcl
+	    TIMING_SDC=$(SDC_FUNC) $(STA) eco/eco_paths.tcl
 
 .PHONY: eco2-paths

@@ -1,15 +1,14 @@
 # ------------------------------------------------------------------------------
-# eco2_paths.tcl
-# Worst paths into the logic of ECO 2
+# eco_paths.tcl
+# Worst paths into the logic of a metal-only change
 # ------------------------------------------------------------------------------
 
 source scripts/timing_load.tcl
 
-# The registers of the change, the irq register behind its new AND-OR, and
-# the hrdata[2] port behind its new AND-OR
+# The registers and output ports of the change, from ECO_PATH_REGISTERS and
+# ECO_PATH_PORTS
 set ends {}
-foreach name {u_result_buf.drop_seen u_result_buf.sweep_dropped u_cdc.held_dropped
-              u_ahb.dropped_status u_ahb.dropped_enable u_ahb.irq} {
+foreach name $::env(ECO_PATH_REGISTERS) {
     set cells [get_cells -quiet "${name}\$*"]
     if {[llength $cells] != 1} {
         puts "CANNOT RUN: register $name is not in $::env(TIMING_NETLIST)"
@@ -17,7 +16,14 @@ foreach name {u_result_buf.drop_seen u_result_buf.sweep_dropped u_cdc.held_dropp
     }
     lappend ends [get_pins -of_objects $cells -filter "name == D"]
 }
-lappend ends [get_ports hrdata[2]]
+foreach name $::env(ECO_PATH_PORTS) {
+    set port [get_ports -quiet $name]
+    if {$port eq ""} {
+        puts "CANNOT RUN: no port $name"
+        exit 2
+    }
+    lappend ends $port
+}
 
 set delay [expr {$::env(ECO_PATH_CHECK) eq "setup" ? "max" : "min"}]
 set worst ""
@@ -35,7 +41,7 @@ foreach end $ends {
 }
 report_checks -to [lindex $worst 2] -path_delay $delay -format full_clock_expanded
 if {[lindex $worst 0] < 0} {
-    puts "RESULT ECO 2 paths: FAIL, worst $::env(ECO_PATH_CHECK) slack [lindex $worst 0] ns at [lindex $worst 1]"
+    puts "RESULT $::env(ECO_LABEL) paths: FAIL, worst $::env(ECO_PATH_CHECK) slack [lindex $worst 0] ns at [lindex $worst 1]"
     exit 1
 }
-puts [format "RESULT ECO 2 paths: passed, worst %s slack %.3f ns at %s" $::env(ECO_PATH_CHECK) {*}[lrange $worst 0 1]]
+puts [format "RESULT $::env(ECO_LABEL) paths: passed, worst %s slack %.3f ns at %s" $::env(ECO_PATH_CHECK) {*}[lrange $worst 0 1]]

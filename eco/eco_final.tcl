@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------------------
-# eco2_final.tcl
-# Final views and extracted timing of ECO 2
+# eco_final.tcl
+# Final views and extracted timing of a metal-only change
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
@@ -27,9 +27,9 @@ source_tool_hooks
 
 check_reserved_tracks
 check_top_layers
-report_trunk_wires eco2_final
+report_trunk_wires $::env(ECO_NAME)_final
 check_supply_pins
-check_antennas -report_file $reports/eco2_antennas.rpt
+check_antennas -report_file $reports/$::env(ECO_NAME)_antennas.rpt
 
 # ---- Views -------------------------------------------------------------------
 
@@ -42,7 +42,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $build/final.spef
 read_spef $build/final.spef
 
-report_slack_table eco2_final
-report_worst_paths eco2_final
-report_clock_trees eco2_final 0
+report_slack_table $::env(ECO_NAME)_final
+report_worst_paths $::env(ECO_NAME)_final
+report_clock_trees $::env(ECO_NAME)_final 0
 report_design_area
