@@ -94,6 +94,30 @@ def wiring_layers(lines, vias):
     return layers
 
 
+def statements(lines):
+    """Wiring statements of one NETS entry, each without its keyword"""
+    text = " ".join(line for line in lines if WIRING.match(line))
+    text = re.sub(r"\s*;\s*$", "", text)
+    return [" ".join(statement.split()) for statement in re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD) |\bNEW ", text)
+            if statement.strip()]
+
+
+def kept_changes(base_lines, final_lines, vias):
+    """Statements of a kept net that the change removed and added, and the
+    layers of each set"""
+    base = statements(base_lines)
+    final = statements(final_lines)
+    removed = list(base)
+    added = []
+    for statement in final:
+        if statement in removed:
+            removed.remove(statement)
+        else:
+            added.append(statement)
+    layers = lambda group: wiring_layers(["+ ROUTED " + " NEW ".join(group)], vias) if group else set()
+    return removed, added, layers(removed), layers(added)
+
+
 # ---- Renamed cells -----------------------------------------------------------
 
 def read_renames(path):
@@ -139,10 +163,12 @@ def main():
     parser.add_argument("--layers", required=True, nargs=2, metavar=("LOWEST", "HIGHEST"),
                         help="lowest and highest metal that may change")
     parser.add_argument("--renamed", help="cells that the change renamed, a base and a final name a line")
+    parser.add_argument("--kept", help="changed nets that keep their wires of the base, one a line")
     args = parser.parse_args()
 
     try:
         allowed_nets = set(read_names(args.nets))
+        kept_nets = set(read_names(args.kept, empty=True)) if args.kept else set()
         order, vias = read_lef_layers(args.lef)
         allowed = allowed_layers(order, *args.layers)
         base = NetsSection(args.base)
@@ -160,8 +186,20 @@ def main():
         removed = [name for name in base.names if name not in final.entries]
         changed = [name for name in base.names
                    if name in final.entries and base.entries[name] != final.entries[name]]
+        # A kept net may hold wires off the range, as long as the change
+        # removes and adds statements on the range only
         outside = {}
+        kept_lines = []
         for name in added + removed + changed:
+            if name in kept_nets and name in base.entries and name in final.entries:
+                cut, branch, cut_layers, branch_layers = kept_changes(base.entries[name], final.entries[name], vias)
+                kept_lines.append(f"{'kept ' + name:34s} {len(cut)} statements removed on "
+                                  f"{' '.join(sorted(cut_layers)) or '-'}, {len(branch)} added on "
+                                  f"{' '.join(sorted(branch_layers)) or '-'}")
+                layers = (cut_layers | branch_layers) - allowed
+                if layers:
+                    outside.setdefault(name, set()).update(layers)
+                continue
             for design in (base, final):
                 if name in design.entries:
                     layers = wiring_layers(design.entries[name], vias) - allowed
@@ -195,6 +233,10 @@ def main():
     print(f"{'unlisted nets changed':34s} {len(unlisted)}")
     print(f"{'changed nets with wires off range':34s} {len(outside)}")
     print(f"{'text outside the nets':34s} {'same' if outside_same else 'differs'}")
+    if kept_nets:
+        print(f"{'kept nets':34s} {len(kept_nets)}")
+        for line in kept_lines:
+            print(line)
     print(f"{'layers unchanged':34s} {' '.join(layers_above) if not faults else 'not shown'}")
     for fault in faults:
         print(f"compare: {fault}", file=sys.stderr)

@@ -12,14 +12,17 @@
 #   ROUTE_LAYERS   lowest and highest metal whose masks may change
 #   OUT_DEF        final DEF
 #   BASE_DEF       layout before the change
+#   KEEP_NETS      listed nets that keep their wires in PATCHED_DEF, cut back
+#                  from the pins of other nets, and get only new branches
 ROUTE_LAYERS ?= Metal1 Metal3
 BASE_DEF     ?=
+KEEP_NETS    ?=
 
 METAL_ROUTE_DIR     = $(patsubst %/,%,$(dir $(OUT_DEF)))
 METAL_ROUTED_DEF    = $(METAL_ROUTE_DIR)/metal_routed.def
 METAL_ROUTE_LOGS    = $(METAL_ROUTE_DIR)/logs
-METAL_ROUTE_SCRIPTS = eco/metal_route.tcl eco/metal_check.tcl eco/splice_def.py eco/metal_compare.py \
-                      flow/common.tcl flow/timing.tcl flow/product_rules.tcl
+METAL_ROUTE_SCRIPTS = eco/metal_route.tcl eco/metal_keep.tcl eco/eco_spares.tcl eco/metal_check.tcl eco/splice_def.py \
+                      eco/metal_compare.py flow/common.tcl flow/timing.tcl flow/product_rules.tcl
 
 # ---- Stage -------------------------------------------------------------------
 
@@ -33,7 +36,7 @@ $(error OUT_DEF is set without ROUTE_NETS)
 endif
 
 # The layers are no file, so the stamp lists them beside the checksums
-$(OUT_DEF).sha: $(PATCHED_DEF) $(ROUTE_NETS) $(BASE_DEF) $(RENAMED) $(METAL_ROUTE_SCRIPTS) $(TECH_LEF) $(STDCELL_LEF) \
+$(OUT_DEF).sha: $(PATCHED_DEF) $(ROUTE_NETS) $(KEEP_NETS) $(BASE_DEF) $(RENAMED) $(METAL_ROUTE_SCRIPTS) $(TECH_LEF) $(STDCELL_LEF) \
         $(MACRO_LEFS) $(LAYOUT_HOOKS) FORCE
 	@mkdir -p $(@D)
 	@{ sha256sum $(filter-out FORCE,$^); echo "ROUTE_LAYERS $(ROUTE_LAYERS)"; } > $@.new
@@ -45,16 +48,17 @@ $(OUT_DEF): $(OUT_DEF).sha
 	@mkdir -p $(METAL_ROUTE_LOGS)
 	@echo "stage metal_route"
 	@BUILD=$(METAL_ROUTE_DIR) PATCHED_DEF=$(PATCHED_DEF) ROUTE_NETS=$(ROUTE_NETS) ROUTE_LAYERS="$(ROUTE_LAYERS)" \
-	    ROUTED_DEF=$(METAL_ROUTED_DEF) $(PNR) eco/metal_route.tcl > $(METAL_ROUTE_LOGS)/metal_route.log 2>&1 \
+	    KEEP_NETS=$(KEEP_NETS) ROUTED_DEF=$(METAL_ROUTED_DEF) $(PNR) eco/metal_route.tcl > $(METAL_ROUTE_LOGS)/metal_route.log 2>&1 \
 	    || { tail -n 20 $(METAL_ROUTE_LOGS)/metal_route.log; \
 	         echo "stage metal_route failed, log in $(METAL_ROUTE_LOGS)/metal_route.log"; exit 1; }
-	python3 eco/splice_def.py --patched $(PATCHED_DEF) --routed $(METAL_ROUTED_DEF) --nets $(ROUTE_NETS) --out $@.new
+	python3 eco/splice_def.py --patched $(PATCHED_DEF) --routed $(METAL_ROUTED_DEF) --nets $(ROUTE_NETS) --out $@.new \
+	    $(if $(KEEP_NETS),--kept $(KEEP_NETS))
 	@BUILD=$(METAL_ROUTE_DIR) CHECK_DEF=$@.new ROUTE_NETS=$(ROUTE_NETS) \
 	    $(PNR) eco/metal_check.tcl > $(METAL_ROUTE_LOGS)/metal_check.log 2>&1 \
 	    || { tail -n 20 $(METAL_ROUTE_LOGS)/metal_check.log; \
 	         echo "read-back check failed, log in $(METAL_ROUTE_LOGS)/metal_check.log"; exit 1; }
 	$(if $(BASE_DEF),python3 eco/metal_compare.py --base $(BASE_DEF) --final $@.new --nets $(ROUTE_NETS) \
-	    --lef $(TECH_LEF) --layers $(ROUTE_LAYERS) $(if $(RENAMED),--renamed $(RENAMED)))
+	    --lef $(TECH_LEF) --layers $(ROUTE_LAYERS) $(if $(RENAMED),--renamed $(RENAMED)) $(if $(KEEP_NETS),--kept $(KEEP_NETS)))
 	@mv -f $@.new $@
 
 metal-route: $(OUT_DEF)

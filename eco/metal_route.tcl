@@ -6,6 +6,8 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/product_rules.tcl
+source eco/eco_spares.tcl
+source eco/metal_keep.tcl
 
 # Step times
 set started [clock milliseconds]
@@ -49,6 +51,24 @@ if {[llength [lsort -unique $route_names]] != [llength $route_names]} {
     fail "$::env(ROUTE_NETS) names a net twice"
 }
 
+# The nets of KEEP_NETS are among those to route, and they hold their wires
+# of the base, so only their new branches are routed
+set kept_names {}
+if {[info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) ne ""} {
+    set handle [open $::env(KEEP_NETS)]
+    foreach line [split [read $handle] "\n"] {
+        set name [string trim $line]
+        if {$name eq ""} {
+            continue
+        }
+        if {$name ni $route_names} {
+            fail "kept net $name of $::env(KEEP_NETS) is not among the nets to route"
+        }
+        lappend kept_names $name
+    }
+    close $handle
+}
+
 set route_nets {}
 foreach name $route_names {
     set net [$block findNet $name]
@@ -58,7 +78,11 @@ foreach name $route_names {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         fail "net $name is a supply or special net"
     }
-    if {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
+    if {$name in $kept_names} {
+        if {[$net getWire] eq "NULL" || [llength [$net getSWires]] > 0} {
+            fail "kept net $name has no wire of its own in the patched DEF"
+        }
+    } elseif {[$net getWire] ne "NULL" || [llength [$net getSWires]] > 0} {
         fail "net $name still has wires in the patched DEF"
     }
     lappend route_nets $net
@@ -123,7 +147,13 @@ proc special_shapes {} {
 
 set cells_before [cell_state]
 
-# ---- Held nets ---------------------------------------------------------------
+# ---- Kept nets ---------------------------------------------------------------
+
+if {[llength $kept_names] > 0} {
+    set kept [keep_nets $kept_names [layer_range {*}$::env(ROUTE_LAYERS)]]
+    puts "kept nets: [llength $kept_names]"
+    step_time keep
+}
 
 # Every other routed net becomes a special net, its wire shapes copied box by
 # box with their extensions and patches, so that the router takes them as
@@ -195,19 +225,7 @@ if {"HORIZONTAL" ni $directions || "VERTICAL" ni $directions} {
     fail "routing from $bottom to $highest has no layer in one of the two directions"
 }
 
-set allowed {}
-set inside 0
-foreach layer [$tech getLayers] {
-    if {[$layer getName] eq $lowest} {
-        set inside 1
-    }
-    if {$inside && [$layer getType] in {ROUTING CUT}} {
-        lappend allowed [$layer getName]
-    }
-    if {[$layer getName] eq $highest} {
-        break
-    }
-}
+set allowed [layer_range $lowest $highest]
 puts "layers that may change: $allowed"
 puts "routing layers: $bottom to $highest"
 
@@ -228,6 +246,11 @@ foreach net $route_nets {
 if {[llength $unguided] > 0} {
     fail "[llength $unguided] nets have no global route, such as [lrange $unguided 0 4]"
 }
+# The snapshot of the held wires is taken again with the kept wires in it
+if {[llength $kept_names] > 0} {
+    hold_kept $kept
+    set held_before [special_shapes]
+}
 step_time global_route
 
 # ---- Detailed route ----------------------------------------------------------
@@ -244,8 +267,20 @@ if {![file exists $violations_report]} {
 set handle [open $violations_report]
 set violations [regexp -all {violation type:} [read $handle]]
 close $handle
+if {[llength $kept_names] > 0} {
+    set parked [parked_markers $kept $violations_report]
+    puts "router markers at parked pins of kept nets: $parked"
+    incr violations -$parked
+}
 puts "router violations: $violations"
+set held_after [special_shapes]
 step_time detailed_route
+
+# Kept wires, branches and parked pins joined
+set branch_figures {}
+if {[llength $kept_names] > 0} {
+    set branch_figures [join_branches $kept]
+}
 
 # ---- Checks ------------------------------------------------------------------
 
@@ -259,7 +294,6 @@ if {[cell_state] ne $cells_before} {
     lappend failures "the router added, moved or changed cells"
 }
 
-set held_after [special_shapes]
 if {$held_after ne $held_before} {
     lappend failures "the wires of held or supply nets changed during routing"
 }
@@ -290,6 +324,20 @@ foreach net $route_nets {
     set name [$net getName]
     set wire [$net getWire]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[dict exists $branch_figures $name]} {
+        lassign [dict get $branch_figures $name] length vias layers
+        foreach layer $layers {
+            if {$layer ni $allowed} {
+                incr outside_shapes
+                lappend outside "$name on $layer"
+            }
+        }
+        set antennas [check_antennas -net $name]
+        incr antenna_total $antennas
+        lappend lines [format "%-44s %5d %10.1f %5d %9d  %s" "$name (branch)" $pins $length $vias $antennas \
+            [lsort $layers]]
+        continue
+    }
     if {$wire eq "NULL"} {
         if {$pins > 1} {
             lappend unrouted $name

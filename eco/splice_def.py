@@ -79,6 +79,22 @@ def pin_count(header):
     return sum(1 for line in header for _ in re.finditer(r"\( \S+ \S+ \)", line))
 
 
+def pins_and_properties(header):
+    """Pins of an entry as a sorted list, and its text with the pins left out"""
+    text = " ".join(header)
+    pins = sorted(re.findall(r"\( \S+ \S+ \)", text))
+    return pins, re.sub(r"\s+", " ", re.sub(r"\( \S+ \S+ \)", " ", text)).strip()
+
+
+def wiring_lines(design, name):
+    """Wiring of an entry, which must follow all its other lines"""
+    lines = design.entries[name]
+    first = next((index for index, line in enumerate(lines) if WIRING.match(line)), len(lines))
+    if any(not WIRING.match(line) for line in lines[first:]):
+        raise Mismatch(f"net {name} of {design.path} has other lines after its wiring")
+    return lines[first:]
+
+
 # ---- Comparison --------------------------------------------------------------
 
 # The scratch session writes the gcell grid of its own global route; the
@@ -94,7 +110,7 @@ def first_difference(patched, routed):
     return f"{len(patched)} lines against {len(routed)}"
 
 
-def splice(patched, routed, route_names):
+def splice(patched, routed, route_names, kept_names=()):
     if frame(patched.before) != frame(routed.before):
         raise Mismatch("the text before the nets differs: "
                        + first_difference(frame(patched.before), frame(routed.before)))
@@ -111,9 +127,20 @@ def splice(patched, routed, route_names):
     if missing or extra:
         raise Mismatch(f"nets missing from the routed DEF: {missing[:5]}, not in the patched DEF: {extra[:5]}")
 
+    unlisted = [name for name in kept_names if name not in route_names]
+    if unlisted:
+        raise Mismatch(f"kept nets are not among the rerouted nets: {unlisted[:5]}")
     for name in route_names:
         if name not in patched.entries:
             raise Mismatch(f"net {name} of the list is not in the DEF")
+        if name in kept_names:
+            # The scratch session parks pins of a kept net, so it may write
+            # them in another order
+            if pins_and_properties(patched.header(name)) != pins_and_properties(routed.header(name)):
+                raise Mismatch(f"the connections or properties of kept net {name} differ")
+            if not patched.routed(name) or not routed.routed(name):
+                raise Mismatch(f"kept net {name} has no wires in the patched or the routed DEF")
+            continue
         if patched.header(name) != routed.header(name):
             raise Mismatch(f"the connections or properties of rerouted net {name} differ")
         if patched.routed(name):
@@ -130,20 +157,23 @@ def splice(patched, routed, route_names):
     lines = list(patched.before)
     lines.append(f"NETS {patched.count} ;")
     for name in patched.names:
-        lines.extend(routed.entries[name] if name in routes else patched.entries[name])
+        if name in kept_names:
+            lines.extend(patched.header(name) + wiring_lines(routed, name))
+        else:
+            lines.extend(routed.entries[name] if name in routes else patched.entries[name])
     lines.extend(patched.after)
     return lines
 
 
 # ---- Main --------------------------------------------------------------------
 
-def read_names(path):
+def read_names(path, empty=False):
     try:
         with open(path, encoding="ascii") as handle:
             names = [line.strip() for line in handle if line.strip()]
     except (OSError, UnicodeDecodeError) as error:
         raise CannotRun(f"can't read {path}: {error}")
-    if not names:
+    if not names and not empty:
         raise CannotRun(f"{path} names no net")
     if len(set(names)) != len(names):
         raise Mismatch(f"{path} names a net twice")
@@ -156,13 +186,15 @@ def main():
     parser.add_argument("--routed", required=True, help="DEF of the scratch route")
     parser.add_argument("--nets", required=True, help="names of the rerouted nets, one a line")
     parser.add_argument("--out", required=True, help="final DEF")
+    parser.add_argument("--kept", help="rerouted nets that kept their wires of the base, one a line")
     args = parser.parse_args()
 
     try:
         route_names = read_names(args.nets)
+        kept_names = set(read_names(args.kept, empty=True)) if args.kept else set()
         patched = NetsSection(args.patched)
         routed = NetsSection(args.routed)
-        lines = splice(patched, routed, route_names)
+        lines = splice(patched, routed, route_names, kept_names)
     except CannotRun as error:
         print(f"splice: {error}", file=sys.stderr)
         return CANNOT_RUN
@@ -177,6 +209,8 @@ def main():
     replaced = sum(len(routed.entries[name]) for name in route_names)
     print(f"splice: {len(route_names)} nets replaced with {replaced} lines of the routed DEF, "
           f"{patched.count - len(route_names)} nets and the rest of {args.patched} kept")
+    if kept_names:
+        print(f"splice: {len(kept_names)} of the replaced nets hold their wires of the base and new branches")
     return 0
 
 
