@@ -13,6 +13,7 @@ parser.add_argument("design", help="design description of the function, with its
 parser.add_argument("--from-dir", required=True, help="folder of those sources")
 parser.add_argument("--to-dir", required=True, help="folder of the grade's copy")
 parser.add_argument("--period", type=float, help="hist_clk period of the grade, ns; the function's own if not given")
+parser.add_argument("--add-file", action="append", default=[], help="RTL file that the copy adds, in its folder")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -26,6 +27,7 @@ def moved(path):
 
 
 design["files"] = [moved(path) for path in design["files"]]
+design["files"] += [args.to_dir.rstrip("/") + "/" + path for path in args.add_file]
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
 # The bench and the sign-off of the design run at the grade's period
