@@ -19,9 +19,9 @@ E12 | hse_cdc.sv | /u_hist_running/,/\);/s/\.bypass_n   \(hist_rst_n\),/.bypass_
 E13 | hse_cdc.sv | /No reset, so that a read answered/,/^  end$/{s/always_ff @\(posedge hist_clk\) begin/always_ff @(posedge hist_clk or negedge hist_side_rst_n) begin/;s/^    if \(!reg_req/    if (!hist_side_rst_n) held_rdata <= '0;\n    else if (!reg_req/}
 E14 | hse_cdc.sv | s/if \(!reg_req \&\& busy \&\& reg_ack\) begin/if (!reg_req \&\& reg_ack \&\& reg_write) begin/
 E15 | hse_cdc.sv | s/\$fell\(host_side_rst_n\) \&\& !scan_mode \|-> !hist_side_rst_n/$fell(host_side_rst_n) \&\& !scan_mode |-> hist_side_rst_n/
-E16 | hse_reset_sync.sv | /^module hse_reset_sample/,$s/released <= stage;/released <= d;/
-E17 | hse_reset_sync.sv | /^module hse_reset_sample/,$s/stage    <= d;/stage    <= 1'b1;/
-E18 | hse_reset_sync.sv | /^module hse_reset_sample/,$s/\.A1 \(bypass_n\),/.A1 (d),/ | in scan mode a hist reset then reaches neither half of the crossing, since the hist half passes hresetn and the host half follows it, so both keep equal toggles; only a hist transfer or a sweep-done in flight at a scan-mode hist reset could show it, and no run cuts one
+E16 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/released <= stage;/released <= d;/
+E17 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/stage    <= d;/stage    <= 1'b1;/
+E18 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/\.A1 \(bypass_n\),/.A1 (d),/ | in scan mode a hist reset then reaches neither half of the crossing, since the hist half passes hresetn and the host half follows it, so both keep equal toggles; only a hist transfer or a sweep-done in flight at a scan-mode hist reset could show it, and no run cuts one
 E19 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk;/ | without delays u_hist_running and u_host_side_reset see hist_rst_n and hist_side_rst_n change in the same time step and sample them at the same hclk edges, so the host half is cleared in the cycle in which HIST_RESET rises and cuts every pulse that the gate stops; only a late first flop in one of them parts the two, which needs a timing simulation
 E20 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk \& hist_reset_seen;/
 E21 | hse_ahb.sv | s/end else if \(sweep_set\) begin/end else if (sweep_set \&\& !(status_write \&\& hwdata[0])) begin/
