@@ -46,21 +46,22 @@ proc read_corners {} {
 
 # ---- Parasitics --------------------------------------------------------------
 
-# Sign-off's own parasitics are read when its run left one SPEF a corner,
-# written after the layout; otherwise the layout is extracted with the
-# platform's rules and the SPEF is kept for the next mode
+# The caller picks one source for every figure. With CLOCK_SPEF_DIR the
+# sign-off run's SPEF of each corner is read, and must be there and newer than
+# the layout. Without it the layout is extracted with the platform's rules and
+# the SPEF is kept for the next mode.
 proc read_parasitics {def} {
     set directory [expr {[info exists ::env(CLOCK_SPEF_DIR)] ? $::env(CLOCK_SPEF_DIR) : ""}]
-    set found {}
-    foreach corner $::corners {
-        set files [lsort [glob -nocomplain -directory $directory *${corner}*.spef]]
-        if {$directory ne "" && [llength $files] == 1 && [file mtime [lindex $files 0]] >= [file mtime $def]} {
-            dict set found $corner [lindex $files 0]
-        }
-    }
-    if {[dict size $found] == [llength $::corners]} {
-        dict for {corner path} $found {
-            read_spef -corner $corner $path
+    if {$directory ne ""} {
+        foreach corner $::corners {
+            set files [lsort [glob -nocomplain -directory $directory *${corner}*.spef]]
+            if {[llength $files] != 1} {
+                cannot_run "$directory holds [llength $files] sign-off SPEF files of corner $corner, where one is needed"
+            }
+            if {[file mtime [lindex $files 0]] < [file mtime $def]} {
+                cannot_run "the sign-off SPEF [lindex $files 0] is older than $def"
+            }
+            read_spef -corner $corner [lindex $files 0]
         }
         return "sign-off SPEF in $directory"
     }
