@@ -115,6 +115,9 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include spare/hse_spare.mk
 -include eco/metal_route.mk
 -include eco/eco2/eco2.mk
+-include eco/eco3/eco3.mk
+-include scripts/rdc.mk
+-include scripts/reset_timing.mk
 -include scripts/masks.mk
 -include flow/signoff.mk
 
