@@ -59,10 +59,15 @@ eco2_step() {
     make eco2-src && signoff run signoff/hse_eco2.toml -j 8 --out "$1" "${@:2}"
 }
 
+# ECO 3 patches the sources of ECO 2
+eco3_step() {
+    make eco3-src && signoff run signoff/hse_eco3.toml -j 8 --out "$1" "${@:2}"
+}
+
 # ---- Sources -----------------------------------------------------------------
 
 # The patched copies are made once, before the lanes that read them
-step sources      make eco1-src hse125-src hselp-src eco2-src
+step sources      make eco1-src hse125-src hselp-src eco2-src eco3-src
 
 # ---- Specification side ------------------------------------------------------
 
@@ -110,6 +115,16 @@ spare_lane() {
     step spare_check_selftest make selftest-spare-check SPARE_CHECK_DEF=build/spare/3_2_dpl.def
 }
 
+# ---- ECO 3 -------------------------------------------------------------------
+
+# The reset-domain report reads the synthesized netlist of the patched RTL,
+# which needs no layout, and its self-test spoils copies of it
+eco3_lane() {
+    step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
+    step eco3_rdc     make eco3-synth rdc RDC_NETLIST=build/eco3/synth/1_synth.v RDC_REPORT=build/ci/rdc/rdc.rpt
+    step eco3_rdc_selftest make selftest-rdc RDC_SELFTEST_DIR=build/ci/rdc_selftest
+}
+
 function_lane &
 function_pid=$!
 layout_lane &
@@ -118,7 +133,9 @@ lowpower_lane &
 lowpower_pid=$!
 spare_lane &
 spare_pid=$!
-wait "$function_pid" "$layout_pid" "$lowpower_pid" "$spare_pid"
+eco3_lane &
+eco3_pid=$!
+wait "$function_pid" "$layout_pid" "$lowpower_pid" "$spare_pid" "$eco3_pid"
 
 # ---- Summary -----------------------------------------------------------------
 
@@ -128,7 +145,8 @@ echo
 for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
             flow equiv early floorplan floorplan_selftest grade_flow \
             lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
-            lowpower_flow spare_function eco2_function spare_flow spare_check_selftest; do
+            lowpower_flow spare_function eco2_function spare_flow spare_check_selftest \
+            eco3_function eco3_rdc eco3_rdc_selftest; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
