@@ -21,3 +21,7 @@ sim_sources = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(2) --top $(1) $(3)
 
 # $(call sim_threads,N) holds one run, its build included, to N threads
 sim_threads = --threads $(1) --build-threads $(1)
+
+# $(call sim_timed,TOP,FILES,PLUSARGS) runs a bench on a netlist cut, with the
+# delays that the bench annotates and the timing checks reported
+sim_timed = $(SIM) $(call sim_threads,4) $(2) --top $(1) $(3)
