@@ -118,6 +118,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include eco/eco3/eco3.mk
 -include scripts/rdc.mk
 -include scripts/reset_timing.mk
+-include scripts/sdf.mk
 -include scripts/masks.mk
 -include flow/signoff.mk
 
