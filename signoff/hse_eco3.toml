@@ -124,10 +124,18 @@ modes  = ["func"]
 reason = "the hist_clk reset, released through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["hresetn"]
+to     = ["u_cdc.u_hist_side_reset.stage"]
 modes  = ["func"]
 reason = "the bus reset, sampled by the hist_clk synchronizer of the crossing, which the hist reset also clears"
+
+# Naming hresetn above makes it asynchronous to the check everywhere
+[[crossing]]
+scheme = "other"
+from   = ["hresetn"]
+modes  = ["func"]
+reason = "the bus reset clears the AHB unit, the spare hclk flops and the scan flop host_reset_q without a synchronizer; it asserts at any phase and is released synchronously to hclk, as AHB-Lite requires, and its release is timed at those pins as an hclk input with the bus input delay"
 
 [[crossing]]
 scheme = "reset"
