@@ -240,6 +240,11 @@ unset_path_exceptions -hold -from [get_ports hist_rst_n]
 set_min_delay 0 -from [get_ports hist_rst_n]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks hist_clk]
 unset_path_exceptions -hold -from [get_clocks hist_clk] -to [get_clocks hclk]
+# The constraints of ECO 3 leave hresetn into the hist_clk sampler unbounded
+set sampler_pins [get_pins -quiet u_cdc.u_hist_side_reset.stage*/D]
+if {[llength $sampler_pins] > 0} {
+    unset_path_exceptions -from [get_ports hresetn] -to $sampler_pins
+}
 
 # Latest arrival of a reset port at the first flop of a synchronizer, at D
 # where the flop samples the port and at RESET_B where it is cleared by it
