@@ -807,3 +807,193 @@ load held_dropped from it. A list with a survivor marked as caught fails the
 run (``make eco2-mutants-selftest``). The function checks of the ECO 2 sign-off
 configuration (lock, design, bench, coverage and mutants) pass on the patched
 RTL, and the locked testbench of release 1.3 still passes on its own RTL.
+
+9. Review of ECO 3
+------------------
+
+ECO 3 orders the resets of the register crossing, so the reset-domain
+analysis and the plan of the fix (Specification, sections 23.1 to 23.5) were
+reviewed before the RTL patch was written. The review worked from the
+requirements, the Interface Specification, sections 9 and 10, and the
+analysis with the plan alone. It took each reset alone at each phase of the
+other clock, in mid-traffic and in each cycle of a transfer between the
+clocks, the setting cycle of a swap, both resets overlapping, a transfer in
+the first cycle after each reset, and scan shift. The findings are given in
+the following table. E0 is the hclk edge after which a reset port changes.
+The bench runs are those of the testbench patched by ECO 3, on the patched
+RTL, and the reports those of section 23.7.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - high
+     - The host half now leaves reset last. A hist transfer admitted once
+       HIST_RESET reads 0, or at the first edge after hresetn, could meet a
+       host half still in reset and wait for an acknowledge that never
+       comes.
+     - None in the logic: u_ahb launches a request only while link_ready is
+       1, which the host half sets at the first edge after it leaves reset,
+       so the transfer waits. The extra wait states are stated (up to three
+       after hresetn, four after hist_rst_n, Interface Specification 9.2).
+     - Bench runs reset_hist and reset_ahb: accesses at every edge after the
+       release, served with their data, and the first access after each
+       reset at eight phases
+   * - E2
+     - medium
+     - The register block, sweep and result buffer clear one reset stage
+       before the hist half, so a hist_clk edge between the two can let a
+       toggle flip on an acknowledge or swap that the reset cuts, which M2
+       does not bound.
+     - Margin M2c orders that flip after hist_rst_n's arrival at
+       u_hist_running, like M2 (Specification 23.4).
+     - Reset timing report, M2c at both corners
+   * - E3
+     - medium
+     - The margins compared arrivals at two different flops without their
+       clock arrivals, and M3 runs through a flop, where a timing path ends.
+     - Each margin less the setup of one flop, the hold of the other and
+       the difference of their clock arrivals must stay positive, and M3 is
+       measured in two segments around the capture flop. The report fails
+       make signoff when a margin misses. A third synchronizer flop, which
+       would not rest on margins, costs normal-operation latency and was
+       not taken.
+     - Reset timing report, with its self-test
+   * - E4
+     - medium
+     - After hist_rst_n alone a swap in flight now sets its bits, where the
+       interface said that they are lost.
+     - Stated: all its bits or none, and no bit without a swap (Interface
+       Specification 9.1).
+     - Bench run reset_hist: hist_rst_n at 33 steps of the set crossing
+   * - E5
+     - medium
+     - The new swap window after hresetn was announced but not given.
+     - Given in hist_clk edges after hresetn rises at the block (Interface
+       Specification 9.2), with the late set of a swap taken before the host
+       half leaves reset.
+     - Bench run reset_ahb: the release windows, measured from the rise at
+       the port
+   * - E6
+     - low
+     - The release of the crossing after hresetn was given as about five
+       hclk cycles.
+     - Just after the second or third hclk edge after the release edge, and
+       link_ready one edge later.
+     - Bench run reset_ahb: accesses at every edge after the release
+   * - E7
+     - low
+     - A pending hist read acknowledged before hist_rst_n can end OKAY, where
+       the kept promise said ERROR.
+     - Stated: such a read ends OKAY with its data, any other pending
+       transfer with the two-cycle ERROR, which starts by E4.
+     - Bench run reset_hist: 356 cases of a read and a write cut at every
+       step
+   * - E8
+     - low
+     - X6 was given scheme (b), but the register block is not reset by
+       hresetn.
+     - Scheme (c), with reg_req as the qualifier that the hist half's reset
+       holds (Specification 23.4).
+     - Reset-domain report, with the row of the request into the register
+       block
+   * - E9
+     - low
+     - The longest assertion sequence is that of hist_rst_n, about 120 ns,
+       not hresetn's 86 ns.
+     - Corrected. The 16-cycle minimum stands.
+     - Bench runs reset_hist, reset_ahb and reset_both at the minimum length
+   * - E10
+     - low
+     - Four crossings of the new structure were not in the list: the
+       toggles into a host half that still runs under hresetn, requests into
+       a hist half in reset under hist_rst_n, a host half in reset before
+       HIST_RESET rises, and the resets taken as synchronizer data.
+     - Added to section 23.4 with their schemes.
+     - Reset-domain report on the ECO 3 netlists, and the crossing check of
+       sign-off
+   * - E11
+     - low
+     - The argument of X3 assumed that hist_reset_seen reaches u_ahb with no
+       more flops than the acknowledge and the sweep-done pulse.
+     - Stated as a condition of X3 and held by the reset timing report's
+       check of the depth.
+     - Reset timing report
+   * - E12
+     - low
+     - The plan left out statements that the rewrite of the interface
+       needs: the runt paragraph, the first LINK_STATUS read with HIST_RESET
+       at 1, and the wait states before an ERROR.
+     - Written in Interface Specification 9.1 and 9.2.
+     - Bench run reset_hist: LINK_STATUS read at every edge at eight phases
+
+Twenty-three single changes of the new logic were run against the whole
+patched testbench (``make eco3-mutants``), and 20 were caught. The three
+others are listed with their reasons. One changes the D of u_host_side_reset
+to the raw resets, which still clears the host half after the hist half
+without delays. One changes the scan bypass of the samplers, which only a
+transfer in flight at a scan-mode hist reset could show. The third removes
+the gate of F5, which only a timing simulation can show, since without delays
+the host half is cleared in the cycle in which HIST_RESET rises.
+
+10. Review of Release 1.4
+-------------------------
+
+The review of release 1.4 found the following faults, closed in release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - A1
+     - medium
+     - Specification 22.4 said that sign-off holds Metal1 against the base,
+       while the configuration holds TopVia1 to TopMetal2. A frozen check
+       with Metal1 added failed with 40 changes, each a new Via1 cut whose
+       Metal1 enclosure the check counts.
+     - The text of 22.4 is corrected, and ECO 3 states which layers sign-off
+       holds and which the mask report holds (Specification 23.6).
+     - Mask report of ECO 2 and ECO 3
+   * - A2
+     - medium
+     - The reset-domain crossings of the register crossing, D1 among them,
+       present since release 1.0.
+     - ECO 3 (Specification, section 23).
+     - Reset-domain report, reset timing report, and the review of section 9
+   * - A3
+     - low
+     - The clock-tree report read the sign-off SPEF when one newer than the
+       DEF was there and its own extraction otherwise, so one layout gave
+       two figures.
+     - The caller names the source. With a sign-off folder the report reads
+       only its SPEF and cannot run without it.
+     - Clock-tree report of each layout in make signoff
+   * - A4
+     - low
+     - ECO 2 changes eight masks because each changed net is rerouted whole.
+     - The routing stage keeps the wires of a net that only gains or loses a
+       load. ECO 3 changes four masks against ECO 2.
+     - Mask report of ECO 3 against ECO 2
+   * - A5
+     - low
+     - make signoff grew with each release.
+     - Release 1.5 is signed off in full, and the layouts of 1.0 to 1.4 are
+       rebuilt and held to their digests.
+     - make signoff, and the self-test of the digest check
+   * - A6
+     - low
+     - ECO 2 repeated code of earlier scripts.
+     - The spare claim, layer ranges, timing table, final stage, path
+       report and mutant runner are shared by ECO 2 and ECO 3.
+     - make eco2-layout rebuilt byte for byte, and the ECO 2 mutants

@@ -544,3 +544,52 @@ The figures of this section come from the sign-off runs of
 figures of the two layouts, from ``make eco2-reports``, ``make eco2-paths``
 and ``make mask-report``, on the layouts of the run records The Spare-Cell
 Base and ECO 2.
+
+14. Release 1.5, ECO 3
+----------------------
+
+Release 1.5 is the spare-cell base hse_spare with the metal layers of ECO 3,
+hse_eco3, which orders the resets of the register crossing (Specification,
+section 23). ECO 3 is made on the ECO 2 layout, so its function is that of
+release 1.4 with the fix. The chip keeps the base layers of hse_spare in its
+tape-out and takes the metal masks of ECO 3 after the wafers held before
+Metal1. For the chip it changes the following, and nothing else.
+
+- Base layers. Every layer below Metal1 is that of hse_spare, fill included,
+  as sign-off's frozen check holds against ECO 2. ECO 3 adds, removes, moves
+  and resizes no cell, and takes six spare gates and no spare flop.
+- Masks of ECO 3. Against release 1.4 the layers that differ are Via1,
+  Metal2, Via2 and Metal3 (``make mask-report``), so a chip that holds wafers
+  of release 1.4 orders these four masks again. Against the base they are the
+  eight of ECO 2, Via1 to Metal5. Metal1 and the layers from Via3 up are
+  those of release 1.4.
+- Resets. The effects of the resets seen at the ports and registers change
+  as the Interface Specification, sections 9.1 and 9.2, gives for release
+  1.5: LINK_STATUS.HIST_RESET rises at the second or third hclk edge after
+  hist_rst_n asserts, a hist access in those cycles waits and ends with the
+  two-cycle ERROR, the bits of a swap in flight at a hist reset are set all or
+  none, a hist write cut by hresetn takes effect whole or not at all, and the
+  first hist access after either reset may take up to four more wait states.
+  hit_ready, the reset values, the minimum length of 16 hclk cycles and every
+  normal-operation latency are those of release 1.4.
+- Reset inputs. hresetn now also reaches a hist_clk synchronizer of the
+  crossing directly. The chip's reset controller needs nothing new: hresetn
+  may still assert at any phase and must still release synchronously to hclk
+  within the bus input budget of 9.0 ns.
+- Abstract and views. Outline, ports, pin positions, pin order, obstructions
+  and reserved tracks are those of release 1.4, and ``views/eco3`` keeps the
+  LEF and the Liberty models of ``make eco3-handoff``, which replace those of
+  release 1.4.
+- Constraints. The hand-off constraints are those of release 1.4 with the
+  path from hresetn into the hist_clk synchronizer left false
+  (``eco/eco3/hse_eco3_func.sdc``), whose bound the sign-off lists as pending.
+- Timing and power. Setup of hist_clk at the slow corner is +1.026 ns, hold
+  at the fast corner +0.042 ns, and the workload takes 32.33 mW at the typical
+  corner, as in release 1.4. The paths through the clear arcs of the crossing
+  have at least +3.646 ns of setup and +0.286 ns of hold, and the smallest
+  order margin, M3, is +0.371 ns at the fast corner.
+
+The figures of this section come from the sign-off run of
+``signoff/hse_eco3.toml`` that recorded the figures of the layout, from
+``make eco3-reports``, ``make reset-timing`` and ``make mask-report``, on the
+layout of the run record ECO 3.

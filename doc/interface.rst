@@ -32,6 +32,12 @@ software written for those releases that writes all ones to IRQ_ENABLE enables
 DROPPED in release 1.4, and its interrupt handler must then clear IRQ_STATUS[2]
 too, or irq stays high after the first drop.
 
+This document describes release 1.5, which is release 1.4 with ECO 3. ECO 3
+orders the resets of the register crossing so that no reset changes a
+register of the other domain without a clock. It changes only the effects of
+the resets that section 9 marks as those of release 1.5, and releases 1.0 to
+1.4 have the effects that section 9 gives for release 1.4.
+
 2. Ports
 --------
 
@@ -448,7 +454,8 @@ cycle takes effect with the set, and irq follows both one cycle later.
 Either reset is asserted asynchronously. hresetn is released synchronously to
 hclk, as AHB-Lite requires, and hist_rst_n may be released at any time. The effect
 of each reset alone is given in the following table. Both together have the
-effects of both.
+effects of both. E0 is the hclk edge after which the reset port changes, and
+E1, E2 and so on are the edges that follow.
 
 =====================================  =========================================  =====================================
 Item                                   hist_rst_n alone                           hresetn alone
@@ -459,27 +466,39 @@ Counters and result words              Zeroed by the init pass after release    
 CTRL, FRACTION, WINDOW                 Reset values                               Kept
 FRAME_COUNT to SWEEP_CYCLES, STATUS    Reset values                               Kept
 IRQ_STATUS, IRQ_ENABLE, irq            Kept                                       0
-LINK_STATUS.HIST_RESET                 1 from assertion until the release has     Follows hist_rst_n
-                                       passed the hclk synchronizer
-Pending hist transfer                  Ends with ERROR                            Abandoned without response
+LINK_STATUS.HIST_RESET                 1 from just after E2 or E3 until the       Follows hist_rst_n
+                                       release has passed the hclk synchronizer
+Pending hist transfer                  Ends with ERROR, unless it was             Abandoned without response
+                                       acknowledged in hist_clk before the
+                                       assertion, when it ends OKAY with its data
 Register crossing                      Both halves reset                          Both halves reset
-Bits of a swap in flight               Lost                                       Lost
+Bits of a swap in flight               All set or none                            Lost
 Drop record not yet reported           Cleared, so those drops are not reported   Kept until the next swap taken
 =====================================  =========================================  =====================================
 
 A swap is in flight from the swap until its bits are set in IRQ_STATUS. A
-hist_rst_n that asserts in the setting cycle may leave each of the three bits set
-or not, because the reset and the setting edge are not ordered. After an hresetn
-in the setting cycle the three bits read 0, as after any hresetn. The drop
-record is the state in the hist domain behind DROPPED (section 8.2).
+hist_rst_n that asserts while a swap is in flight leaves all three of its bits
+set or none of them, and no bit is set without a swap. A swap in flight sets
+its bits when its pulse reaches IRQ_STATUS before HIST_RESET rises, at the
+latest for a swap taken about two hclk cycles before the assertion. After an
+hresetn in the setting cycle the three bits read 0, as after any hresetn. The
+drop record is the state in the hist domain behind DROPPED (section 8.2), and a
+drop that a swap in flight already carries is reported when that swap sets
+its bits.
 
-A hist_rst_n asserted alone can, rarely, set a status bit or leave irq unsettled
-for one hclk cycle, also when no swap is in flight. The reset clears both flops
-of the sweep-done synchronizer in the hclk half of the crossing without a clock.
-When they hold 1, they can clear at different times and pass a short pulse,
-which can set any of the three bits, SATURATED and DROPPED from the flags of the
-last swap, or leave a status register unsettled for one cycle. Bits 0 and 1 have
-behaved so since releases 1.0 and 1.1.
+A hist access whose address phase comes after hist_rst_n asserts and before
+HIST_RESET reads 1 waits, and ends with the two-cycle ERROR, whose first cycle
+starts by E4. A hist write cut by hresetn takes effect whole or not at all.
+
+In release 1.4 and earlier, HIST_RESET rises at the assertion of hist_rst_n,
+and a pending hist transfer ends with ERROR. The bits of a swap in flight are
+lost there, and a hist_rst_n that asserts in the setting cycle may leave each
+of the three bits set or not. A hist_rst_n asserted alone can there, rarely,
+set a status bit or leave irq unsettled for one hclk cycle, also when no swap
+is in flight, because the reset clears both flops of the sweep-done
+synchronizer without a clock, and a pending hist read can end OKAY with
+cleared data. A hist write cut by hresetn can there take effect with part of
+its address and data cleared.
 
 9.2 Release
 ^^^^^^^^^^^
@@ -489,20 +508,30 @@ result words, and hit_ready rises 512 to 520 hist_clk cycles after the release.
 LINK_STATUS.HIST_RESET falls within 3 hclk cycles of the release. Until then a
 hist access receives ERROR, including one in the first hclk cycle after the
 release. From then on hist accesses are served, while STATUS.INIT_BUSY may still
-read 1 and RESULT reads return 0. A beat presented in the first cycle after the
-release is not accepted, because hit_ready is still 0.
+read 1 and RESULT reads return 0. The register crossing leaves reset up to two
+hclk edges after HIST_RESET falls, so the first hist access after the release
+may take up to four more wait states. A beat presented in the first cycle after
+the release is not accepted, because hit_ready is still 0.
 
-After hresetn is released, a transfer in the first hclk cycle is served. A
-transfer cut by hresetn receives no response, and a write among them may or may
-not have taken effect. No transfer is replayed after either reset. A swap taken
-while hresetn is asserted, or at a hist_clk edge up to one hist_clk cycle after
-the first hclk edge that samples hresetn at 1, sets none of SWEEP_DONE,
-SATURATED and DROPPED, because the hist_clk half of the register crossing leaves
-reset through an hclk register and its synchronizer. A swap taken at the next
-hist_clk edge may set none of them, and a later swap sets all the bits that it
-carries. A swap sets either all the bits that it carries or none, and one whose
-bits are lost still clears the drop record, so the drops before it are never
-reported.
+After hresetn is released, a transfer in the first hclk cycle is served. The
+register crossing leaves reset just after the second or third hclk edge after
+the releasing edge E0, for an hresetn that reaches the block within 14 ns of
+E0, so a hist transfer in the first cycles waits up to three more cycles. A
+transfer cut by hresetn receives no response, and a write among them may or
+may not have taken effect, whole. No transfer is replayed after either reset.
+A swap taken while hresetn is asserted, or at one of the first two hist_clk
+edges after hresetn rises at the block, sets none of SWEEP_DONE, SATURATED and
+DROPPED, because the hist_clk half of the register crossing samples hresetn
+through its own synchronizer. A swap taken at the third edge may set none of
+them, and a later swap sets all the bits that it carries, up to two hclk
+cycles late when it comes before the hclk half has left reset. A swap sets
+either all the bits that it carries or none, and one whose bits are lost
+still clears the drop record, so the drops before it are never reported.
+
+In release 1.4 and earlier, the hist_clk half takes hresetn from an hclk
+register, and a swap taken up to one hist_clk cycle after the first hclk edge
+that samples hresetn at 1 sets none of the bits, one at the next hist_clk edge
+may set none, and a later one sets all. The crossing there is ready at E2.
 
 9.3 Minimum Length
 ^^^^^^^^^^^^^^^^^^
@@ -554,10 +583,12 @@ CLEAR_REQ and hits                                             Hits out of their
 CLEAR_REQ and a sweep running or due                           The sweep first, then the clear
 CLEAR_REQ while a pass is pending or running                   No further pass
 CLEAR_REQ and frame-end markers already passed                 Markers stay tracked
-AHB access to a hist register and hist_rst_n                   ERROR, pending or new, until HIST_RESET reads 0
+AHB access to a hist register and hist_rst_n                   ERROR, pending or new, until HIST_RESET reads 0,
+                                                               except a read acknowledged before the assertion,
+                                                               which ends OKAY with its data
 AHB access to an hclk register and hist_rst_n                  Served with zero wait states
-AHB transfer and hresetn                                       No response, effect free, and the first transfer after the
-                                                               release is served
+AHB transfer and hresetn                                       No response, effect whole or none, and the first transfer
+                                                               after the release is served
 A clearing write of IRQ_STATUS in the setting cycle of a swap  Each bit that the swap sets stays set, DROPPED included, and
                                                                a bit that only the write names is cleared (section 8.2)
 An IRQ_ENABLE write in the setting cycle of a swap             Both take effect for all three bits, and irq follows both

@@ -130,6 +130,32 @@ and its route stage checks the reserved tracks and the keep-out as
 obstructions of the DEF, so its counts differ from the base only by the new
 wires.
 
+Release 1.5 is the same base with the metal layers of ECO 3 in build/eco3
+(runs/eco3.rst), which keeps every cell of ECO 2 and changes only wires on
+Metal1 to Metal3. The same reports, run by ``make eco3-reports`` on the layout
+of commit 9f017bb, gave the results in the following table.
+
+===============================  ==========================  ==========================
+Rule                             hse_spare                   hse_eco3
+===============================  ==========================  ==========================
+Clock trunks on Metal4 and       409 trunk nets of 1,655     As the base
+Metal5                           clock nets, no wire
+                                 outside the two layers,
+                                 145.7 um of pin access
+Padding                          32,178 flagged cells of 41  As the base
+                                 masters, no miss
+Reserved Metal5 tracks           85,828 Metal5 shapes, no    85,828 Metal5 shapes, no
+                                 miss                        miss
+Keep-out                         No cell, no shape of        No cell, no shape of
+                                 1,634,616                   1,634,971
+TopMetal2                        No shape                    No shape
+===============================  ==========================  ==========================
+
+ECO 3 routes 21 nets again and the branches of four more on Metal1 to Metal3,
+with every other wire held, so the three rules that metal can break, the
+reserved tracks, the keep-out and TopMetal2, count only the new wires beside
+those of ECO 2.
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the

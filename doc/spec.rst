@@ -2025,9 +2025,12 @@ signals. The route may use the layers from Metal2 to Metal5, with Metal1 for
 pin access only, and it reaches every pin with Via1 from Metal2, so Metal1
 keeps every shape. Eight masks change, Via1 to Metal5, and Metal1, TopVia1,
 TopMetal1, TopVia2 and TopMetal2 stay, as do all layers below Metal1. The
-sign-off configuration holds the base layers and those five metal and via
-layers against the base's final DEF, and the report of section 22.5 lists the
-GDS layers that differ.
+sign-off configuration holds the base layers and the four layers from TopVia1
+to TopMetal2 against the base's final DEF. It cannot hold Metal1, because its
+frozen check counts the Metal1 enclosure of each new Via1 cut as a Metal1
+change (a run with Metal1 added to a copy of the configuration failed with 40
+such changes). That Metal1 keeps every shape rests on the report of section
+22.5, which lists the GDS layers that differ.
 
 The new paths are short against the period. The longest of the change's own
 nets is about 360 um, and !write_valid, which reaches the result macros' write
@@ -2046,3 +2049,369 @@ again. Cells of equal content are matched first, and the exclusive OR of each
 layer is computed where anything is left unmatched, so the comparison is
 exact. It fails when a layer outside Via1 to Metal5 differs, or when it
 cannot run.
+
+23. Reset-Domain Crossings and ECO 3
+------------------------------------
+
+23.1 Resets
+^^^^^^^^^^^
+
+Both reset ports are asserted without a clock (Interface Specification,
+section 9.1). The block makes four further resets from them, and each register
+is cleared by one of the six resets of the following table or by none. The
+assertion column gives the moment at which the reset reaches its registers
+against their own clock, in release 1.4 and after ECO 3.
+
+=================  ===========================  ================================  ======================  ======================
+Reset              Made by                      Clears                            Assertion in 1.4        Assertion in ECO 3
+=================  ===========================  ================================  ======================  ======================
+hresetn            Port                         u_ahb: transfer state, data       Any phase of hclk       Any phase of hclk
+                                                phase, launch, read data,
+                                                IRQ_STATUS, IRQ_ENABLE, irq
+hist_rst_sync_n    u_hist_reset_sync, hist_clk  Every hist unit: lanes, slot     Any phase of hist_clk   Any phase of hist_clk
+                   (hist_rst_n)                 buffers, crossbar, bank pipes,
+                                                post unit, sweep, result buffer,
+                                                register block
+host_side_rst_n    u_host_side_reset, hclk      Host half of u_cdc                Any phase of hclk,      Just after an hclk
+                                                                                  from either port        edge, 2 or 3 edges
+                                                                                                          after the hist half
+hist_side_rst_n    u_hist_side_reset, hist_clk  Hist half of u_cdc               Any phase of hist_clk,  Just after a hist_clk
+                                                                                  from host_reset_q or    edge for hresetn, any
+                                                                                  hist_rst_sync_n         phase with
+                                                                                                          hist_rst_sync_n
+hist_running       u_hist_running, hclk         No register. Drives HIST_RESET    Its flops cleared by    Sampled, changes just
+                   (hist_rst_n)                 and the ERROR decisions of u_ahb  hist_rst_n at any phase after an hclk edge
+None               Tie-hi on RESET_B            held_saturated, held_dropped,     ..                      ..
+                                                held_rdata (ECO 3), data
+                                                registers of the units
+=================  ===========================  ================================  ======================  ======================
+
+In scan mode every synchronizer passes its raw reset through its bypass
+multiplexer, so that the tester controls the resets, and the resets are held
+inactive while shifting. The crossings below are those of functional mode, and
+test mode is left to the scan runs.
+
+A reset crossing is a path from a register that a reset clears to a register
+that this reset does not clear at the same moment, directly, through logic, or
+as data that the other clock captures under a handshake. The destination may
+take a value that the clear produces between two of its own edges, at any
+phase, and a runt pulse where two flops of the source clear at different
+moments.
+
+23.2 Schemes
+^^^^^^^^^^^^
+
+Each crossing is covered by one of the following schemes. The reset-domain
+report (section 23.7) judges (a) and (b) from the netlist, and the
+Specification gives the proof of the others.
+
+======  ===================================================================================
+Scheme  Condition
+======  ===================================================================================
+a       The reset reaches the source registers only just after an edge of their own clock,
+        through a synchronizer of that clock, so the clear is an ordinary state change and
+        the paths through the clear arcs are timed
+b       The destination is cleared by the same reset no later than the source and held in
+        reset while the source changes
+c       The destination takes the path only under a qualifier that the reset holds
+        inactive from before the source can change
+d       The destination is overwritten before any port or register read can see it
+e       One register bit samples the path, and either value gives a legal outcome
+======  ===================================================================================
+
+23.3 Crossings of Release 1.4
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The crossings of release 1.4 are given in the following table, grouped by
+source and reset. X1 to X7 were found by reading the RTL and confirmed by the
+report on the 1.4 netlist, and the report lists every one of its rows with
+these groups.
+
+====  ================================  ========  ===========================  ===========================================  ======
+ID    Source                            Reset     Destination                  What the destination can take                1.4
+====  ================================  ========  ===========================  ===========================================  ======
+X1    Host half: done_synced,           hist      u_ahb: IRQ_STATUS bits,      A runt of sweep_done_hclk or host_done when  None
+      done_seen, ack_synced, ack_seen,  alone     transfer state, read data,   two flops that hold 1 clear at different
+      link_ready                                  launch                       moments: a status bit set without a swap, a
+                                                                               read answered with cleared data, an
+                                                                               unsettled register (finding D1)
+X2    u_hist_running                    hist      u_ahb: state, ERROR          hist_reset_seen at any phase. The state      e,
+                                        alone     decision, LINK_STATUS read,  moves one bit, but host_req and the         partly
+                                                  host_req into the host half  launch register take it too
+X3    Hist half: ack_toggle,            hist      Host half synchronizers      A flip of a cleared toggle, which the host   None
+      done_toggle, held_rdata           alone     and u_ahb read data          half passes on as an acknowledge or a
+                                                                               sweep done, with held_rdata already zero
+X4    Register block, sweep and result  hist      Hist half of u_cdc           reg_ack, reg_rdata and sweep_done clearing   d
+      buffer                            alone                                  a little before the hist half
+X5    Hist half: req_synced, req_seen,  hresetn   Register block (kept over    A runt of reg_req from a clear that comes    None
+      busy                              alone     hresetn)                     from an hclk register at any hist_clk phase
+X6    Host half: held_write,            hresetn   Register block               Part of a request cleared while the hist     None
+      held_addr, held_wdata,            alone                                  half takes it, such as a WINDOW write taken
+      req_toggle                                                               as a CTRL write
+X7    u_ahb: state, launch, data phase  hresetn   Host half                    host_req falling at any phase, so that the   b
+                                        alone                                  host half takes part of a request before
+                                                                               its own clear
+X8    Hist units                        hist      Registers without reset in   Data of a cycle cut by the reset             c, d
+                                        alone     the units, and the SRAM
+                                                  macros' inputs
+====  ================================  ========  ===========================  ===========================================  ======
+
+X5 and X6 break the promise of the Interface Specification, section 9.2, that
+a write cut by hresetn takes effect whole or not at all. X1 and X3 break that of
+section 9.1 that no status bit is set without a swap, and X3 that a pending
+hist transfer ends with ERROR. X2 is legal at the state register alone, whose
+moves under hist_reset_seen each change one bit, but the launch register and
+the host half sample the same signal. In 1.4, X7 is harmless because the host
+half clears within a nanosecond of u_ahb and a request that it passes on then
+reads address 0. X8 is covered as in section 23.4 in both releases.
+
+23.4 Fix
+^^^^^^^^
+
+ECO 3 orders the resets of the register crossing so that each half is cleared
+just after an edge of its own clock, the hist half first, and the host half
+only once the hist half is in reset. The patch adds hse_reset_sample, a pair of
+flops that samples its reset on its D pin and keeps the scan bypass of
+hse_reset_sync, and changes five places, given in the following table.
+
+====  ===================================  ============================================================
+ID    Change                               Effect
+====  ===================================  ============================================================
+F1    u_hist_running samples hist_rst_n    HIST_RESET and the ERROR decisions change just after an hclk
+                                           edge, at the second or third edge after hist_rst_n asserts
+F2    u_host_side_reset samples            The host half is cleared just after an hclk edge, two or three
+      hist_side_rst_n and has no clear     edges after the hist half, for either reset
+F3    u_hist_side_reset samples hresetn    For hresetn the hist half is cleared just after a hist_clk
+      from the port, and only              edge, two or three edges after the assertion, before the host
+      hist_rst_sync_n clears it            half. For hist_rst_n it is cleared with the units it serves
+F4    held_rdata has no reset              A read acknowledged before a hist reset keeps its data
+F5    The IRQ_STATUS set is gated by       A sweep-done pulse is taken only while HIST_RESET is 0
+      ~hist_reset_seen
+====  ===================================  ============================================================
+
+The crossings after ECO 3 and their schemes are as follows.
+
+* X1, X2 become scheme (a). The host half and u_hist_running change only
+  just after an hclk edge, so every path from them into u_ahb is a timed
+  path, also through the clear arcs of the host half.
+* X3 becomes scheme (c). The hist half is cleared at the assertion of
+  hist_rst_n, and a toggle that it clears reaches the first flop of the host
+  half's synchronizer later than hist_rst_n reaches the first flop of
+  u_hist_running (margin M2 below). A pulse or acknowledge that such a flip
+  starts is therefore first sampled by u_ahb at an edge at which HIST_RESET is
+  already 1. The IRQ_STATUS set is gated by it (F5), and the WAIT state takes
+  the ERROR of HIST_RESET before host_done. read_data may load a cleared word
+  in that cycle, which no read sees (d), and the host half is cleared before
+  the reset ends.
+* X4 is scheme (d). busy and the toggles are cleared by the same reset within
+  the same cycle, and held_rdata and the held flags are read only behind a
+  toggle flip, which X3 blocks.
+* X5 becomes scheme (a) and X6 scheme (c). The hist half is cleared just after
+  a hist_clk edge, and the host half only two or three hclk edges after the
+  hist half has entered reset. The register block takes a request only under
+  reg_req, which the hist half's reset holds at 0 from before the host half's
+  fields change until after they have cleared, and the host half leaves reset
+  after the hist half, unchanged.
+* X7 becomes scheme (c). A request that the host half takes at the edge at
+  which hresetn clears u_ahb needs three hist_clk edges to reach the register
+  block through req_synced. The hist half samples hresetn itself, and the path
+  through u_ahb's clear and the host half's flop is longer than hresetn's path
+  to that sampler (margin M3), so the hist half's reset holds reg_req at 0 from
+  before the request can reach it.
+* X8 is unchanged (section 23.3).
+
+The new structure has four crossings of its own, which the report lists with
+the rest. Under hresetn alone the hist half's toggles clear while the host
+half still runs, and the host half may pass an acknowledge or a sweep done to
+u_ahb, which hresetn holds in reset from before (b). Under hist_rst_n alone
+u_ahb and the host half may send a request for up to three hclk edges into a
+hist half that the reset holds cleared from before (b), and where the host
+half enters reset before HIST_RESET rises, a transfer waits in WAIT until the
+ERROR of HIST_RESET ends it (c). hresetn at the first flop of
+u_hist_side_reset and hist_side_rst_n at the first flop of u_host_side_reset
+are resets taken as synchronizer data, which the crossing check of sign-off
+judges.
+
+The argument of X3 also needs the two paths into u_ahb to have the same
+depth: hist_reset_seen is the inverted output of u_hist_running's second flop
+and reaches the gate of F5 and the WAIT state through logic alone, as
+sweep_done_hclk and host_done do from the second flops of their
+synchronizers. A hist_clk edge between the clear of the register block and
+that of the hist half can also let a toggle flip on an acknowledge or a swap
+that the reset cuts (review finding E2). Such a flip comes from a clear arc of
+the register block, the sweep or the result buffer one reset stage before the
+hist half's, and margin M2c orders it like M2.
+
+M2, M2c and M3 are orders of two paths from one port, which the reset timing
+report measures at each corner with the sign-off derates (section 23.7). M2 is the
+shortest delay from hist_rst_n through the hist reset synchronizer, the hist
+half's reset and a toggle's clear arc to the first flop of u_done_sync or
+u_ack_sync, less the longest delay from hist_rst_n to the first flop of
+u_hist_running. M3 is the shortest delay from hresetn through a clear arc of
+u_ahb and the host half's capture flop to the first flop of u_req_sync, less
+the longest delay from hresetn to the first flop of u_hist_side_reset. M2c is
+the shortest delay from hist_rst_n through a clear arc of a register that
+feeds ack_toggle or done_toggle, less that toggle's hold time, plus its
+clock-to-output and its route to the first flop of u_ack_sync or u_done_sync,
+less the longest delay from hist_rst_n to the first flop of u_hist_running.
+Each margin must exceed the setup time of the one flop plus the hold time of
+the other plus the difference of their clock arrivals.
+
+The promises of the Interface Specification that hold in 1.4 are kept:
+hit_ready falls at the assertion of hist_rst_n, a pending hist transfer ends
+with the two-cycle ERROR, the toggles of each pair restart equal, the
+normal-operation latencies of the status bits and of AHB transfers are
+unchanged, and the minimum reset length stays 16 hclk cycles. The longest
+assertion sequence is that of hist_rst_n: HIST_RESET rises just after the
+second or third hclk edge, and the two-cycle ERROR of a pending transfer ends
+at the fifth or sixth, about 120 ns after the assertion, well within the
+minimum of 320 ns. The effects that change are given in section 23.5.
+
+23.5 Effects at the Ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reset effects that ECO 3 changes are given in the following table. E0 is
+the hclk edge after which a reset port changes, E1 the next edge, and so on.
+They are stated in the Interface Specification, sections 9 and 10.
+
+====================================  =========================================  =========================================
+Effect                                Release 1.4                                ECO 3
+====================================  =========================================  =========================================
+HIST_RESET after hist_rst_n asserts   At once                                    Just after E2 or E3
+Hist access between the assertion     ERROR at once                              Waits, then the two-cycle ERROR, which
+and HIST_RESET                                                                   ends by E6
+Read acknowledged in hist_clk just    ERROR, or OKAY with cleared data           OKAY with its data, or ERROR
+before hist_rst_n
+Status bits after hist_rst_n alone    A swap in flight lost, each bit of one in  A swap in flight sets all its bits or
+                                      the setting cycle set or not, and rarely   none, and no bit is set without a swap
+                                      a bit set without a swap
+Hist write cut by hresetn             Taken whole, not at all, or in part        Taken whole or not at all
+Crossing ready after hresetn          E2 after the release edge E0               Just after E2 or E3, and link_ready one
+                                                                                 edge later, so a transfer at E1 waits up
+                                                                                 to three more cycles
+Crossing ready after hist_rst_n       With HIST_RESET                            Up to two hclk edges after HIST_RESET
+                                                                                 falls, so the first access waits up to
+                                                                                 four more cycles
+Swap window after hresetn             None set up to one hist_clk cycle after    None set at the first two hist_clk edges
+                                      the first edge that samples hresetn at 1   after hresetn rises at the block, none or
+                                                                                 all at the third, all later, and a swap
+                                                                                 before the host half leaves reset sets
+                                                                                 its bits when it does
+====================================  =========================================  =========================================
+
+A hist transfer never hangs on the crossing after a reset, because u_ahb
+launches a request only while link_ready is 1, which the host half sets at the
+first hclk edge after it leaves reset.
+
+23.6 ECO Plan
+^^^^^^^^^^^^^
+
+ECO 3 is a metal-only change on the routed ECO 2 layout
+(``build/eco2/6_final.odb``). The script ``eco/eco3/eco3.tcl`` moves pins of
+existing cells between nets and takes six spare gates, and it adds, removes,
+moves or resizes no cell. It takes no spare flop: the four flops of the three
+samplers are those of the 1.4 synchronizers, rewired at their D and RESET_B
+pins, so the hist_clk spare and the six hclk spares that ECO 2 left beside the
+crossing stay free. The changed functions are given in the following table.
+
+===============================  =======================================================  ========================
+Function                         Connections                                              Spares (um from the logic)
+===============================  =======================================================  ========================
+u_hist_running                   D of the first flop from hist_rst_n, both RESET_B pins   None
+                                 to the tie-hi net that held that D
+u_host_side_reset                D of the first flop from the hist half's reset tree      None
+                                 (53 um away), both RESET_B pins to a tie-hi net
+u_hist_side_reset                D of the first flop from the hresetn tree (78 um), both  None
+                                 RESET_B pins from the AND of host_reset_n and
+                                 hist_rst_sync_n to the hist_rst_sync_n tree (13 um)
+u_cdc.held_rdata, no reset       The 32 RESET_B pins, eight to a spare inverter whose     4 inv (10, 31, 52 and
+                                 input stays on its tie net                               135 um)
+sweep_set                        inv(nand2(sweep-done pulse, hist_running)) into the      nand2, inv (25, 14 um)
+                                 three loads of the pulse in front of the status bits
+===============================  =======================================================  ========================
+
+The flops keep their clocks, and their scan pins stay as stitched, so the
+chains keep their order. A spare that the router finds shut in by held wires
+is listed in ``eco/eco3/spare_exclude.txt`` with the router's message. The
+claims of the run of record are given in ``build/eco3/reports/eco3.rpt`` and
+in the run record of ECO 3.
+
+The nets whose pins change are the six outputs of the spare gates, 13 nets of
+the base that gain or lose a pin (the three reset nets of the samplers, the
+hist half's reset tree, the hresetn and hist_rst_sync_n trees, the pulse and
+the tie-hi nets), and six nets of the reset tree of held_rdata that lose pins,
+25 in all. Four of them run on Metal4 or Metal5 in ECO 2: the hist_rst_sync_n
+tree net and the hist half's reset net gain loads, the pulse loses three loads
+and gains one, and one reset tree net of held_rdata loses a load. These keep
+their wiring, the stub that served a removed pin is cut back to its branch
+point, and only the new branch is routed (``KEEP_NETS`` of the routing
+stage), on Metal2 and Metal3 with Metal1 for pin access. One 35 um Metal4
+piece of the pulse net is left leading to no load, because its removal would
+change Metal4 and Via3. The other 21 nets lose their wires and are routed
+again with every other net held. The goal of ``signoff/hse_eco3.toml`` is
+twice the plan, 50 nets rerouted, and no cell added, removed, moved or
+resized.
+
+The masks that change are Via1, Metal2, Via2 and Metal3 against ECO 2, and,
+since ECO 2 already changed the masks from Via1 to Metal5, the same eight
+against the base. No fewer will do: each changed pin is a Metal1 pin reached
+through Via1 from Metal2, and the branches need both routing directions.
+Sign-off holds the base layers and the layers from Via3 to TopMetal2 against
+ECO 2. Metal1 keeps every shape, but the frozen check counts the Metal1
+enclosure of each new Via1 cut as a Metal1 change (Design Review, finding A1),
+so the mask report holds Metal1 and the layers below it.
+
+The new paths are short against the period: the rewired D and RESET_B pins
+lie within 80 um of their trees, and sweep_set adds two gates to a 20 ns hclk
+path. Setup and hold of every mode and corner are therefore expected to stay
+those of ECO 2. The new timed paths are those of the samplers through the
+clear arcs of the halves, which the reset timing report covers with the
+margins of section 23.4.
+
+The path from hresetn into the first flop of u_hist_side_reset is false in the
+constraints of ECO 3 (``eco/eco3/hse_eco3_func.sdc`` and its shift
+counterpart). A crossing bound of one hist_clk period would count the 9.0 ns
+bus input delay that the port budget of hresetn sets, and no bound within the
+limit of 8.70 ns can then be met. The crossing check of sign-off therefore
+lists the path as unbounded, and the item stands open. Sampling hresetn behind
+host_reset_q, as release 1.4 does, would give a bounded crossing, but on this
+layout hresetn reaches host_reset_q 0.360 ns after the port at the fast
+corner, and a request that the reset cuts reaches the host half's capture
+flops 0.367 ns after it, so the order of X7 would fail by the 0.131 ns window.
+
+23.7 Checks
+^^^^^^^^^^^
+
+The project's checks of the reset order are given in the following table.
+Sign-off judges no reset-domain crossing, so these stand beside it.
+
+=========================  ==========================================  ===============================================
+Check                      Command                                     Passes when
+=========================  ==========================================  ===============================================
+Reset-domain report        ``make rdc`` on a netlist, list in          Every crossing found from the netlist is in the
+                           ``rdc/crossings.toml``                      list, and schemes (a) and (b) hold in it
+Reset timing               ``make reset-timing``, hand-off SPEF        Setup at slow and hold at fast of every path
+                                                                       from a sampler through clear arcs, and M2, M2c
+                                                                       and M3 at both corners, are positive
+Reset bench cases          The runs reset_hist, reset_ahb and          Each reset and both swept across the cycles of
+                           reset_both of the ECO 3 bench               a transfer and of the sweep-done crossing
+Timed crossing             ``make sdf-crossing``, sign-off SPEF        No pulse that the reset phase moves and no
+                                                                       partial status set on ECO 3
+Mutants of the change      ``make eco3-mutants``                       Each mutant is killed, or listed with its reason
+=========================  ==========================================  ===============================================
+
+The report traces the reset pin of each register to its source through
+buffers, gates and synchronizers, names each reset by its port and the
+synchronizers on the way, and follows the fan-out of each cleared register
+through logic and through the handshakes of the crossing to the registers and
+macro pins of another reset. Run on the 1.4 netlist it fails with X1, X2, X5
+and X6 among its rows (``make rdc-1.4``, a record outside sign-off).
+
+Zero-delay simulation cannot show a runt. ``make sdf-crossing`` therefore
+runs the simulator with the delays of an SDF written from the sign-off
+parasitics at the slow corner, with the clear arcs enabled, on a cut of the
+crossing, the AHB unit and the hist reset synchronizer with their clock and
+reset trees. It sweeps the phase of hist_rst_n against a swap in flight and
+against an idle pair of the sweep-done synchronizer. A pulse of
+sweep_done_hclk whose end moves with the reset phase, or a status set
+without a whole swap, fails ECO 3, and 1.4 must show them.

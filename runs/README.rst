@@ -296,6 +296,20 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0
      - 0 (router and DRC deck with the extra rules)
      - 2,288,973
+   * - ECO 3, changed nets rerouted whole (first route)
+     - +1.060 (final stage)
+     - 0.00
+     - +0.070 (final stage, fast)
+     - 0
+     - 0 (router); eight masks changed against ECO 2
+     - 2,288,973
+   * - ECO 3 sign-off (layout of commit 9f017bb)
+     - +1.026
+     - 0.00
+     - +0.042 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,288,973
 
 2. Records
 ----------
@@ -332,4 +346,10 @@ kind and their cost against 1.3, and ECO 2 records the dropped-swap flag made
 on the spare cells of the routed base, with the runs that failed, the spares
 taken, the nets and masks that changed and the timing before and after;
 ``signoff.csv`` holds the figures of both. Release 1.4 records the release
-runs of the six configurations from a clean checkout.
+runs of the six configurations from a clean checkout. ECO 3 records the
+reset-domain analysis and its reports on release 1.4 and on ECO 3, the
+metal-only change that orders the resets of the register crossing, the runs
+that failed, the spares and nets taken, the masks that changed, the timing and
+reset margins before and after, and the item left open; ``signoff.csv`` holds
+its figures. Release 1.5 records the release run from a clean checkout, with
+the layouts of 1.0 to 1.4 held to their digests.
