@@ -470,7 +470,8 @@ LINK_STATUS.HIST_RESET                 1 from just after E2 or E3 until the     
                                        release has passed the hclk synchronizer
 Pending hist transfer                  Ends with ERROR, unless it was             Abandoned without response
                                        acknowledged in hist_clk before the
-                                       assertion, when it ends OKAY with its data
+                                       assertion, when it ends OKAY with its
+                                       data
 Register crossing                      Both halves reset                          Both halves reset
 Bits of a swap in flight               All set or none                            Lost
 Drop record not yet reported           Cleared, so those drops are not reported   Kept until the next swap taken

@@ -2062,29 +2062,29 @@ is cleared by one of the six resets of the following table or by none. The
 assertion column gives the moment at which the reset reaches its registers
 against their own clock, in release 1.4 and after ECO 3.
 
-=================  ===========================  ================================  ======================  ======================
-Reset              Made by                      Clears                            Assertion in 1.4        Assertion in ECO 3
-=================  ===========================  ================================  ======================  ======================
-hresetn            Port                         u_ahb: transfer state, data       Any phase of hclk       Any phase of hclk
-                                                phase, launch, read data,
-                                                IRQ_STATUS, IRQ_ENABLE, irq
-hist_rst_sync_n    u_hist_reset_sync, hist_clk  Every hist unit: lanes, slot     Any phase of hist_clk   Any phase of hist_clk
-                   (hist_rst_n)                 buffers, crossbar, bank pipes,
-                                                post unit, sweep, result buffer,
-                                                register block
-host_side_rst_n    u_host_side_reset, hclk      Host half of u_cdc                Any phase of hclk,      Just after an hclk
-                                                                                  from either port        edge, 2 or 3 edges
-                                                                                                          after the hist half
-hist_side_rst_n    u_hist_side_reset, hist_clk  Hist half of u_cdc               Any phase of hist_clk,  Just after a hist_clk
-                                                                                  from host_reset_q or    edge for hresetn, any
-                                                                                  hist_rst_sync_n         phase with
-                                                                                                          hist_rst_sync_n
-hist_running       u_hist_running, hclk         No register. Drives HIST_RESET    Its flops cleared by    Sampled, changes just
-                   (hist_rst_n)                 and the ERROR decisions of u_ahb  hist_rst_n at any phase after an hclk edge
-None               Tie-hi on RESET_B            held_saturated, held_dropped,     ..                      ..
-                                                held_rdata (ECO 3), data
-                                                registers of the units
-=================  ===========================  ================================  ======================  ======================
+===============  ===========================  ==================================  ========================  ========================
+Reset            Made by                      Clears                              Assertion in 1.4          Assertion in ECO 3
+===============  ===========================  ==================================  ========================  ========================
+hresetn          Port                         u_ahb: transfer state, data phase,  Any phase of hclk         Any phase of hclk
+                                              launch, read data, IRQ_STATUS,
+                                              IRQ_ENABLE, irq
+hist_rst_sync_n  u_hist_reset_sync, hist_clk  Every hist unit: lanes, slot        Any phase of hist_clk     Any phase of hist_clk
+                 (hist_rst_n)                 buffers, crossbar, bank pipes,
+                                              post unit, sweep, result buffer,
+                                              register block
+host_side_rst_n  u_host_side_reset, hclk      Host half of u_cdc                  Any phase of hclk, from   Just after an hclk edge,
+                                                                                  either port               2 or 3 edges after the
+                                                                                                            hist half
+hist_side_rst_n  u_hist_side_reset, hist_clk  Hist half of u_cdc                  Any phase of hist_clk,    Just after a hist_clk
+                                                                                  from host_reset_q or      edge for hresetn, any
+                                                                                  hist_rst_sync_n           phase with
+                                                                                                            hist_rst_sync_n
+hist_running     u_hist_running, hclk         No register. Drives HIST_RESET and  Its flops cleared by      Sampled, changes just
+                 (hist_rst_n)                 the ERROR decisions of u_ahb        hist_rst_n at any phase   after an hclk edge
+None             Tie-hi on RESET_B            held_saturated, held_dropped,       ..                        ..
+                                              held_rdata (ECO 3), data registers
+                                              of the units
+===============  ===========================  ==================================  ========================  ========================
 
 In scan mode every synchronizer passes its raw reset through its bypass
 multiplexer, so that the tester controls the resets, and the resets are held
@@ -2136,11 +2136,11 @@ X1    Host half: done_synced,           hist      u_ahb: IRQ_STATUS bits,      A
                                                                                read answered with cleared data, an
                                                                                unsettled register (finding D1)
 X2    u_hist_running                    hist      u_ahb: state, ERROR          hist_reset_seen at any phase. The state      e,
-                                        alone     decision, LINK_STATUS read,  moves one bit, but host_req and the         partly
-                                                  host_req into the host half  launch register take it too
-X3    Hist half: ack_toggle,            hist      Host half synchronizers      A flip of a cleared toggle, which the host   None
-      done_toggle, held_rdata           alone     and u_ahb read data          half passes on as an acknowledge or a
-                                                                               sweep done, with held_rdata already zero
+                                        alone     decision, LINK_STATUS read,  moves one bit, but host_req and the launch   partly
+                                                  host_req into the host half  register take it too
+X3    Hist half: ack_toggle,            hist      Host half synchronizers and  A flip of a cleared toggle, which the host   None
+      done_toggle, held_rdata           alone     u_ahb read data              half passes on as an acknowledge or a sweep
+                                                                               done, with held_rdata already zero
 X4    Register block, sweep and result  hist      Hist half of u_cdc           reg_ack, reg_rdata and sweep_done clearing   d
       buffer                            alone                                  a little before the hist half
 X5    Hist half: req_synced, req_seen,  hresetn   Register block (kept over    A runt of reg_req from a clear that comes    None
