@@ -11,6 +11,7 @@ foreach lib $::env(TIMING_LIBS) {
 read_verilog $::env(TIMING_NETLIST)
 link_design $::env(DESIGN_TOP)
 read_spef $::env(TIMING_SPEF)
+puts "parasitics: $::env(TIMING_SPEF)"
 
 set ::clock_tree_built 1
 set ::hse_corner $::env(TIMING_CORNER)
