@@ -479,9 +479,9 @@ Drop record not yet reported           Cleared, so those drops are not reported 
 
 A swap is in flight from the swap until its bits are set in IRQ_STATUS. A
 hist_rst_n that asserts while a swap is in flight leaves all three of its bits
-set or none of them, and no bit is set without a swap. A swap in flight sets
-its bits when its pulse reaches IRQ_STATUS before HIST_RESET rises, at the
-latest for a swap taken about two hclk cycles before the assertion. After an
+set or none of them, and no bit is set without a swap. A swap taken more than
+about two hclk cycles before the assertion sets its bits, and a later one may
+set them or not. After an
 hresetn in the setting cycle the three bits read 0, as after any hresetn. The
 drop record is the state in the hist domain behind DROPPED (section 8.2), and a
 drop that a swap in flight already carries is reported when that swap sets
