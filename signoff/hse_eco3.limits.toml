@@ -10,8 +10,12 @@ kit  = "ihp-sg13g2"
 # Ceiling at twice the planned 32,000 instances
 cells = 64000
 
+# Longest bound on a crossing or an asynchronous input. A bound counts from
+# the launch edge, so a path from a port counts the port's input budget: one
+# hist_clk period after the latest arrival of a bus input is 9.0 + 8.70 ns.
+# A crossing launched by a register keeps one hist_clk period in the SDC.
 [timing]
-max_delay_ns = 8.70
+max_delay_ns = 17.70
 
 # Functional mode
 [[timing.clock]]
