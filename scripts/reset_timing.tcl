@@ -240,7 +240,9 @@ unset_path_exceptions -hold -from [get_ports hist_rst_n]
 set_min_delay 0 -from [get_ports hist_rst_n]
 unset_path_exceptions -hold -from [get_clocks hclk] -to [get_clocks hist_clk]
 unset_path_exceptions -hold -from [get_clocks hist_clk] -to [get_clocks hclk]
-# The constraints of ECO 3 leave hresetn into the hist_clk sampler unbounded
+# The bound of hresetn into the hist_clk sampler counts from the bus input
+# delay, and its hold is cut, so it is lifted too and the path is timed by
+# the clock relation of its port, as the other crossings are
 set sampler_pins [get_pins -quiet u_cdc.u_hist_side_reset.stage*/D]
 if {[llength $sampler_pins] > 0} {
     unset_path_exceptions -from [get_ports hresetn] -to $sampler_pins

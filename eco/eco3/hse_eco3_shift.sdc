@@ -7,10 +7,15 @@ source constraints/hse_shift.sdc
 
 # ---- Bus reset into the hist_clk synchronizer --------------------------------
 
-# The first flop of u_hist_side_reset samples hresetn at the port, so that the
-# hist half is in reset before a request that the bus reset cuts can reach the
-# register block. The path has no clock relation, and its order against the
-# AHB unit's clear is measured by the reset timing report (Specification,
-# section 23.4). The 9 ns bus input delay of hresetn leaves no bound of one
-# hist_clk period that it could meet, so it is left unbounded.
-set_false_path -from [get_ports hresetn] -to [get_pins u_cdc.u_hist_side_reset.stage*/D]
+set bus_input_delay 9.0
+set reset_sample_bound [expr {$bus_input_delay + $crossing_bound}]
+set reset_sample_pins  [get_pins u_cdc.u_hist_side_reset.stage*/D]
+
+# The shift constraints keep the bus input delay of hresetn and the functional
+# hist_clk period as the crossing bound, so the sampler keeps the bound of the
+# functional mode, the bus input delay and one hist_clk period
+set_max_delay $reset_sample_bound -ignore_clock_latency -from [get_ports hresetn] -to $reset_sample_pins
+
+# The tester holds hresetn inactive while shifting, so it has no clock to hold
+# against at that flop
+set_false_path -hold -from [get_ports hresetn] -to $reset_sample_pins
