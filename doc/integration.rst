@@ -573,16 +573,27 @@ Metal1. For the chip it changes the following, and nothing else.
   hit_ready, the reset values, the minimum length of 16 hclk cycles and every
   normal-operation latency are those of release 1.4.
 - Reset inputs. hresetn now also reaches a hist_clk synchronizer of the
-  crossing directly. The chip's reset controller needs nothing new: hresetn
-  may still assert at any phase and must still release synchronously to hclk
-  within the bus input budget of 9.0 ns.
+  crossing directly, through three buffers of its tree. The chip's reset
+  controller needs nothing new: hresetn may still assert at any phase and
+  must still release synchronously to hclk, from a register of the fabric's
+  hclk reset synchronizer, within the bus input budget of 9.0 ns after the
+  hclk edge at the block. The order margins of the Specification, section
+  23.4, count on that budget, because they measure the bus reset from the
+  port. A hresetn that reaches the port later than the budget allows, such as
+  one through a long unbuffered route or a gate of the chip's test logic,
+  leaves the hist_clk sampler less than one hist_clk cycle and is not covered.
 - Abstract and views. Outline, ports, pin positions, pin order, obstructions
   and reserved tracks are those of release 1.4, and ``views/eco3`` keeps the
   LEF and the Liberty models of ``make eco3-handoff``, which replace those of
   release 1.4.
-- Constraints. The hand-off constraints are those of release 1.4 with the
-  path from hresetn into the hist_clk synchronizer left false
-  (``eco/eco3/hse_eco3_func.sdc``), whose bound the sign-off lists as pending.
+- Constraints. The hand-off constraints are those of release 1.4 with a
+  bound on the path from hresetn into the hist_clk synchronizer: the bus
+  input delay and one hist_clk period, 17.70 ns from the launch edge, with
+  its hold cut (``eco/eco3/hse_eco3_func.sdc`` and its shift counterpart).
+  The chip's constraints take this bound from the block's hand-off SDC and
+  keep the bus budget of hresetn at the block's port. Release 1.5 left the
+  path false, and release 1.5.1 adds the bound on the same layout, so the
+  views, the GDS and the netlist are those of release 1.5.
 - Timing and power. Setup of hist_clk at the slow corner is +1.026 ns, hold
   at the fast corner +0.042 ns, and the workload takes 32.33 mW at the typical
   corner, as in release 1.4. The paths through the clear arcs of the crossing

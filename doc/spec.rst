@@ -1622,7 +1622,8 @@ layout, as for a metal-only change, it also fails on a spare whose place,
 orientation or master differs from the base. A change may give a spare flop
 the name of the register that it becomes, and against the base the check then
 finds it as the one cell of that master, place and orientation, and counts it
-as claimed. It fails when it cannot run.
+as claimed. It fails when it cannot run. A metal change on a layout that
+holds ECO 3 must also pass the reset timing report (section 23.8).
 
 22. ECO 2, Dropped-Swap Flag
 ----------------------------
@@ -2368,16 +2369,19 @@ those of ECO 2. The new timed paths are those of the samplers through the
 clear arcs of the halves, which the reset timing report covers with the
 margins of section 23.4.
 
-The path from hresetn into the first flop of u_hist_side_reset is false in the
-constraints of ECO 3 (``eco/eco3/hse_eco3_func.sdc`` and its shift
-counterpart). A crossing bound of one hist_clk period would count the 9.0 ns
-bus input delay that the port budget of hresetn sets, and no bound within the
-limit of 8.70 ns can then be met. The crossing check of sign-off therefore
-lists the path as unbounded, and the item stands open. Sampling hresetn behind
-host_reset_q, as release 1.4 does, would give a bounded crossing, but on this
-layout hresetn reaches host_reset_q 0.360 ns after the port at the fast
-corner, and a request that the reset cuts reaches the host half's capture
-flops 0.367 ns after it, so the order of X7 would fail by the 0.131 ns window.
+The path from hresetn into the first flop of u_hist_side_reset is bounded in
+the constraints of ECO 3 by the bus input delay of hresetn (9.0 ns) and one
+hist_clk period after it, 17.70 ns from the launch edge, with its hold cut,
+because the reset asserts at any phase. The sampler must settle within one
+hist_clk cycle of the latest arrival that the bus budget allows, as every
+other crossing must within one cycle of its launch. Release 1.5 left the path
+false, since the limit on the longest bound then counted one hist_clk period
+from the launch edge and held no port budget. Sampling hresetn behind
+host_reset_q, as release 1.4 does, would give a bound inside one period, but
+on this layout hresetn reaches host_reset_q 0.360 ns after the port at the
+fast corner, and a request that the reset cuts reaches the host half's
+capture flops 0.367 ns after it, so the order of X7 would fail by the
+0.131 ns window.
 
 23.7 Checks
 ^^^^^^^^^^^
@@ -2415,3 +2419,53 @@ reset trees. It sweeps the phase of hist_rst_n against a swap in flight and
 against an idle pair of the sweep-done synchronizer. A pulse of
 sweep_done_hclk whose end moves with the reset phase, or a status set
 without a whole swap, fails ECO 3, and 1.4 must show them.
+
+The two paths of each margin run through the cells and nets of the ECO 3
+layout in the following table. The fast-corner report of
+``make reset-timing`` prints each of them in full under its margin paths, and
+the table was taken from that report on the layout of release 1.5.1. A chain
+that two paths share is written once.
+
+======  =========================  =========================================================================
+Margin  Path                       Cells (nets) of the final netlist
+======  =========================  =========================================================================
+M2,     Latest, hist_rst_n to the  _35457_ (_09008_), rebuffer21047 to rebuffer21050 (net21047 to
+M2c     first flop of              net21050), rebuffer21052 (net21052), u_cdc.u_hist_running.stage D
+        u_hist_running
+M2      Earliest, to the first     The same chain to net21050, rebuffer21051 (net21051), load_slew5016
+        flop of u_done_sync and    (net5016), RESET_B of u_hist_reset_sync.released, u_hist_reset_sync.u_bypass
+        u_ack_sync                 (_06431_), RESET_B of u_cdc.u_hist_side_reset.released,
+                                   u_cdc.u_hist_side_reset.u_bypass (_06826_), load_slew6368 or
+                                   load_slew6371, RESET_B of u_cdc.done_toggle or u_cdc.ack_toggle, the
+                                   toggle net, D of u_cdc.u_done_sync.stage or u_cdc.u_ack_sync.stage
+M2c     Earliest, done_toggle      From _06431_: _32927_ (_06477_), load_slew7179, load_slew7273,
+                                   load_slew7358, RESET_B of u_result_buf.sweep_saturated, _53437_,
+                                   D of u_cdc.held_saturated, then u_cdc.done_toggle to
+                                   u_cdc.u_done_sync.stage D
+M2c     Earliest, ack_toggle       From _06477_: load_slew7179, load_slew7380, load_slew7154,
+                                   load_slew7381, RESET_B of u_regs.rdata[2], _33283_, _33284_, D of
+                                   u_cdc.held_rdata[2], then u_cdc.ack_toggle to u_cdc.u_ack_sync.stage D
+M3      Latest, hresetn to the     load_slew4939 (net4939), load_slew4937 (net4937), load_slew4950
+        first flop of              (net4950), u_cdc.u_hist_side_reset.stage D
+        u_hist_side_reset
+M3      Earliest, cut request      From net4937: RESET_B of u_ahb.data_addr[4], _35463_ (_09015_),
+                                   _35464_ (_09016_), D of u_cdc.held_addr[4], then u_cdc.req_toggle,
+                                   hold22450 and hold22451 (delay cells), hold22452, hold23842,
+                                   hold23880 (net23735), u_cdc.u_req_sync.stage D
+======  =========================  =========================================================================
+
+23.8 Later Changes
+^^^^^^^^^^^^^^^^^^
+
+The reset orders of ECO 3 rest on routed delays, not on a whole clock cycle,
+so any later change of the layout, metal-only or not, is gated by
+``make reset-timing`` on its own final netlist and hand-off parasitics. The
+change is not taken while a margin of section 23.4 or a path of the report
+fails at either corner. A change that moves, resizes or reroutes a cell or net
+of the table above, or that adds a load to one of its nets, changes a margin
+directly: the paths to the samplers must stay the longer ones for M2 and M3,
+and the clear arcs into the toggles and their held registers the shorter ones.
+The delay cells hold22450 and hold22451 on the request path are part of M3
+and must not be removed by a later hold or area repair. The reset-domain
+report (``make rdc``) runs on the same netlist, since a change can also add a
+crossing that the list does not hold.

@@ -286,6 +286,7 @@ proc earliest {from through to {clock ""}} {
 }
 
 set margins {}
+set margin_paths {}
 
 # M2: a change that hist_rst_n makes at a host synchronizer must come after
 # u_hist_running has sampled hist_rst_n
@@ -297,6 +298,8 @@ if {$latest eq ""} {
     if {$pin ne "D"} {
         puts "note: $running is cleared by hist_rst_n at RESET_B, so M2 is taken there"
     }
+    lappend margin_paths [list "M2 and M2c, latest reset at the sampler" -from [get_ports hist_rst_n] \
+        -to [get_pins $running/$pin] -path_delay max]
     foreach {toggle sync} {u_cdc.done_toggle u_cdc.u_done_sync.stage u_cdc.ack_toggle u_cdc.u_ack_sync.stage} {
         set stage [register $sync]
         set change [earliest [get_ports hist_rst_n] [register_pin $toggle Q] [get_pins $stage/D]]
@@ -309,6 +312,8 @@ if {$latest eq ""} {
         set window [expr {$setup + $hold}]
         set margin [expr {$first - $latest - $window - $skew}]
         lappend margins [list M2 "$stage/D" "$running/$pin" $first $latest $window $skew $margin]
+        lappend margin_paths [list "M2 $toggle, earliest change" -from [get_ports hist_rst_n] \
+            -through [register_pin $toggle Q] -to [get_pins $stage/D] -path_delay min]
     }
 }
 
@@ -414,6 +419,10 @@ if {$latest ne ""} {
         puts [format "M2c %s capture: %.3f ns to %s from the clear of %s, hold %.3f ns, clock offset %.3f ns,\
             then %.3f ns to %s/D, %s" $toggle $arrival $end $source $hold $offset $launch_delay $stage $parasitics]
         lappend margins [list M2c "$stage/D" "$running/$pin" $first $latest $window $skew $margin]
+        lappend margin_paths [list "M2c $toggle, earliest clear arc" -from [get_ports hist_rst_n] \
+            -through $capture_resets -to [get_pins $end] -path_delay min]
+        lappend margin_paths [list "M2c $toggle, launch" -from [get_cells $flop] -through [register_pin $toggle Q] \
+            -to [get_pins $stage/D] -path_delay min]
     }
 }
 
@@ -463,6 +472,12 @@ if {$latest eq ""} {
     puts [format "M3 cut request: %.3f ns to %s, window %.3f ns, then %.3f ns to %s/D, %s" \
         $cut_first $cut_end [expr {$cut_setup + $cut_hold}] $launch_delay $request $parasitics]
     lappend margins [list M3 "$request/D" "$side/$pin" $first $latest $window $skew $margin]
+    lappend margin_paths [list "M3, latest reset at the sampler" -from [get_ports hresetn] \
+        -to [get_pins $side/$pin] -path_delay max]
+    lappend margin_paths [list "M3, earliest cut request" -from [get_ports hresetn] -through $resets \
+        -to [get_pins $cut_end] -path_delay min]
+    lappend margin_paths [list "M3, request launch" -from [get_cells [register u_cdc.req_toggle]] \
+        -through [register_pin u_cdc.req_toggle Q] -to [get_pins $request/D] -path_delay min]
 }
 
 puts "margin: earliest change less latest reset at the sampler, the setup and hold windows and the clock skew"
@@ -475,6 +490,18 @@ foreach row $margins {
     if {$margin < 0} {
         lappend faults "FAIL $name at $change misses by [format %.3f [expr {-$margin}]] ns, $parasitics"
     }
+}
+puts ""
+
+# ---- Paths of the margins ----------------------------------------------------
+
+# The cells and nets of both paths of each margin, which a later change near
+# the crossing must keep in order. They are timed with the exceptions lifted
+# above, so their slack lines are not judged.
+puts "note: the margin paths are timed with the reset exceptions lifted, so their slack lines are not judged"
+foreach entry $margin_paths {
+    puts "margin path: [lindex $entry 0], $parasitics"
+    report_checks {*}[lrange $entry 1 end] -format full -fields {net fanout} -digits 3
 }
 puts ""
 
