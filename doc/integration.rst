@@ -577,11 +577,13 @@ Metal1. For the chip it changes the following, and nothing else.
   controller needs nothing new: hresetn may still assert at any phase and
   must still release synchronously to hclk, from a register of the fabric's
   hclk reset synchronizer, within the bus input budget of 9.0 ns after the
-  hclk edge at the block. The order margins of the Specification, section
-  23.4, count on that budget, because they measure the bus reset from the
-  port. A hresetn that reaches the port later than the budget allows, such as
-  one through a long unbuffered route or a gate of the chip's test logic,
-  leaves the hist_clk sampler less than one hist_clk cycle and is not covered.
+  hclk edge at the block. The reset timing of the Specification, section 23,
+  counts on that budget: the release is timed at the bus unit's flops and at
+  the hist_clk sampler from an arrival within it. The order margins of
+  section 23.4 measure both of their paths from the port itself, so the
+  chip's route to the port does not change them. A hresetn that reaches the
+  port later than the budget allows, such as one through a long unbuffered
+  route or a gate of the chip's test logic, is not covered.
 - Abstract and views. Outline, ports, pin positions, pin order, obstructions
   and reserved tracks are those of release 1.4, and ``views/eco3`` keeps the
   LEF and the Liberty models of ``make eco3-handoff``, which replace those of
