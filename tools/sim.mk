@@ -14,10 +14,10 @@ sim_netlist = $(SIM) -DFUNCTIONAL -nospecify $(SIM_MODELS) $(2) --top $(1) $(3)
 # states with the kit's models. DEFINES lists macros that the bench reads.
 sim_rtl = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(RTL_FILES) $(2) --top $(1) $(addprefix -D,$(3))
 
-# $(call sim_sources,TOP,FILES,PLUSARGS) runs a testbench on the RTL that
-# FILES names, rather than the checkout's own, in four states with the
-# kit's models
-sim_sources = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(2) --top $(1) $(3)
+# $(call sim_sources,TOP,FILES,PLUSARGS,DEFINES) runs a testbench on the RTL
+# that FILES names, rather than the checkout's own, in four states with the
+# kit's models. DEFINES lists macros that the bench reads.
+sim_sources = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(2) --top $(1) $(3) $(addprefix -D,$(4))
 
 # $(call sim_threads,N) holds one run, its build included, to N threads
 sim_threads = --threads $(1) --build-threads $(1)
