@@ -185,10 +185,14 @@ ECO3_MUTANT_RUN   = scripts/mutants.sh --label "eco3 mutants" --check "the bench
 ECO3_MUTANT_CHECK = ECO3_BENCH_SOURCES=@SOURCES@ ECO3_BENCH_LOGS=@WORK@/runs eco3-mutant-bench
 
 # The bench of one copy, every run of its design.json, four at a time on one
-# thread each
+# thread each. These RTL runs also check the release order of the register
+# crossing on its two reset nets, which no port shows without delays. The
+# sign-off runs of the same bench can't reach inside the design, so they leave
+# the order unchecked.
 ECO3_BENCH_SOURCES ?= $(ECO3_SRC)
 ECO3_BENCH_LOGS    ?= $(ECO3_MUTANT_WORK)/bench
 ECO3_BENCH_JOBS    ?= 4
+ECO3_BENCH_DEFINES := HSE_TB_CROSSING_ORDER
 
 eco3_key = $(shell python3 -c 'import functools, json, sys; \
     value = functools.reduce(lambda node, key: node[key], sys.argv[2].split("."), json.load(open(sys.argv[1]))); \
@@ -199,7 +203,7 @@ eco3-mutant-bench:
 	    || { echo "CANNOT RUN: $(ECO3_BENCH_SOURCES)/design.json is missing (make eco3-src)"; exit 2; }
 	@scripts/bench.sh $(ECO3_BENCH_SOURCES)/design.json $(ECO3_BENCH_LOGS) $(ECO3_BENCH_JOBS) \
 	    $(call sim_sources,$(call eco3_key,bench.top),$(call eco3_key,files) $(call eco3_key,bench.files) \
-	    $(call sim_threads,1),)
+	    $(call sim_threads,1),,$(ECO3_BENCH_DEFINES))
 
 eco3-mutants: $(ECO3_SRC)/design.json $(ECO3_MUTANTS)
 	@$(ECO3_RUN_REPORT) $(ECO3_MUTANT_WORK)/eco3_mutants.rpt $(ECO3_MUTANT_RUN) $(ECO3_MUTANTS) $(ECO3_SRC) \

@@ -5,7 +5,7 @@
 
 # name | file | sed expression | reason it survives, where it is expected to
 E01 | hse_cdc.sv | s/\.d          \(hist_side_rst_n\),/.d          (1'b1),/
-E02 | hse_cdc.sv | s/\.d          \(hist_side_rst_n\),/.d          (hresetn \& hist_rst_n),/ | without delays hist_side_rst_n changes in the same time step as the port reset that clears it, so the host half is cleared after the hist half either way (two hist_clk cycles are shorter than one hclk cycle); after a hist reset it may leave reset before the hist half, and a request launched then waits in the request toggle until the hist half samples it
+E02 | hse_cdc.sv | s/\.d          \(hist_side_rst_n\),/.d          (hresetn \& hist_rst_n),/
 E03 | hse_cdc.sv | /u_host_side_reset/,/\);/s/\.clear_n    \(1'b1\),/.clear_n    (hresetn \& hist_rst_n),/
 E04 | hse_cdc.sv | s/\.bypass_n   \(hresetn \& hist_rst_n\),/.bypass_n   (hresetn),/
 E05 | hse_cdc.sv | s/\.d          \(hresetn\),/.d          (host_reset_q),/
@@ -21,7 +21,7 @@ E14 | hse_cdc.sv | s/if \(!reg_req \&\& busy \&\& reg_ack\) begin/if (!reg_req \
 E15 | hse_cdc.sv | s/\$fell\(host_side_rst_n\) \&\& !scan_mode \|-> !hist_side_rst_n/$fell(host_side_rst_n) \&\& !scan_mode |-> hist_side_rst_n/
 E16 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/released <= stage;/released <= d;/
 E17 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/stage    <= d;/stage    <= 1'b1;/
-E18 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/\.A1 \(bypass_n\),/.A1 (d),/ | in scan mode a hist reset then reaches neither half of the crossing, since the hist half passes hresetn and the host half follows it, so both keep equal toggles; only a hist transfer or a sweep-done in flight at a scan-mode hist reset could show it, and no run cuts one
+E18 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/\.A1 \(bypass_n\),/.A1 (d),/
 E19 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk;/ | without delays u_hist_running and u_host_side_reset see hist_rst_n and hist_side_rst_n change in the same time step and sample them at the same hclk edges, so the host half is cleared in the cycle in which HIST_RESET rises and cuts every pulse that the gate stops; only a late first flop in one of them parts the two, which needs a timing simulation
 E20 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk \& hist_reset_seen;/
 E21 | hse_ahb.sv | s/end else if \(sweep_set\) begin/end else if (sweep_set \&\& !(status_write \&\& hwdata[0])) begin/

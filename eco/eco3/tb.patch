@@ -2,7 +2,46 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
 
 --- a/tb/hse_tb.sv
 +++ b/tb/hse_tb.sv
-@@ -3381,6 +3381,10 @@
+@@ -1134,6 +1134,38 @@
+   endfunction
+ 
+   // ==========================================================================
++  // Release order of the register crossing
++  // ==========================================================================
++
++  // The host half of the register crossing must leave reset after the hist half. Without
++  // delays no port shows the order, so this check reads the two reset nets of the RTL. It
++  // is built only with HSE_TB_CROSSING_ORDER, which make eco3-mutant-bench and make
++  // eco3-mutants define for their RTL runs. The sign-off runs, on the RTL and on netlists,
++  // build without it, and their reset runs state that the order went unchecked. In scan
++  // mode both halves follow the ports at once, so no release there is judged.
++  longint crossing_releases;
++
++`ifdef HSE_TB_CROSSING_ORDER
++  logic host_half_before;
++  logic hist_half_before;
++  logic scan_mode_before;
++
++  // Values before each hclk edge, so that a release at edge k is judged against the hist
++  // half as it stood just before edge k
++  always @(posedge hclk) begin
++    if (dut.u_cdc.host_side_rst_n === 1'b1 && host_half_before === 1'b0 &&
++        scan_mode === 1'b0 && scan_mode_before === 1'b0) begin
++      crossing_releases++;
++      check(hist_half_before === 1'b1,
++            "host half of the register crossing left reset before the hist half");
++    end
++    host_half_before = dut.u_cdc.host_side_rst_n;
++    hist_half_before = dut.u_cdc.hist_side_rst_n;
++    scan_mode_before = scan_mode;
++  end
++`endif
++
++  // ==========================================================================
+   // Traffic
+   // ==========================================================================
+ 
+@@ -3381,6 +3413,10 @@
        #(AHB_RELEASE_NS + 0.1);
        asserted = $realtime;
        hist_reset_assert();
@@ -13,7 +52,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        refused_in_reset(what);
        if ($realtime - asserted > RESET_MIN_NS - 2.0)
          fail({what, ": accesses in reset took longer than the reset"});
-@@ -3470,8 +3474,9 @@
+@@ -3470,8 +3506,9 @@
  
      // hist_rst_n for the minimum length from a moment in the crossing of a saturated sweep's
      // done, whose swap also reports a drop. IRQ_STATUS is read in the first hclk cycle after
@@ -25,7 +64,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
      task automatic hist_reset_at_done(input int step, input logic [2:0] expected,
                                        input logic [2:0] either, input string what);
        ahb_request_t  request;
-@@ -3492,7 +3497,7 @@
+@@ -3492,7 +3529,7 @@
              response.start_cycle == first - 1,
              {what, ": IRQ_STATUS read in the first cycle after the release"});
        data = response.rdata;
@@ -34,7 +73,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
              $sformatf("%s: IRQ_STATUS 0x%08h in the first cycle after the release", what, data));
        wait_link_up(what);
        wait_init_done(what);
-@@ -3509,7 +3514,7 @@
+@@ -3509,7 +3546,7 @@
      task automatic test_reset_hist();
        logic [31:0] data;
        bit          seen;
@@ -43,7 +82,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        standard_setup(1'b1);
        for (int k = 0; k < 4; k++)
          write_fraction(k, 16'(16'h1111 * (k + 3)));
-@@ -3604,18 +3609,21 @@
+@@ -3604,23 +3641,27 @@
  
        // hist_rst_n in each cycle of the done crossing of a saturated sweep that reports a drop.
        // IRQ_STATUS keeps what it held, here bit 1 from the first case, which resets after the
@@ -68,7 +107,13 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        write_regions();
        write_ctrl(1'b1, 1'b1, 1'b0);
        queue_small_frame(200, 1'b1);
-@@ -3652,28 +3660,33 @@
+       check_sweep("normal after hist resets");
+       check_counters("reset_hist");
++      note_crossing_order();
+     endtask
+ 
+     // ------------------------------------------------------------------------
+@@ -3652,28 +3693,33 @@
      // hclk cycles after the release, the read first at even steps, so that a bit set before
      // hresetn would show.
      task automatic ahb_reset_at_done(input int step, input string what);
@@ -108,7 +153,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
              {what, ": IRQ_STATUS read right after hresetn"});
        check_value({what, " IRQ_STATUS right after hresetn"}, response.rdata, 32'h0);
        check_irq_cleared(what);
-@@ -3687,11 +3700,12 @@
+@@ -3687,11 +3733,12 @@
      endtask
  
      // hresetn released at an hclk edge that lies 'low' to 'high' ns before the completing
@@ -126,7 +171,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
      task automatic ahb_release_before_swap(input real low, input real high, input string what);
        ahb_response_t response;
        logic [31:0]   data;
-@@ -3742,15 +3756,16 @@
+@@ -3742,15 +3789,16 @@
        while (hclk_cycle < set_edge() + 8)
          @(ahb_stepped);
        raised = swap_bits();
@@ -146,7 +191,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        take_front(done_frames);
        done_frames++;
        if (data != 32'h0)
-@@ -3771,7 +3786,7 @@
+@@ -3771,7 +3819,7 @@
        int            second;
        int            third;
        bit            seen;
@@ -155,7 +200,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        standard_setup(1'b1);
        for (int k = 0; k < 4; k++)
          write_fraction(k, 16'(random32()));
-@@ -3898,13 +3913,13 @@
+@@ -3898,13 +3946,13 @@
  
        // hresetn released a few hist_clk cycles before the completing write, one window per
        // hist_clk cycle from the one that holds the release. Window edges lie whole hist_clk
@@ -174,7 +219,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        for (int window = 0; window < 7; window++) begin
          ahb_release_before_swap(release_window[window], release_window[window + 1],
                                  $sformatf("hresetn released in window %0d", window));
-@@ -3912,6 +3927,9 @@
+@@ -3912,6 +3960,9 @@
          check_sweep($sformatf("swap after hresetn window %0d", window));
        end
  
@@ -184,7 +229,15 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        // The counter cleared by the next sweep, and a clean one after it
        write_ctrl(1'b1, 1'b1, 1'b0);
        push_frame_end_all();
-@@ -4265,7 +4283,7 @@
+@@ -3919,6 +3970,7 @@
+       push_frame_end_all();
+       check_sweep("clean sweep after hresetn");
+       check_counters("reset_ahb saturation");
++      note_crossing_order();
+     endtask
+ 
+     // ------------------------------------------------------------------------
+@@ -4265,7 +4317,7 @@
      task automatic test_reset_both();
        ahb_response_t response;
        int waits [3];
@@ -193,7 +246,7 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
        bring_up();
        check_start_state("first reset");
        write_regions();
-@@ -4333,11 +4351,568 @@
+@@ -4333,8 +4385,798 @@
        both_resets_at_done(1, "both resets after the first synchronizer edge");
        both_resets_at_done(2, "both resets in the cycle that sets IRQ_STATUS");
  
@@ -202,9 +255,10 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
 +
        for (int round = 0; round < 8; round++)
          random_start(round);
-     endtask
- 
-     // ------------------------------------------------------------------------
++      note_crossing_order();
++    endtask
++
++    // ------------------------------------------------------------------------
 +    // Reset order of the crossing
 +    // ------------------------------------------------------------------------
 +
@@ -655,6 +709,14 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
 +      reg_write(REG_IRQ_ENABLE, 32'h1);
 +
 +      scan_mode_resets({what, " in scan mode"});
++      scan_mode_cuts({what, " in scan mode"});
++
++      // Hist writes from the cycle of the release, at each phase to hclk
++      for (int tick = 0; tick < PHASES; tick++)
++        hist_release_writes(tick, $sformatf("hist writes from the release, step %0d", tick));
++      wait_init_done(what);
++      write_regions();
++      write_ctrl(1'b1, 1'b0, 1'b0);
 +    endtask
 +
 +    // In scan mode each reset reaches both halves through its bypass. Before it the last
@@ -752,6 +814,13 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
 +        both_resets_in_access(HCLK_PERIOD_NS * real'(index - 2 * PHASES) / real'(PHASES), index % 2 == 0,
 +                              $sformatf("both resets, hist_rst_n %0.1f ns after hresetn",
 +                                        HCLK_PERIOD_NS * real'(index - 2 * PHASES) / real'(PHASES)));
++
++      // Writes from the cycle of the later release, at each phase of hist_rst_n to hclk
++      for (int hist_last = 0; hist_last < 2; hist_last++)
++        for (int tick = 0; tick < PHASES; tick++)
++          both_release_writes(hist_last[0], tick,
++                              $sformatf("writes after both resets, hist_rst_n released %s, step %0d",
++                                        hist_last ? "last" : "first", tick));
 +      wait_init_done(what);
 +      write_regions();
 +      write_ctrl(1'b1, 1'b1, 1'b0);
@@ -759,6 +828,228 @@ ECO 3 testbench change against that of ECO 2, applied by make eco3-src with patc
 +    endtask
 +
 +    // ------------------------------------------------------------------------
-     // Run: frame_edge
-     // ------------------------------------------------------------------------
++    // First access after a release, and resets in scan mode
++    // ------------------------------------------------------------------------
++
++    // Writes of distinct values to WINDOW[31], queued ahead of a release so that the first
++    // has its address phase in the hclk cycle of the release and the others follow at once
++    localparam int RELEASE_WRITES = 4;
++
++    int          release_ids    [RELEASE_WRITES];
++    logic [31:0] release_values [RELEASE_WRITES];
++
++    function automatic void queue_release_writes();
++      for (int i = 0; i < RELEASE_WRITES; i++) begin
++        release_values[i] = (random32() & WINDOW_MASK & ~32'h3) | WINDOW_ON | 32'(i);
++        release_ids[i]    = ahb_issue(word_request(1'b1, REG_WINDOW + 12'h07C, release_values[i]));
++      end
++    endfunction
++
++    // A write ends with ERROR only while HIST_RESET may still read 1, so up to an address
++    // phase taken at the third hclk edge after the hist release. Every later write is served,
++    // the first in up to four more wait states than usual. WINDOW[31] then holds the last
++    // value served, so no refused write took effect and none was replayed.
++    task automatic check_release_writes(input real hist_released, input bit first_refused,
++                                        input string what);
++      ahb_response_t response;
++      longint        first_edge;
++      longint        taken;
++      longint        previous_done;
++      logic [31:0]   last;
++      bit            served;
++      first_edge    = hclk_edge_after(hist_released);
++      previous_done = 0;
++      served        = 1'b0;
++      last          = 32'h0;
++      for (int i = 0; i < RELEASE_WRITES; i++) begin
++        ahb_wait(release_ids[i], response);
++        if (response.aborted) begin
++          fail($sformatf("%s: write %0d after the release got no response", what, i));
++          continue;
++        end
++
++        // The address phase is taken at the edge that ends the data phase before it
++        taken = response.start_cycle + 1;
++        if (previous_done > taken)
++          taken = previous_done;
++        previous_done = response.done_cycle;
++
++        if (i == 0 && first_refused)
++          check(response.error, {what, ": OKAY for a hist write in the first cycle after the release"});
++        if (response.error) begin
++          check(!served, $sformatf("%s: write %0d refused after an earlier one was served", what, i));
++          check(taken <= first_edge + 2,
++                $sformatf("%s: write %0d taken at hclk edge %0d after the hist release and refused",
++                          what, i, taken - first_edge + 1));
++        end else begin
++          check(response.waits >= HIST_WAITS_MIN && response.waits <= HIST_WAITS_MAX + (served ? 0 : 4),
++                $sformatf("%s: write %0d served after %0d wait states", what, i, response.waits));
++          served = 1'b1;
++          last   = release_values[i];
++        end
++      end
++      check(served, {what, ": no write served after the release"});
++      shadow_write(REG_WINDOW + 12'h07C, last);
++      reg_expect(REG_WINDOW + 12'h07C, last, {what, " WINDOW[31] after the writes"});
++    endtask
++
++    // One release of the host half in a case, as the order check counts them
++    function automatic void expect_crossing_release(input longint releases_before, input string what);
++`ifdef HSE_TB_CROSSING_ORDER
++      check(crossing_releases == releases_before + 1,
++            $sformatf("%s: the order check saw %0d releases of the host half, not one", what,
++                      crossing_releases - releases_before));
++`endif
++    endfunction
++
++    function automatic void note_crossing_order();
++`ifdef HSE_TB_CROSSING_ORDER
++      note($sformatf("release order of the register crossing checked at %0d releases of the host half",
++                     crossing_releases));
++`else
++      note("release order of the register crossing not checked, since this build reads no net inside the design");
++`endif
++    endfunction
++
++    // hist_rst_n alone for the minimum length, released 'tick' steps after an hclk edge, with
++    // the writes from the cycle of the release
++    task automatic hist_release_writes(input int tick, input string what);
++      longint releases_before;
++      real    released;
++      releases_before = crossing_releases;
++      hist_reset_assert();
++      #(RESET_MIN_NS);
++      @(posedge hclk);
++      #(0.2);
++      queue_release_writes();
++      released = $realtime - 0.2 + phase_offset(tick);
++      wait_until_ns(released);
++      hist_reset_release();
++      check_release_writes(released, 1'b1, what);
++      expect_crossing_release(releases_before, what);
++    endtask
++
++    // Both resets for the minimum length. hresetn is released just after an hclk edge, and
++    // hist_rst_n 'tick' steps after that edge, or after the edge one cycle earlier. The writes
++    // start in the cycle of the hresetn release.
++    task automatic both_release_writes(input bit hist_last, input int tick, input string what);
++      longint releases_before;
++      real    hist_at;
++      real    bus_at;
++      releases_before = crossing_releases;
++      hist_reset_assert();
++      ahb_reset_assert();
++      #(RESET_MIN_NS);
++      @(posedge hclk);
++      hist_at = $realtime + phase_offset(tick);
++      bus_at  = $realtime + (hist_last ? 0.0 : HCLK_PERIOD_NS) + AHB_RELEASE_NS;
++      if (!hist_last) begin
++        wait_until_ns(hist_at);
++        hist_reset_release();
++      end
++      wait_until_ns(bus_at - 0.3);
++      queue_release_writes();
++      if (hist_last && hist_at < bus_at) begin
++        wait_until_ns(hist_at);
++        hist_reset_release();
++      end
++      wait_until_ns(bus_at);
++      ahb_reset_drop();
++      if (hist_last && hist_at >= bus_at) begin
++        wait_until_ns(hist_at);
++        hist_reset_release();
++      end
++      check_release_writes(hist_at, hist_last, what);
++      check_irq_cleared(what);
++      expect_crossing_release(releases_before, what);
++    endtask
++
++    // In scan mode, with both clocks running and scan_en at 0, hist_rst_n reaches both halves
++    // of the crossing at once through the bypasses. A hist reset 'tick' steps after the address
++    // phase of a hist access to WINDOW[31] must leave the request and acknowledge toggles
++    // equal. The access ends with ERROR, or OKAY with its data, nothing of it is replayed, and
++    // each access after the release is answered once, by its own acknowledge.
++    task automatic scan_reset_in_access(input bit write, input int tick, input int parity,
++                                        input string what);
++      ahb_response_t response;
++      logic [11:0]   target;
++      logic [31:0]   old;
++      logic [31:0]   value;
++      logic [31:0]   data;
++      real           asserted;
++      longint        start;
++      int            id;
++      target = REG_WINDOW + 12'h07C;
++      old    = shadow_window[31];
++      value  = ~old & WINDOW_MASK;
++      if (hist_transfers % 2 != parity)
++        reg_read(REG_CTRL, data);
++      start = hclk_cycle + 3;
++      issue_at(word_request(write, target, value), start, id);
++      asserted = hclk_edge_ns(start + 1) + phase_offset(tick);
++      wait_until_ns(asserted);
++      hist_reset_pulse(RESET_MIN_NS);
++
++      ahb_wait(id, response);
++      check(!response.aborted, {what, ": access lost across hist reset"});
++      if (asserted < capture_ns(start))
++        check(response.error, {what, ": OKAY for an access that the hist domain never took"});
++      if (!write && !response.error && !response.aborted)
++        check_value({what, " read answered OKAY"}, response.rdata, old);
++
++      wait_link_up(what);
++      reg_expect(target, 32'h0, {what, " WINDOW[31] after the reset"});
++      value = (random32() | 32'h1) & WINDOW_MASK;
++      expect_answered(1'b1, target, value, HIST_WAITS_MAX + RELEASE_WAITS, {what, " first write"});
++      expect_answered(1'b0, target, value, HIST_WAITS_MAX, {what, " read back"});
++      expect_answered(1'b0, REG_FRACTION + 12'h008, {16'h0, shadow_fraction[2]}, HIST_WAITS_MAX,
++                      {what, " no late answer"});
++    endtask
++
++    // Hist resets in scan mode that cut a hist access in each half cycle of it, at both
++    // parities of the toggles, and the crossing of a swap's done at every fourth step. The
++    // first swap after them is reported once. The block returns to functional mode inside a
++    // hist reset.
++    task automatic scan_mode_cuts(input string what);
++      bit set;
++      scan_mode_set(1'b1);
++      reg_write(REG_WINDOW + 12'h07C, 32'h8155_02AA);
++      for (int write = 0; write < 2; write++)
++        for (int parity = 0; parity < 2; parity++)
++          for (int tick = -PHASES; tick <= (HIST_WAITS_MAX + 3) * PHASES; tick += PHASES / 2)
++            scan_reset_in_access(write[0], tick, parity,
++                                 $sformatf("%s, hist reset in a %s, parity %0d, step %0d", what,
++                                           write ? "write" : "read", parity, tick));
++      wait_init_done(what);
++      write_regions();
++      write_ctrl(1'b1, 1'b0, 1'b0);
++
++      reg_write(REG_IRQ_ENABLE, 32'h5);
++      for (int tick = -PHASES; tick <= 3 * PHASES; tick += PHASES / 2)
++        hist_reset_near_set(phase_offset(tick), set,
++                            $sformatf("%s, hist reset at step %0d of the set crossing", what, tick));
++      clear_irq(what);
++      queue_small_frame(20, 1'b1);
++      check_sweep({what, ", first swap after the resets"});
++      expect_no_irq(300, {what, ": interrupt without a swap"});
++
++      hist_reset_assert();
++      scan_mode_set(1'b0);
++      #(RESET_MIN_NS);
++      hist_reset_release();
++      wait_link_up(what);
++      wait_init_done(what);
++      write_regions();
++      write_ctrl(1'b1, 1'b0, 1'b0);
++      reg_write(REG_IRQ_ENABLE, 32'h1);
+     endtask
  
+     // ------------------------------------------------------------------------
+@@ -4614,6 +5456,7 @@
+     latency_edges_high = 0;
+     latency_ns_low     = 1.0e9;
+     latency_ns_high    = 0.0;
++    crossing_releases  = 0;
+     stall_cycles = 0;
+     for (int lane = 0; lane < LANES; lane++) begin
+       lane_beats[lane] = 0;
