@@ -22,6 +22,8 @@ sim_sources = $(SIM) -DFUNCTIONAL $(SIM_MODELS) $(2) --top $(1) $(3) $(addprefix
 # $(call sim_threads,N) holds one run, its build included, to N threads
 sim_threads = --threads $(1) --build-threads $(1)
 
-# $(call sim_timed,TOP,FILES,PLUSARGS) runs a bench on a netlist cut, with the
-# delays that the bench annotates and the timing checks reported
-sim_timed = $(SIM) $(call sim_threads,4) $(2) --top $(1) $(3)
+# $(call sim_timed,TOP,FILES,PLUSARGS,DELAYS) runs a bench on a netlist cut,
+# with the delays that the bench annotates and the timing checks reported.
+# DELAYS picks min or max of the SDF's triples; the simulator takes max
+# where it is left out. One thread, since the run gains nothing from more.
+sim_timed = $(SIM) $(call sim_threads,1) $(if $(4),-sdf_mtm $(4)) $(2) --top $(1) $(3)
