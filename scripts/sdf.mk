@@ -1,53 +1,77 @@
 # ------------------------------------------------------------------------------
 # sdf.mk
-# Timed simulation of the register crossing under hist reset
+# Timed simulation of the register crossing under reset
 # ------------------------------------------------------------------------------
 
 SDF_WORK    := build/sdf
 SDF_DIR     := sim/sdf
-SDF_CORNER  := slow_1p08V_125C
-SDF_BENCH   := $(SDF_DIR)/crossing_tb.sv
-SDF_KEEP    := u_cdc. u_ahb. u_hist_reset_sync.
 SDF_OUTPUTS := hreadyout hresp hrdata irq
 
 ifndef STA
 STA := sta -no_init -no_splash -exit
 endif
 
-# ---- Inputs ------------------------------------------------------------------
+# ---- Layouts and corners -----------------------------------------------------
 
-# The 1.4 layout is that of ECO 2. Each takes the parasitics of its sign-off
-# where they exist, and its hand-off parasitics otherwise.
-sdf_spef = $(firstword $(wildcard build/signoff/hse_$(1)/parasitics/$(SDF_CORNER).spef) \
-                       $(wildcard build/$(1)/handoff/hse_$(SDF_CORNER).spef))
+# The 1.4 layout is that of ECO 2. The layouts are read as make eco2 and make
+# eco3 leave them, and are not rebuilt here. Each corner takes the parasitics
+# of the layout's sign-off where they exist, and its hand-off parasitics
+# otherwise.
+SDF_LAYOUTS := eco2 eco3
+SDF_CORNERS := slow fast
 
-# 1.4 must show the runt of sweep_done_hclk, ECO 3 must not
-sdf_expect_eco2 := runt
-sdf_expect_eco3 := clean
+sdf_corner_slow := slow_1p08V_125C
+sdf_corner_fast := fast_1p32V_m40C
+sdf_libs_slow   := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
+sdf_libs_fast   := $(LIB_FAST) $(MACRO_LIBS_FAST)
 
-# ECO 3 is swept in finer steps, since no change of outcome calls for them
-sdf_steps_eco2 := +phase_step=0.25
-sdf_steps_eco3 := +phase_step=0.05
+sdf_spef = $(firstword $(wildcard build/signoff/hse_$(1)/parasitics/$(sdf_corner_$(2)).spef) \
+                       $(wildcard build/$(1)/handoff/hse_$(sdf_corner_$(2)).spef))
 
-# ---- SDF ---------------------------------------------------------------------
+# ---- Cases -------------------------------------------------------------------
 
-$(SDF_WORK)/%/hse.sdf: build/%/final.v $(SDF_DIR)/write_sdf.tcl scripts/timing_load.tcl $(SDC_FUNC)
-	@test -n "$(call sdf_spef,$*)" || { echo "CANNOT RUN: no $(SDF_CORNER) parasitics of $*"; exit 2; }
-	@mkdir -p $(@D)
-	TIMING_LIBS='$(LIB_SLOW) $(MACRO_LIBS_SLOW)' TIMING_CORNER=$(SDF_CORNER) \
-	    TIMING_NETLIST=build/$*/final.v TIMING_SPEF=$(call sdf_spef,$*) TIMING_SDC=$(SDC_FUNC) \
-	    SDF_FILE=$@ $(STA) $(SDF_DIR)/write_sdf.tcl > $(@D)/sdf.log 2>&1 \
-	    || { tail -n 20 $(@D)/sdf.log; exit 1; }
+# The crossing case sweeps hist_rst_n against a swap in flight and an idle
+# pair of the sweep-done synchronizer. The write case sweeps hresetn across a
+# write of WINDOW[31] and keeps the register block in the cut. The e19 case is
+# the crossing case on ECO 3 with the HIST_RESET input of the IRQ_STATUS set
+# gate tied to 1.
+sdf_keep_crossing := u_cdc. u_ahb. u_hist_reset_sync.
+sdf_keep_write    := $(sdf_keep_crossing) u_regs.
+sdf_keep_e19      := $(sdf_keep_crossing)
 
-# ---- Cut ---------------------------------------------------------------------
+sdf_cut_crossing :=
+sdf_cut_write    := --watch u_regs.ctrl_ u_regs.clear_req u_regs.g_fraction u_regs.g_window
+sdf_cut_e19      := --mutant E19
 
-$(SDF_WORK)/%/cut.v $(SDF_WORK)/%/cut.sdf $(SDF_WORK)/%/probes.vh &: build/%/final.v $(SDF_WORK)/%/hse.sdf \
-        $(SDF_DIR)/cut_netlist.py
-	python3 $(SDF_DIR)/cut_netlist.py --netlist build/$*/final.v --top $(DESIGN_TOP) \
-	    --models $(STDCELL)/verilog/sg13g2_stdcell.v --keep $(SDF_KEEP) --outputs $(SDF_OUTPUTS) \
-	    --module hse_crossing --out $(SDF_WORK)/$*/cut.v --sdf $(SDF_WORK)/$*/hse.sdf \
-	    --sdf-out $(SDF_WORK)/$*/cut.sdf --inputs $(SDF_WORK)/$*/cut_inputs.txt \
-	    --probes $(SDF_WORK)/$*/probes.vh | tee $(SDF_WORK)/$*/cut.log
+sdf_bench_crossing := crossing_tb
+sdf_bench_write    := write_tb
+sdf_bench_e19      := crossing_tb
+
+# 1.4 must show the runt of sweep_done_hclk and a write that hresetn tears, as
+# its first runs of these sweeps did. ECO 3 must show neither.
+sdf_expect_eco2_crossing := runt
+sdf_expect_eco3_crossing := clean
+sdf_expect_eco2_write    := corrupt
+sdf_expect_eco3_write    := clean
+sdf_expect_eco3_e19      := clean
+
+# The swap sweep starts 5 ns ahead of the first stage of the done
+# synchronizer, where HIST_RESET can rise before the host half is cleared.
+# ECO 3 is swept in finer steps, since no change of outcome calls for them.
+sdf_steps_eco2_crossing := +phase_first=-25 +phase_step=0.25
+sdf_steps_eco3_crossing := +phase_first=-25 +phase_step=0.05
+sdf_steps_eco3_e19      := $(sdf_steps_eco3_crossing)
+sdf_steps_eco2_write    := +alignments=8
+sdf_steps_eco3_write    := +alignments=8
+
+# Each sweep runs with the late and the early delays of the SDF, and with the
+# first flop of a synchronizer that samples inside its window taking the new
+# value of its input or keeping the old one
+SDF_RUNS           := late_new late_old early_new early_old
+sdf_delays_late    := max
+sdf_delays_early   := min
+sdf_first_flop_new :=
+sdf_first_flop_old := +keep_old_value
 
 # ---- Cell models -------------------------------------------------------------
 
@@ -59,48 +83,157 @@ $(SDF_WORK)/models/%.v: $(STDCELL)/verilog/%.v
 	@mkdir -p $(@D)
 	sed 's#`timescale 1ns/10ps#`timescale 1ns/1ps#' $< > $@
 
-# ---- Sweeps ------------------------------------------------------------------
+# ---- SDF of a layout at a corner ---------------------------------------------
 
-# Each run passes only if the bench says SDF SWEEP PASS. The simulator checks
-# the cells' timing, so a runt at a status register gives x there.
-sdf_inputs = $(SDF_BENCH) $(SDF_WORK)/$(1)/cut.v $(SDF_WORK)/$(1)/cut.sdf $(SDF_WORK)/$(1)/probes.vh $(SDF_MODELS)
-sdf_plusargs = +sdf=$(SDF_WORK)/$(1)/cut.sdf +expect=$(sdf_expect_$(1)) $(sdf_steps_$(1))
+# $(call sdf_layout,LAYOUT,CORNER)
+define sdf_layout
+$(SDF_WORK)/$(1)/$(2)/inputs.sha: $(SDF_DIR)/write_sdf.tcl scripts/timing_load.tcl $(SDC_FUNC) FORCE
+	@test -f build/$(1)/final.v || { echo "CANNOT RUN: build/$(1)/final.v is missing, make $(1) builds it"; exit 2; }
+	@test -n "$(call sdf_spef,$(1),$(2))" || { echo "CANNOT RUN: no $(sdf_corner_$(2)) parasitics of $(1)"; exit 2; }
+	@mkdir -p $$(@D)
+	@sha256sum build/$(1)/final.v $(call sdf_spef,$(1),$(2)) $$(filter-out FORCE,$$^) > $$@.new
+	@if cmp -s $$@.new $$@; then rm -f $$@.new; else mv -f $$@.new $$@; fi
 
-sdf_verdict = grep -q '^SDF SWEEP PASS' $(1) && ! grep -q '^SDF SWEEP FAIL' $(1) \
-              || { grep -E '^(idle pair|swap in flight|SDF SWEEP|CANNOT RUN)' $(1); exit 1; }
+$(SDF_WORK)/$(1)/$(2)/hse.sdf: $(SDF_WORK)/$(1)/$(2)/inputs.sha
+	TIMING_LIBS='$(sdf_libs_$(2))' TIMING_CORNER=$(sdf_corner_$(2)) TIMING_NETLIST=build/$(1)/final.v \
+	    TIMING_SPEF=$(call sdf_spef,$(1),$(2)) TIMING_SDC=$(SDC_FUNC) \
+	    SDF_FILE=$$@ $(STA) $(SDF_DIR)/write_sdf.tcl > $$(@D)/sdf.log 2>&1 \
+	    || { tail -n 20 $$(@D)/sdf.log; exit 1; }
+endef
 
-# The simulator's command is sim_timed of tools/sim.mk
+$(foreach layout,$(SDF_LAYOUTS),$(foreach corner,$(SDF_CORNERS),$(eval $(call sdf_layout,$(layout),$(corner)))))
+
+# ---- Cut and sweeps of one case ----------------------------------------------
+
+# $(call sdf_case,LAYOUT,CORNER,CASE). Each run passes only if the bench says
+# SDF SWEEP PASS. The simulator checks the cells' timing, so a runt at a
+# register gives x there.
+define sdf_case
+$(SDF_WORK)/$(1)/$(2)/$(3)/cut.v $(SDF_WORK)/$(1)/$(2)/$(3)/cut.sdf $(SDF_WORK)/$(1)/$(2)/$(3)/probes.vh &: \
+        $(SDF_WORK)/$(1)/$(2)/hse.sdf $(SDF_DIR)/cut_netlist.py
+	@mkdir -p $$(@D)
+	python3 $(SDF_DIR)/cut_netlist.py --netlist build/$(1)/final.v --top $(DESIGN_TOP) \
+	    --models $(STDCELL)/verilog/sg13g2_stdcell.v --keep $(sdf_keep_$(3)) $(sdf_cut_$(3)) \
+	    --outputs $(SDF_OUTPUTS) --module hse_crossing --out $$(@D)/cut.v \
+	    --sdf $(SDF_WORK)/$(1)/$(2)/hse.sdf --sdf-out $$(@D)/cut.sdf --inputs $$(@D)/cut_inputs.txt \
+	    --probes $$(@D)/probes.vh > $$(@D)/cut.log || { cat $$(@D)/cut.log; exit 1; }
+	@grep -E '^(cut|watch|sdf|mutant|FAIL)' $$(@D)/cut.log
+
+$(foreach run,$(SDF_RUNS),$(eval $(call sdf_run,$(1),$(2),$(3),$(run))))
+endef
+
+# $(call sdf_verdict,LAYOUT,CORNER,CASE)
+define sdf_verdict
+sdf-$(3)-$(1)-$(2): $(foreach run,$(SDF_RUNS),$(SDF_WORK)/$(1)/$(2)/$(3)/$(run).log)
+	@status=0; for log in $$^; do \
+	    grep -q '^SDF SWEEP PASS' $$$$log && ! grep -q '^SDF SWEEP FAIL' $$$$log || status=1; \
+	done; \
+	if [ $$$$status -eq 0 ]; then echo "sdf-$(3)-$(1)-$(2): passed, expected $(sdf_expect_$(1)_$(3)) in $(words $(SDF_RUNS)) runs"; \
+	else echo "sdf-$(3)-$(1)-$(2): FAIL, a run did not show $(sdf_expect_$(1)_$(3))"; fi; \
+	exit $$$$status
+
+.PHONY: sdf-$(3)-$(1)-$(2)
+endef
+
+# $(call sdf_run,LAYOUT,CORNER,CASE,RUN), RUN being DELAYS_RESOLUTION
+define sdf_run
+$(SDF_WORK)/$(1)/$(2)/$(3)/$(4).log: $(SDF_WORK)/$(1)/$(2)/$(3)/cut.v $(SDF_WORK)/$(1)/$(2)/$(3)/cut.sdf \
+        $(SDF_WORK)/$(1)/$(2)/$(3)/probes.vh $(SDF_DIR)/$(sdf_bench_$(3)).sv $(SDF_DIR)/cut_harness.svh $(SDF_MODELS)
+	@start=$$$$(date +%s); \
+	$(call sim_timed,$(sdf_bench_$(3)),-I $(SDF_WORK)/$(1)/$(2)/$(3) -I $(SDF_DIR) $(SDF_DIR)/$(sdf_bench_$(3)).sv \
+	    $(SDF_WORK)/$(1)/$(2)/$(3)/cut.v $(SDF_MODELS),+sdf=$(SDF_WORK)/$(1)/$(2)/$(3)/cut.sdf \
+	    +expect=$(sdf_expect_$(1)_$(3)) $(sdf_steps_$(1)_$(3)) $(sdf_first_flop_$(lastword $(subst _, ,$(4)))),$(sdf_delays_$(firstword $(subst _, ,$(4))))) \
+	    > $$@.new 2>&1 || { tail -n 20 $$@.new; exit 1; }; \
+	echo "run time: $$$$(( $$$$(date +%s) - start )) s" >> $$@.new
+	@grep -q -E '^SDF SWEEP (PASS|FAIL)' $$@.new || { grep -E '^CANNOT RUN' $$@.new; tail -n 5 $$@.new; \
+	    echo "CANNOT RUN: the bench ended without a verdict in $$@.new"; exit 2; }
+	@echo "$(1) $(2) $(3) $(4):"; grep -E '^(idle pair|swap in|first flops|sets under|writes cut|metastable|SDF SWEEP|run time)' $$@.new | sed 's/^/    /'
+	@mv -f $$@.new $$@
+endef
+
 ifdef sim_timed
-$(SDF_WORK)/%/simulator.log: $(call sdf_inputs,%)
-	$(call sim_timed,crossing_tb,-I $(SDF_WORK)/$* $(SDF_BENCH) $(SDF_WORK)/$*/cut.v $(SDF_MODELS),$(call sdf_plusargs,$*)) \
-	    > $@.new 2>&1 || { tail -n 20 $@.new; exit 1; }
-	@grep -E '^(hclk insertion|idle pair|swap in flight|SDF SWEEP)' $@.new
-	@mv -f $@.new $@
+$(foreach layout,$(SDF_LAYOUTS),$(foreach corner,$(SDF_CORNERS),$(foreach case,crossing write,\
+    $(eval $(call sdf_case,$(layout),$(corner),$(case))) $(eval $(call sdf_verdict,$(layout),$(corner),$(case))))))
 else
-$(SDF_WORK)/%/simulator.log: FORCE
+sdf-crossing-eco2-slow sdf-crossing-eco2-fast sdf-crossing-eco3-slow sdf-crossing-eco3-fast \
+sdf-write-eco2-slow sdf-write-eco2-fast sdf-write-eco3-slow sdf-write-eco3-fast:
 	@echo "CANNOT RUN: tools/sim.mk defines no sim_timed"
 	@exit 2
 endif
 
-# A static pattern, since make searches no pattern rule for a phony target
-sdf-crossing-eco2 sdf-crossing-eco3: sdf-crossing-%: $(SDF_WORK)/%/simulator.log
-	@$(call sdf_verdict,$(SDF_WORK)/$*/simulator.log)
-	@echo "sdf-crossing-$*: passed, expected $(sdf_expect_$*)"
+# Both corners of a case on one layout, and every sweep
+sdf-crossing-eco2: sdf-crossing-eco2-slow sdf-crossing-eco2-fast
+sdf-crossing-eco3: sdf-crossing-eco3-slow sdf-crossing-eco3-fast
+sdf-write-eco2: sdf-write-eco2-slow sdf-write-eco2-fast
+sdf-write-eco3: sdf-write-eco3-slow sdf-write-eco3-fast
+sdf-crossing: sdf-crossing-eco2 sdf-crossing-eco3 sdf-write-eco2 sdf-write-eco3
 
-# 1.4, then ECO 3
-sdf-crossing: sdf-crossing-eco2 sdf-crossing-eco3
+.PHONY: sdf-crossing sdf-crossing-eco2 sdf-crossing-eco3 sdf-write-eco2 sdf-write-eco3
 
-.PHONY: sdf-crossing sdf-crossing-eco2 sdf-crossing-eco3
+# ---- Mutant E19 --------------------------------------------------------------
+
+# The gate of the IRQ_STATUS set matters only where HIST_RESET rises an hclk
+# edge before the host half is cleared. The hist reset reaches the first flop
+# of u_host_side_reset about 1.4 ns after that of u_hist_running at the slow
+# corner and 0.5 ns at the fast one, so the mutant runs at the slow corner.
+# It is killed when a run of its crossing sweep fails while the real ECO 3
+# passes at that corner.
+E19_CORNER := slow
+
+ifdef sim_timed
+$(eval $(call sdf_case,eco3,$(E19_CORNER),e19))
+
+sdf-mutant-e19: sdf-crossing-eco3-$(E19_CORNER) $(foreach run,$(SDF_RUNS),$(SDF_WORK)/eco3/$(E19_CORNER)/e19/$(run).log)
+	@killed=0; for run in $(SDF_RUNS); do \
+	    log=$(SDF_WORK)/eco3/$(E19_CORNER)/e19/$$run.log; \
+	    if grep -q '^SDF SWEEP FAIL: a start state' $$log; then \
+	        echo "CANNOT RUN: the mutant's $$run sweep did not reach its start state"; exit 2; fi; \
+	    if grep -q '^SDF SWEEP FAIL: pulses' $$log; then killed=$$((killed + 1)); fi; \
+	    echo "$$run: $$(grep -E '^SDF SWEEP' $$log)"; \
+	    grep -E '^(idle pair|swap in flight|sets under)' $$log | sed 's/^/    /'; \
+	    awk 'NR == FNR { if ($$1 == "swap") real[$$2] = $$13; next } \
+	        $$1 == "swap" && /set under HIST_RESET/ { count++; if (count == 1) first = $$2; last = $$2; \
+	            if ($$2 in real) ran++; if (real[$$2] == "000") none++ } \
+	        END { printf "    %d phases from %s to %s ns set bits under HIST_RESET; ECO 3 ran %d of them and set no bit at %d\n", \
+	            count, first, last, ran, none }' \
+	        $(SDF_WORK)/eco3/$(E19_CORNER)/crossing/$$run.log $$log; \
+	done; \
+	if [ $$killed -gt 0 ]; then echo "sdf-mutant-e19: killed, $$killed of $(words $(SDF_RUNS)) runs fail at $(E19_CORNER)"; \
+	else echo "sdf-mutant-e19: FAIL, the mutant survives every run at $(E19_CORNER)"; exit 1; fi
+else
+sdf-mutant-e19:
+	@echo "CANNOT RUN: tools/sim.mk defines no sim_timed"
+	@exit 2
+endif
+
+.PHONY: sdf-mutant-e19
 
 # ---- Self-test ---------------------------------------------------------------
 
-# 1.4 judged as clean must fail, since its sweep shows the runt
-selftest-sdf-crossing: $(call sdf_inputs,eco2)
-	@mkdir -p $(SDF_WORK)/selftest
-	@$(call sim_timed,crossing_tb,-I $(SDF_WORK)/eco2 $(SDF_BENCH) $(SDF_WORK)/eco2/cut.v $(SDF_MODELS),\
-	    +sdf=$(SDF_WORK)/eco2/cut.sdf +expect=clean $(sdf_steps_eco2)) > $(SDF_WORK)/selftest/eco2_clean.log 2>&1; \
-	if grep -q '^SDF SWEEP FAIL' $(SDF_WORK)/selftest/eco2_clean.log; then \
-	    echo "self-test: passed, 1.4 fails when judged clean"; \
-	else echo "self-test: FAIL, 1.4 was not failed when judged clean"; exit 1; fi
+# Each layout judged by the other's expectation must fail, at the slow corner
+# with the late delays: 1.4 as clean in both cases, ECO 3 as showing the runt
+# and as tearing a write
+SDF_SELFTEST := $(SDF_WORK)/selftest
+SDF_SPOILS   := eco2:crossing:clean eco2:write:clean eco3:crossing:runt eco3:write:corrupt
+
+selftest-sdf-crossing: $(foreach spoil,$(SDF_SPOILS),$(foreach file,cut.v cut.sdf probes.vh,\
+        $(SDF_WORK)/$(word 1,$(subst :, ,$(spoil)))/slow/$(word 2,$(subst :, ,$(spoil)))/$(file))) \
+        $(SDF_DIR)/crossing_tb.sv $(SDF_DIR)/write_tb.sv $(SDF_DIR)/cut_harness.svh $(SDF_MODELS)
+	@mkdir -p $(SDF_SELFTEST)
+	@status=0; for spoil in $(SDF_SPOILS); do \
+	    IFS=: read -r layout case expect <<< "$$spoil"; \
+	    bench=$$( [ $$case = crossing ] && echo $(sdf_bench_crossing) || echo $(sdf_bench_write) ); \
+	    steps=$$( [ $$layout-$$case = eco2-crossing ] && echo '$(sdf_steps_eco2_crossing)'; \
+	              [ $$layout-$$case = eco3-crossing ] && echo '$(sdf_steps_eco3_crossing)'; \
+	              [ $$case = write ] && echo '$(sdf_steps_eco3_write)' ); \
+	    folder=$(SDF_WORK)/$$layout/slow/$$case; \
+	    log=$(SDF_SELFTEST)/$${layout}_$${case}_$$expect.log; \
+	    $(call sim_timed,$$bench,-I $$folder -I $(SDF_DIR) $(SDF_DIR)/$$bench.sv $$folder/cut.v $(SDF_MODELS),\
+	        +sdf=$$folder/cut.sdf +expect=$$expect $$steps,$(sdf_delays_late)) > $$log 2>&1; \
+	    if grep -q -E '^SDF SWEEP FAIL: (pulses|the runt|writes|no write)' $$log; then \
+	        echo "self-test $$layout $$case judged $$expect: passed, $$(grep -E '^SDF SWEEP' $$log)"; \
+	    else echo "self-test $$layout $$case judged $$expect: FAIL, not failed ($$(grep -E '^(SDF SWEEP|CANNOT RUN)' $$log))"; \
+	        status=1; fi; \
+	done; exit $$status
 
 .PHONY: selftest-sdf-crossing

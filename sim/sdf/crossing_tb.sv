@@ -11,67 +11,18 @@ module crossing_tb;
   // Settings
   // ---------------------------------------------------------------------------
 
-  real   hclk_period      = 20.0;
-  real   hist_period      = 8.70;
   real   phase_first      = -2.0;
   real   phase_last       = 20.0;
   real   phase_step       = 0.25;
   string sdf_file;
   string expect_result;
 
-  // ---------------------------------------------------------------------------
-  // Ports
-  // ---------------------------------------------------------------------------
+  // The swap is taken at a hist_clk edge this long after an hclk edge, so that
+  // the first stage of the done synchronizer takes it at the next hclk edge
+  // and a reset can be placed ahead of that edge
+  real   swap_offset      = 7.95;
 
-  logic        hclk = 1'b0;
-  logic        hist_clk = 1'b0;
-  logic        hresetn = 1'b0;
-  logic        hist_rst_n = 1'b0;
-  logic        hsel = 1'b0;
-  logic        hready = 1'b1;
-  logic        hwrite = 1'b0;
-  logic [1:0]  htrans = 2'b00;
-  logic [2:0]  hsize = 3'b010;
-  logic [11:0] haddr = 12'h000;
-  logic [31:0] hwdata = 32'h0;
-  wire  [31:0] hrdata;
-  wire         hreadyout;
-  wire         hresp;
-  wire         irq;
-  wire  [3:0]  hit_ready;
-  wire  [7:0]  scan_out;
-
-  // Nets of the cut, found from their registers by the cut script
-  `include "probes.vh"
-
-  hse_crossing dut (
-    .hclk          (hclk),
-    .hist_clk      (hist_clk),
-    .hist_rst_n    (hist_rst_n),
-    .hready        (hready),
-    .hreadyout     (hreadyout),
-    .hresetn       (hresetn),
-    .hresp         (hresp),
-    .hsel          (hsel),
-    .hwrite        (hwrite),
-    .irq           (irq),
-    .scan_en       (1'b0),
-    .scan_mode     (1'b0),
-    .haddr         (haddr),
-    .hit_col       (40'h0),
-    .hit_frame_end (4'h0),
-    .hit_ready     (hit_ready),
-    .hit_row       (32'h0),
-    .hit_valid     (4'h0),
-    .hit_wave_end  (4'h0),
-    .hrdata        (hrdata),
-    .hsize         (hsize),
-    .htrans        (htrans),
-    .hwdata        (hwdata),
-    .scan_in       (8'h0),
-    .scan_out      (scan_out),
-    .cut_in        ({`CUT_WIDTH{1'b0}})
-  );
+  `include "cut_harness.svh"
 
   wire done_synced      = probe_done_synced;
   wire done_seen        = probe_done_seen;
@@ -80,26 +31,12 @@ module crossing_tb;
   wire dropped_status   = probe_dropped_status;
 
   // ---------------------------------------------------------------------------
-  // Clocks
-  // ---------------------------------------------------------------------------
-
-  always #(hclk_period / 2.0) hclk = ~hclk;
-
-  initial begin
-    #1.3;
-    forever #(hist_period / 2.0) hist_clk = ~hist_clk;
-  end
-
-  // ---------------------------------------------------------------------------
   // Pulse capture
   // ---------------------------------------------------------------------------
 
   bit  watching;
-  real last_hclk_rise;
   real synced_fall;
   real seen_fall;
-
-  always @(posedge hclk) last_hclk_rise = $realtime;
 
   // Clear of each flop of the pair
   always @(negedge done_synced) if (watching) synced_fall = $realtime;
@@ -134,11 +71,6 @@ module crossing_tb;
   // ---------------------------------------------------------------------------
 
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h008;
-
-  task automatic at_hclk(input int cycles);
-    repeat (cycles) @(posedge hclk);
-    #(hclk_period / 4.0);
-  endtask
 
   // One local write, address phase then data phase
   task automatic bus_write(input logic [11:0] address, input logic [31:0] data);
@@ -211,6 +143,52 @@ module crossing_tb;
   endfunction
 
   // ---------------------------------------------------------------------------
+  // Sets under HIST_RESET
+  // ---------------------------------------------------------------------------
+
+  // A bit that rises at an hclk edge at which HIST_RESET was already 1 was
+  // set by a pulse that the gate of the IRQ_STATUS set should have stopped.
+  // Values at the hclk port are those that the registers sampled there,
+  // since the tree delays their clock.
+  int   reset_sets;
+  bit   set_under_reset;
+  bit   reset_seen_before;
+  logic [2:0] status_before;
+
+  always @(posedge hclk) begin
+    logic [2:0] status_now;
+    status_now = {dropped_status, saturated_status, irq_status};
+    if (watching && reset_seen_before && ((status_now & ~status_before) !== 3'b000)) set_under_reset = 1'b1;
+    status_before     = status_now;
+    reset_seen_before = probe_hist_running === 1'b0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Arrival of hist_rst_n at the first flops
+  // ---------------------------------------------------------------------------
+
+  // The first flops of u_hist_running and u_host_side_reset, where they take
+  // hist_rst_n or the hist half's reset
+  real reset_fall;
+  real running_arrival [2] = '{1.0e9, 0.0};
+  real host_arrival [2] = '{1.0e9, 0.0};
+
+  always @(negedge hist_rst_n) if (watching) reset_fall = $realtime;
+
+  always @(negedge probe_running_entry) if (watching && reset_fall >= 0.0) begin
+    note_arrival(running_arrival, $realtime - reset_fall);
+  end
+
+  always @(negedge probe_host_reset_entry) if (watching && reset_fall >= 0.0) begin
+    note_arrival(host_arrival, $realtime - reset_fall);
+  end
+
+  function automatic void note_arrival(ref real range [2], input real delay);
+    if (delay < range[0]) range[0] = delay;
+    if (delay > range[1]) range[1] = delay;
+  endfunction
+
+  // ---------------------------------------------------------------------------
   // Start state
   // ---------------------------------------------------------------------------
 
@@ -219,7 +197,7 @@ module crossing_tb;
   // The hclk edge that raised the first stage of the done synchronizer
   real stage_edge;
 
-  always @(posedge probe_done_stage) if (watching) stage_edge = last_hclk_rise;
+  always @(posedge probe_done_stage) if (watching && stage_edge < 0.0) stage_edge = last_hclk_rise;
 
   // Both resets, then both released with hresetn on hclk
   task automatic reset_all();
@@ -271,12 +249,16 @@ module crossing_tb;
     irq_set_width_start       = -1.0;
     saturated_set_width_start = -1.0;
     dropped_set_width_start   = -1.0;
+    reset_fall      = -1.0;
+    set_under_reset = 1'b0;
+    first_flops_taken = "";
     watching = 1'b1;
   endtask
 
   task automatic close_window();
     at_hclk(6);
     watching = 1'b0;
+    if (set_under_reset) reset_sets++;
   endtask
 
   function automatic string status_bits();
@@ -310,8 +292,10 @@ module crossing_tb;
     if (skew > widest_skew) widest_skew = skew;
     add_pulse(IDLE, sweep_done_width, sweep_done_end);
     if (!status_clear()) idle_sets++;
-    $display("idle %7.3f ns  clear skew %6.4f ns  sweep_done_hclk %6.4f ns  sets %6.4f %6.4f %6.4f ns  status %s",
-             phase, skew, sweep_done_width, irq_set_width, saturated_set_width, dropped_set_width, status_bits());
+    $display("idle %7.3f ns  clear skew %6.4f ns  sweep_done_hclk %6.4f ns  sets %6.4f %6.4f %6.4f ns  status %s%s%s",
+             phase, skew, sweep_done_width, irq_set_width, saturated_set_width, dropped_set_width, status_bits(),
+             set_under_reset ? "  set under HIST_RESET" : "",
+             first_flops_taken == "" ? "" : {"  metastable ", first_flops_taken});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -321,10 +305,12 @@ module crossing_tb;
   int  partial_sets;
 
   // Reset at the phase after the hclk edge that raises done_synced, which is
-  // the edge behind the one that raises the first stage
+  // the edge behind the one that raises the first stage. A negative phase
+  // of more than one period puts the reset ahead of the first stage.
   task automatic swap_phase(input real phase, output string outcome);
     bit  ready;
-    real wait_time;
+    real swap_edge;
+    real stage_due;
     reset_all();
     bus_write(ADDR_IRQ_STATUS, 32'h7);
     at_hclk(1);
@@ -335,14 +321,31 @@ module crossing_tb;
       outcome = "fault";
       return;
     end
+
+    align_clocks(swap_offset, 0);
+    swap_edge = last_hclk_rise + hclk_period + swap_offset;
+    stage_due = last_hclk_rise + 2.0 * hclk_period;
     stage_edge = -1.0;
     open_window();
-    swap();
-    wait (stage_edge >= 0.0);
-    wait_time = stage_edge + hclk_period + phase - $realtime;
-    if (wait_time > 0.0) #(wait_time);
-    hist_rst_n = 1'b0;
+    fork
+      begin
+        #(swap_edge - hist_period / 2.0 - $realtime);
+        force `SWEEP_DONE_NET = 1'b1;
+        #(hist_period);
+        release `SWEEP_DONE_NET ;
+      end
+      begin
+        #(stage_due + hclk_period + phase - $realtime);
+        hist_rst_n = 1'b0;
+      end
+    join
     close_window();
+
+    if (stage_edge >= 0.0 && (stage_edge < stage_due - 0.01 || stage_edge > stage_due + 0.01)) begin
+      $display("FAIL swap %6.3f ns: the first stage rose at %.3f ns, not at the hclk edge at %.3f ns",
+               phase, stage_edge, stage_due);
+      faults++;
+    end
 
     outcome = status_bits();
     if (outcome != "000" && outcome != "111") partial_sets++;
@@ -350,8 +353,10 @@ module crossing_tb;
     // Where a pulse first gets through the gate, the fine steps find the narrowest
     outcome = {outcome, sweep_done_width > 0.0 ? " pulse" : " none"};
     add_pulse(SWAP, sweep_done_width, sweep_done_end);
-    $display("swap %7.3f ns  sweep_done_hclk %6.4f ns  sets %6.4f %6.4f %6.4f ns  status %s",
-             phase, sweep_done_width, irq_set_width, saturated_set_width, dropped_set_width, status_bits());
+    $display("swap %7.3f ns  sweep_done_hclk %6.4f ns  sets %6.4f %6.4f %6.4f ns  status %s%s%s",
+             phase, sweep_done_width, irq_set_width, saturated_set_width, dropped_set_width, status_bits(),
+             set_under_reset ? "  set under HIST_RESET" : "",
+             first_flops_taken == "" ? "" : {"  metastable ", first_flops_taken});
   endtask
 
   // ---------------------------------------------------------------------------
@@ -371,6 +376,10 @@ module crossing_tb;
       $finish;
     end
     if (!$value$plusargs("expect=%s", expect_result)) expect_result = "clean";
+    if (expect_result != "clean" && expect_result != "runt") begin
+      $display("CANNOT RUN: +expect=%s is neither clean nor runt", expect_result);
+      $finish;
+    end
     void'($value$plusargs("phase_first=%f", phase_first));
     void'($value$plusargs("phase_last=%f", phase_last));
     void'($value$plusargs("phase_step=%f", phase_step));
@@ -383,6 +392,7 @@ module crossing_tb;
 
     // The delays must be in: the hclk tree takes time to the crossing
     reset_all();
+    resolving = 1'b1;
     @(posedge hclk);
     @(posedge probe_hclk_leaf);
     $display("hclk insertion delay to u_cdc.done_seen %.4f ns", $realtime - last_hclk_rise);
@@ -409,13 +419,18 @@ module crossing_tb;
 
     $display("idle pair: widest clear skew %.4f ns, %s, %0d status sets", widest_skew, spread_text(IDLE), idle_sets);
     $display("swap in flight: %s, %0d partial status sets", spread_text(SWAP), partial_sets);
+    $display("first flops: hist_rst_n reaches u_hist_running %.4f to %.4f ns and u_host_side_reset %.4f to %.4f ns after the port",
+             running_arrival[0], running_arrival[1], host_arrival[0], host_arrival[1]);
+    $display("sets under HIST_RESET: %0d runs set a status bit at an hclk edge at which HIST_RESET was 1", reset_sets);
+    $display("metastable first flops: %0d samples inside the setup or hold window took the %s value",
+             first_flop_events, keep_old_value ? "old" : "new");
     runts = untimed(IDLE) + untimed(SWAP) + idle_sets + partial_sets;
     if (faults > 0) begin
       $display("SDF SWEEP FAIL: a start state was not reached");
     end else if (expect_result == "runt" && runts == 0) begin
       $display("SDF SWEEP FAIL: the runt of sweep_done_hclk shows nowhere");
-    end else if (expect_result == "clean" && runts > 0) begin
-      $display("SDF SWEEP FAIL: pulses of sweep_done_hclk that the reset phase moves, or status sets without a whole swap");
+    end else if (expect_result == "clean" && runts + reset_sets > 0) begin
+      $display("SDF SWEEP FAIL: pulses of sweep_done_hclk that the reset phase moves, status sets without a whole swap, or sets under HIST_RESET");
     end else begin
       $display("SDF SWEEP PASS");
     end

@@ -7,12 +7,12 @@
 """Cuts the register crossing out of a flat routed netlist.
 
 Every flop whose name starts with a kept prefix is taken with the logic
-before each of its pins but the scan data. A flop of another unit that this
-logic reaches is taken with its clock, reset and scan enable logic, and its
-data pins become inputs of the cut, as do the outputs of a macro. The clock
-and reset trees are traced back to the ports, so every cell between a port
-and a kept flop stays, with its own instance name. The SDF of the whole
-design is then filtered to the cells and wires of the cut.
+before each of its pins but the scan data, which is tied low. A flop of
+another unit that this logic reaches is taken with its clock, reset and scan
+enable logic, and its data pins become inputs of the cut, as do the outputs
+of a macro. The clock and reset trees are traced back to the ports, so every
+cell between a port and a kept flop stays, with its own instance name. The
+SDF of the whole design is then filtered to the cells and wires of the cut.
 """
 
 import argparse
@@ -21,6 +21,9 @@ import sys
 
 FLOP_CLOCK = {"CLK", "RESET_B", "SCE"}
 FLOP_DATA = {"D", "SCD"}
+CONSTANTS = {"1'b0", "1'b1"}
+RESET_PORTS = {"hresetn", "hist_rst_n"}
+BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
 
 # ---- Cell models -------------------------------------------------------------
@@ -55,6 +58,8 @@ def plain(name):
 
 
 def verilog_name(name):
+    if name in CONSTANTS:
+        return name
     if re.fullmatch(r"[A-Za-z_][\w$]*", name):
         return name
     bus = re.fullmatch(r"([A-Za-z_][\w$]*)\[(\d+)\]", name)
@@ -130,7 +135,7 @@ def cut_cone(instances, outputs, bits, prefixes, output_ports):
             if pin in outputs.get(cell, ()):
                 continue
             if is_flop(cell) and pin == "SCD":
-                cut_nets.add(net)
+                continue
             elif is_flop(cell) and pin == "D" and not full:
                 cut_nets.add(net)
             else:
@@ -197,7 +202,7 @@ def write_netlist(path, module, ports, instances, taken, cut_nets, renamed):
             nets.update(instances[name][1].values())
         port_names = set(names)
         for net in sorted(nets):
-            if net.split("[")[0] not in port_names:
+            if net.split("[")[0] not in port_names and net not in CONSTANTS:
                 out.write("  wire %s;\n" % verilog_name(net))
         out.write("\n")
         for index, net in enumerate(cut_nets):
@@ -210,17 +215,43 @@ def write_netlist(path, module, ports, instances, taken, cut_nets, renamed):
         out.write("endmodule\n")
 
 
-def write_probes(path, instances, outputs, taken, cut_nets):
+def find_flop(instances, taken, register):
+    for name in sorted(taken):
+        if name.startswith(register + "$") and instances[name][0].startswith("sg13g2_sdfrbpq_"):
+            return name
+    sys.exit("CANNOT RUN: register %s is not in the cut" % register)
+
+
+def sweep_done_net(instances, outputs, taken):
+    """sweep_done_hclk, the output of the gate that both flops of the pair drive."""
+    pair = {instances[find_flop(instances, taken, register)][1]["Q"]
+            for register in ("u_cdc.u_done_sync.q", "u_cdc.done_seen")}
+    for name in sorted(taken):
+        cell, connections = instances[name]
+        if not cell.startswith("sg13g2_sdfrbpq_") and pair <= set(connections.values()):
+            return next(net for pin, net in connections.items() if pin in outputs[cell])
+    sys.exit("CANNOT RUN: no gate of the cut takes both done_synced and done_seen")
+
+
+def is_tied(instances, drivers, net):
+    driver = drivers.get(net)
+    return driver is not None and instances[driver][0] in ("sg13g2_tiehi", "sg13g2_tielo")
+
+
+def write_probes(path, instances, outputs, drivers, taken, cut_nets, watch):
     """Testbench names of the nets that it drives and watches.
 
     Registers keep their names through the flow, but the nets on their
     outputs may be renamed by a change, so each net is found from its flop.
     """
     def flop_pin(register, pin):
-        for name in sorted(taken):
-            if name.startswith(register + "$") and instances[name][0].startswith("sg13g2_sdfrbpq_"):
-                return instances[name][1][pin]
-        sys.exit("CANNOT RUN: register %s is not in the cut" % register)
+        return instances[find_flop(instances, taken, register)][1][pin]
+
+    # Where a reset enters the first flop of a synchronizer: D where the flop
+    # samples it, RESET_B where it is cleared by it
+    def entry(register):
+        net = flop_pin(register, "D")
+        return flop_pin(register, "RESET_B") if is_tied(instances, drivers, net) else net
 
     probes = {
         "probe_done_stage": flop_pin("u_cdc.u_done_sync.stage", "Q"),
@@ -228,19 +259,26 @@ def write_probes(path, instances, outputs, taken, cut_nets):
         "probe_done_seen": flop_pin("u_cdc.done_seen", "Q"),
         "probe_done_toggle": flop_pin("u_cdc.done_toggle", "Q"),
         "probe_hclk_leaf": flop_pin("u_cdc.done_seen", "CLK"),
+        "probe_hist_running": flop_pin("u_cdc.u_hist_running.released", "Q"),
+        "probe_running_entry": entry("u_cdc.u_hist_running.stage"),
+        "probe_host_reset_entry": entry("u_cdc.u_host_side_reset.stage"),
+        "probe_req_toggle": flop_pin("u_cdc.req_toggle", "Q"),
     }
     for status in ("irq", "saturated", "dropped"):
         probes["probe_%s_status" % status] = flop_pin("u_ahb.%s_status" % status, "Q")
         probes["probe_%s_set" % status] = flop_pin("u_ahb.%s_status" % status, "D")
+    if watch:
+        probes["probe_request_valid"] = flop_pin("u_regs.request_valid", "Q")
 
-    # sweep_done_hclk is the gate that both flops of the pair drive
-    pair = {probes["probe_done_synced"], probes["probe_done_seen"]}
+    probes["probe_sweep_done"] = sweep_done_net(instances, outputs, taken)
+
+    # Registers that the bench compares before and after a cut transfer
+    watched = []
     for name in sorted(taken):
-        cell, connections = instances[name]
-        if not cell.startswith("sg13g2_sdfrbpq_") and pair <= set(connections.values()):
-            probes["probe_sweep_done"] = next(net for pin, net in connections.items() if pin in outputs[cell])
-    if "probe_sweep_done" not in probes:
-        sys.exit("CANNOT RUN: no gate of the cut takes both done_synced and done_seen")
+        if instances[name][0].startswith("sg13g2_sdfrbpq_") and any(name.startswith(prefix) for prefix in watch):
+            watched.append((name.split("$")[0], instances[name][1]["Q"]))
+    if watch and not watched:
+        sys.exit("CANNOT RUN: no flop of the cut starts with %s" % " or ".join(watch))
 
     with open(path, "w") as out:
         out.write("`define CUT_WIDTH %d\n" % max(len(cut_nets), 1))
@@ -251,14 +289,106 @@ def write_probes(path, instances, outputs, taken, cut_nets):
         for probe, net in sorted(probes.items()):
             out.write("wire %s = dut.%s;\n" % (probe, verilog_name(net)))
             print("probe: %s = %s" % (probe, net))
+        write_first_flops(out, instances, drivers, taken)
+        if watched:
+            out.write("\n`define WATCH_WIDTH %d\n" % len(watched))
+            out.write("wire [`WATCH_WIDTH-1:0] watch = {\n")
+            out.write(",\n".join("  dut.%s" % verilog_name(net) for _, net in reversed(watched)))
+            out.write("\n};\n\n")
+            out.write("function automatic string watch_name(input int index);\n  case (index)\n")
+            for index, (register, _) in enumerate(watched):
+                out.write("    %d: return \"%s\";\n" % (index, register))
+            out.write("    default: return \"?\";\n  endcase\nendfunction\n")
+            print("watch: %d flops of %s" % (len(watched), " ".join(watch)))
+
+
+def write_first_flops(out, instances, drivers, taken):
+    """Metastability of the first flop of every synchronizer.
+
+    The kit's model gives x when a flop's input changes inside its setup or
+    hold window, and the x would then pass through the second flop, which
+    in silicon resolves it. The first flop of each synchronizer of the cut
+    (a register named stage, or one that samples a reset port) therefore
+    takes the new value of its input, or keeps its old one where the bench
+    asks, until its next clock edge. Other flops keep the model's x, which is
+    how a runt shows.
+    """
+    # A reset port through buffers alone
+    def from_reset_port(net):
+        for _ in range(64):
+            if net in RESET_PORTS:
+                return True
+            driver = drivers.get(net)
+            if driver is None or not instances[driver][0].startswith(BUFFERS):
+                return False
+            net = instances[driver][1]["A"]
+        return False
+
+    flops = []
+    for name in sorted(taken):
+        cell, connections = instances[name]
+        if not cell.startswith("sg13g2_sdfrbpq_"):
+            continue
+        if name.split("$")[0].endswith(".stage") or from_reset_port(connections["D"]):
+            flops.append((name.split("$")[0], connections))
+    if not flops:
+        sys.exit("CANNOT RUN: the cut holds no synchronizer")
+    out.write("\n// First flops of the synchronizers\n")
+    for index, (register, connections) in enumerate(flops):
+        q, d, clock = (verilog_name(connections[pin]) for pin in ("Q", "D", "CLK"))
+        value = "first_flop_%d" % index
+        last = "first_flop_last_%d" % index
+        out.write("logic %s;\n" % value)
+        out.write("logic %s;\n" % last)
+        out.write("initial forever begin\n")
+        out.write("  @(dut.%s);\n" % q)
+        out.write("  if (dut.%s !== 1'bx) begin\n" % q)
+        out.write("    %s = dut.%s;\n" % (last, q))
+        out.write("  end else if (resolving && dut.%s !== 1'bx) begin\n" % d)
+        out.write("    %s = keep_old_value ? %s : dut.%s;\n" % (value, last, d))
+        out.write("    note_first_flop(\"%s\");\n" % register)
+        out.write("    force dut.%s = %s;\n" % (q, value))
+        out.write("    @(posedge dut.%s);\n" % clock)
+        out.write("    #(1.0);\n")
+        out.write("    release dut.%s;\n" % q)
+        out.write("  end\n")
+        out.write("end\n")
+        print("first flop: %s" % register)
+
+
+# ---- Mutants -----------------------------------------------------------------
+
+def mutate_e19(instances, outputs, taken):
+    """Ties the HIST_RESET input of the IRQ_STATUS set gate to 1.
+
+    The gate is the one cell that takes both sweep_done_hclk and the output of
+    u_hist_running, so sweep_set then follows sweep_done_hclk alone.
+    """
+    sweep_done = sweep_done_net(instances, outputs, taken)
+    if "u_cdc.u_hist_running.u_bypass" not in taken:
+        sys.exit("CANNOT RUN: mutant E19 needs u_cdc.u_hist_running.u_bypass in the cut")
+    running_net = instances["u_cdc.u_hist_running.u_bypass"][1]["X"]
+
+    gates = [name for name in sorted(taken)
+             if {sweep_done, running_net} <= set(instances[name][1].values())]
+    if len(gates) != 1:
+        sys.exit("CANNOT RUN: mutant E19 needs one gate on sweep_done_hclk and hist_running, found %d" % len(gates))
+    cell, connections = instances[gates[0]]
+    pin = next(pin for pin, net in connections.items() if net == running_net)
+    connections[pin] = "1'b1"
+    print("mutant E19: pin %s of %s (%s) tied to 1, was %s" % (pin, gates[0], cell, running_net))
+    return "%s/%s" % (gates[0], pin)
 
 
 def sdf_name(name):
     return name.replace("\\", "")
 
 
-def filter_sdf(source, target, taken, bits, renamed, top, module):
-    """Keeps the CELL entries of the cut and the wires between its pins."""
+def filter_sdf(source, target, taken, bits, renamed, top, module, tied):
+    """Keeps the CELL entries of the cut and the wires between its pins.
+
+    A pin tied to a constant loses its wire.
+    """
     kept_cells = 0
     kept_wires = 0
     dropped = 0
@@ -295,6 +425,9 @@ def filter_sdf(source, target, taken, bits, renamed, top, module):
                         if wire and not (pin_in_cut(wire.group(1)) and pin_in_cut(wire.group(2))):
                             dropped += 1
                             continue
+                        if wire and sdf_name(wire.group(2)) in tied:
+                            dropped += 1
+                            continue
                         if wire:
                             kept_wires += 1
                             row = row.replace(wire.group(1), rename_pin(wire.group(1)), 1)
@@ -324,6 +457,8 @@ def main():
     parser.add_argument("--sdf-out")
     parser.add_argument("--inputs", help="list of the cut's inputs, by index")
     parser.add_argument("--probes", help="testbench include with the probed nets")
+    parser.add_argument("--watch", nargs="*", default=[], help="name prefixes of the flops that the bench compares")
+    parser.add_argument("--mutant", choices=["E19"], help="single change of the cut, named as in eco/eco3/mutants.txt")
     options = parser.parse_args()
 
     outputs = read_outputs(options.models)
@@ -331,6 +466,20 @@ def main():
     bits = port_bits(ports)
     taken, cut_nets = cut_cone(instances, outputs, bits, options.keep, options.outputs)
     renamed = plain_instances(taken)
+    drivers = {net: name for name, (cell, connections) in instances.items()
+               for pin, net in connections.items() if pin in outputs.get(cell, ())}
+
+    # The bench holds scan_en at 0, but the kit's model checks the setup and
+    # hold of the scan data pin all the same, and a chain neighbour cleared by
+    # a reset would give x there. The scan data pins are therefore tied low.
+    tied = set()
+    for name in taken:
+        cell, connections = instances[name]
+        if cell.startswith("sg13g2_sdfrbpq_") and "SCD" in connections:
+            connections["SCD"] = "1'b0"
+            tied.add("%s/SCD" % name)
+    if options.mutant == "E19":
+        tied.add(mutate_e19(instances, outputs, taken))
     write_netlist(options.out, options.module, ports, instances, taken, cut_nets, renamed)
 
     flops = sum(1 for name in taken if instances[name][0].startswith("sg13g2_sdfrbpq_"))
@@ -343,11 +492,11 @@ def main():
                 out.write("%d %s\n" % (index, net))
 
     if options.probes:
-        write_probes(options.probes, instances, outputs, taken, cut_nets)
+        write_probes(options.probes, instances, outputs, drivers, taken, cut_nets, options.watch)
 
     if options.sdf:
         cells, wires, dropped, seen = filter_sdf(options.sdf, options.sdf_out, taken, bits, renamed,
-                                               options.top, options.module)
+                                               options.top, options.module, tied)
         timed = [name for name in taken if instances[name][0] not in ("sg13g2_tiehi", "sg13g2_tielo")]
         missing = sorted(set(timed) - seen)
         print("sdf: %d cells, %d wires kept, %d entries of other cells dropped" % (cells, wires, dropped))
