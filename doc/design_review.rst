@@ -940,7 +940,10 @@ to the raw resets, which still clears the host half after the hist half
 without delays. One changes the scan bypass of the samplers, which only a
 transfer in flight at a scan-mode hist reset could show. The third removes
 the gate of F5, which only a timing simulation can show, since without delays
-the host half is cleared in the cycle in which HIST_RESET rises.
+the host half is cleared in the cycle in which HIST_RESET rises. The timed
+simulation of the crossing kills it at both corners (``make
+sdf-mutant-e19``). Where HIST_RESET rises an hclk edge before the host half is
+cleared, the mutant sets the bits of a swap in flight, which the gate stops.
 
 10. Review of Release 1.4
 -------------------------

@@ -2399,9 +2399,12 @@ Reset timing               ``make reset-timing``, hand-off SPEF        Setup at 
                                                                        and M3 at both corners, are positive
 Reset bench cases          The runs reset_hist, reset_ahb and          Each reset and both swept across the cycles of
                            reset_both of the ECO 3 bench               a transfer and of the sweep-done crossing
-Timed crossing             ``make sdf-crossing``, sign-off SPEF        No pulse that the reset phase moves and no
-                                                                       partial status set on ECO 3
-Mutants of the change      ``make eco3-mutants``                       Each mutant is killed, or listed with its reason
+Timed crossing             ``make sdf-crossing``, sign-off SPEF at     On ECO 3 at both corners, no pulse that the
+                           slow and fast                               reset phase moves, no partial status set, no
+                                                                       set under HIST_RESET, and every write cut by
+                                                                       hresetn taken whole or not at all
+Mutants of the change      ``make eco3-mutants``, and ``make           Each mutant is killed, or listed with its reason
+                           sdf-mutant-e19`` for the gate of F5
 =========================  ==========================================  ===============================================
 
 The report traces the reset pin of each register to its source through
@@ -2413,12 +2416,29 @@ and X6 among its rows (``make rdc-1.4``, a record outside sign-off).
 
 Zero-delay simulation cannot show a runt. ``make sdf-crossing`` therefore
 runs the simulator with the delays of an SDF written from the sign-off
-parasitics at the slow corner, with the clear arcs enabled, on a cut of the
-crossing, the AHB unit and the hist reset synchronizer with their clock and
-reset trees. It sweeps the phase of hist_rst_n against a swap in flight and
-against an idle pair of the sweep-done synchronizer. A pulse of
-sweep_done_hclk whose end moves with the reset phase, or a status set
-without a whole swap, fails ECO 3, and 1.4 must show them.
+parasitics at the slow and at the fast corner, with the clear arcs enabled,
+on a cut of the crossing, the AHB unit and the hist reset synchronizer with
+their clock and reset trees. It sweeps the phase of hist_rst_n against an
+idle pair of the sweep-done synchronizer, and against a swap in flight from
+5 ns before the first stage of the synchronizer takes it to the end of the
+setting cycle. A pulse of sweep_done_hclk whose end moves with the reset
+phase, a status set without a whole swap, or a status bit set at an hclk edge
+at which HIST_RESET was already 1 (F5) fails ECO 3, and 1.4 must show the
+runt. A second cut keeps the register block, and hresetn is swept across a
+write of WINDOW[31] at eight phases of hist_clk against hclk. On ECO 3 the
+register block must take every such write whole or not at all, with no x in
+its configuration registers, and on 1.4 some write must be torn (X6).
+
+Each sweep runs with the late and with the early delays of the SDF. The
+cell models give x when an input changes inside a flop's setup or hold
+window. The first flop of each synchronizer, and a flop that samples a reset
+port, takes the new value of its input instead, or in a second run keeps its
+old one, as a resolved metastable flop does. Every other x stands and fails
+the sweep. The scan data pins are tied low in the cut, because the models
+check their timing even while scan_en is 0. ``make sdf-mutant-e19`` runs the
+hist_rst_n sweep at the slow corner, where the first flops of u_hist_running
+and u_host_side_reset are furthest apart, on the cut with the HIST_RESET
+input of the gate of F5 tied to 1, and passes when the mutant is killed.
 
 The two paths of each margin run through the cells and nets of the ECO 3
 layout in the following table. The fast-corner report of

@@ -22,7 +22,7 @@ E15 | hse_cdc.sv | s/\$fell\(host_side_rst_n\) \&\& !scan_mode \|-> !hist_side_r
 E16 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/released <= stage;/released <= d;/
 E17 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/stage    <= d;/stage    <= 1'b1;/
 E18 | hse_reset_sample.sv | /^module hse_reset_sample/,$s/\.A1 \(bypass_n\),/.A1 (d),/
-E19 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk;/ | without delays u_hist_running and u_host_side_reset see hist_rst_n and hist_side_rst_n change in the same time step and sample them at the same hclk edges, so the host half is cleared in the cycle in which HIST_RESET rises and cuts every pulse that the gate stops; only a late first flop in one of them parts the two, which needs a timing simulation
+E19 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk;/ | without delays u_hist_running and u_host_side_reset see hist_rst_n and hist_side_rst_n change in the same time step and sample them at the same hclk edges, so the host half is cleared in the cycle in which HIST_RESET rises and cuts every pulse that the gate stops; only a late first flop in one of them parts the two, which needs a timing simulation; make sdf-mutant-e19 kills it there, where it sets the bits of a swap in flight after HIST_RESET has risen
 E20 | hse_ahb.sv | s/assign sweep_set = sweep_done_hclk \& ~hist_reset_seen;/assign sweep_set = sweep_done_hclk \& hist_reset_seen;/
 E21 | hse_ahb.sv | s/end else if \(sweep_set\) begin/end else if (sweep_set \&\& !(status_write \&\& hwdata[0])) begin/
 E22 | hse_ahb.sv | s/end else if \(sweep_set \&\& sweep_saturated_hclk\) begin/end else if (sweep_set \&\& sweep_dropped_hclk) begin/
