@@ -69,15 +69,15 @@ hse_eco3,bench_sweep_cycles,1024
 hse_eco3,cell_area_um2,982793
 hse_eco3,core_area_um2,4.23277e+06
 hse_eco3,die_area_um2,4.4176e+06
-hse_eco3,excepted_endpoints,5504
-hse_eco3,exceptions,14
+hse_eco3,excepted_endpoints,5506
+hse_eco3,exceptions,16
 hse_eco3,hold_slack_ns,0.041972
-hse_eco3,max_delays_ns,8.7
+hse_eco3,max_delays_ns,26.4
 hse_eco3,period_ns,8.7
 hse_eco3,power_mw,32.3335
 hse_eco3,setup_slack_ns,1.02631
 hse_eco3,synth_cells,36015
-hse_eco3,timed_endpoints,44063
+hse_eco3,timed_endpoints,44065
 hse_eco3,wire_length_um,2.87148e+06
 hse_lp,bench_hits_per_kcycle,3136
 hse_lp,bench_peak_hits_per_kcycle,4000
