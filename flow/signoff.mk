@@ -1,24 +1,26 @@
 # ------------------------------------------------------------------------------
 # signoff.mk
-# Sign-off of release 1.5 and the check of earlier releases
+# Sign-off of release 1.5.1 and the check of earlier releases
 # ------------------------------------------------------------------------------
 
-# Release 1.5 is the spare-cell base with the metal layers of ECO 3, and both
+# Release 1.5.1 is the spare-cell base with the metal layers of ECO 3, and both
 # are signed off in full with the project's reports. The layouts of releases
-# 1.0 to 1.4 that nothing in 1.5 takes are rebuilt and held byte for byte to
+# 1.0 to 1.4 that nothing in 1.5.1 takes are rebuilt and held byte for byte to
 # the final DEF and netlist of their releases by the committed digests. The
 # 1.0 and 1.1 layouts, the low-power block with the grade, and the base are
-# built in three lanes, then ECO 2 and ECO 3 on the base, and the two sign-off
-# runs go side by side on seven cores each. Each lane's output is printed when
-# it ends.
+# built in three lanes, then ECO 2 and ECO 3 on the base with their hand-off
+# views, and the two sign-off runs go side by side on seven cores each, beside
+# the timed simulation of the crossing on two. Each lane's output is printed
+# when it ends.
 SIGNOFF_LANE_CORES = 7
 SIGNOFF_LANE_MAKE  = $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
 
 signoff:
 	$(MAKE) --no-print-directory eco1-src hse125-src hselp-src eco2-src eco3-src
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco1 release-lane-lp spare-handoff
-	$(MAKE) --no-print-directory eco3-handoff
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target release-digests-check signoff-spare-lane signoff-eco3-lane
+	$(MAKE) --no-print-directory eco3-handoff eco2-handoff
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-digests-check signoff-spare-lane signoff-eco3-lane \
+	    timed-crossing-lane
 
 release-lane-lp:
 	@status=0; $(MAKE) --no-print-directory hselp || status=1; \
@@ -29,6 +31,12 @@ signoff-spare-lane:
 
 signoff-eco3-lane:
 	@$(SIGNOFF_LANE_MAKE) signoff-eco3
+
+# The timed simulation of the crossing reads the hand-off parasitics of the
+# 1.4 and ECO 3 layouts, since the sign-off of ECO 3 rewrites its own beside
+# it, on two cores
+timed-crossing-lane:
+	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing sdf-mutant-e19 selftest-sdf-crossing
 
 # Every release up to 1.4 signed off in full, as make signoff of release 1.4
 # ran them, in three lanes of five cores
@@ -86,5 +94,5 @@ selftest-release-digests:
 	else echo "self-test missing: FAIL, status $$status where 2 was expected"; failed="$$failed missing"; fi; \
 	if [ -n "$$failed" ]; then echo "self-test: FAIL,$$failed"; exit 1; fi
 
-.PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane signoff-earlier signoff-lane-hse \
+.PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
         signoff-lane-lp signoff-lane-spare release-digests release-digests-check selftest-release-digests

@@ -118,9 +118,12 @@ spare_lane() {
 # ---- ECO 3 -------------------------------------------------------------------
 
 # The reset-domain report reads the synthesized netlist of the patched RTL,
-# which needs no layout, and its self-test spoils copies of it
+# which needs no layout, and its self-test spoils copies of it. The mutants of
+# the change run on the RTL with the bench's check of the crossing's release
+# order, which the sign-off runs leave out.
 eco3_lane() {
     step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
+    step eco3_mutants make eco3-mutants
     step eco3_rdc     make eco3-synth rdc RDC_NETLIST=build/eco3/synth/1_synth.v RDC_REPORT=build/ci/rdc/rdc.rpt
     step eco3_rdc_selftest make selftest-rdc RDC_SELFTEST_DIR=build/ci/rdc_selftest
 }
@@ -146,7 +149,7 @@ for name in sources model function eco1_function grade_function hit_latency hit_
             flow equiv early floorplan floorplan_selftest grade_flow \
             lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
             lowpower_flow spare_function eco2_function spare_flow spare_check_selftest \
-            eco3_function eco3_rdc eco3_rdc_selftest; do
+            eco3_function eco3_mutants eco3_rdc eco3_rdc_selftest; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))

@@ -16,17 +16,19 @@ endif
 # The 1.4 layout is that of ECO 2. The layouts are read as make eco2 and make
 # eco3 leave them, and are not rebuilt here. Each corner takes the parasitics
 # of the layout's sign-off where they exist, and its hand-off parasitics
-# otherwise.
+# otherwise. With SDF_PARASITICS=handoff it takes the hand-off parasitics
+# alone, as make signoff does while a sign-off run rewrites its own folder.
 SDF_LAYOUTS := eco2 eco3
 SDF_CORNERS := slow fast
+SDF_PARASITICS ?= signoff
 
 sdf_corner_slow := slow_1p08V_125C
 sdf_corner_fast := fast_1p32V_m40C
 sdf_libs_slow   := $(LIB_SLOW) $(MACRO_LIBS_SLOW)
 sdf_libs_fast   := $(LIB_FAST) $(MACRO_LIBS_FAST)
 
-sdf_spef = $(firstword $(wildcard build/signoff/hse_$(1)/parasitics/$(sdf_corner_$(2)).spef) \
-                       $(wildcard build/$(1)/handoff/hse_$(sdf_corner_$(2)).spef))
+sdf_signoff_spef = $(if $(filter signoff,$(SDF_PARASITICS)),$(wildcard build/signoff/hse_$(1)/parasitics/$(sdf_corner_$(2)).spef))
+sdf_spef = $(firstword $(sdf_signoff_spef) $(wildcard build/$(1)/handoff/hse_$(sdf_corner_$(2)).spef))
 
 # ---- Cases -------------------------------------------------------------------
 
