@@ -109,6 +109,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include scripts/reports.mk
 -include scripts/power.mk
 -include scripts/unit.mk
+-include eco/eco.mk
 -include eco/eco1/eco1.mk
 -include grade/hse_125.mk
 -include lowpower/hse_lp.mk

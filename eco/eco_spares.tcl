@@ -1,61 +1,7 @@
 # ------------------------------------------------------------------------------
 # eco_spares.tcl
-# Spare lookup, claim and layer ranges of metal-only changes
+# Spare claim, base nets and timing of metal-only changes
 # ------------------------------------------------------------------------------
-
-# ---- Layers ------------------------------------------------------------------
-
-# The cut and routing layers from lowest to highest, both included
-proc layer_range {lowest highest} {
-    set layers {}
-    set inside 0
-    foreach layer [[ord::get_db_tech] getLayers] {
-        if {[$layer getName] eq $lowest} {
-            set inside 1
-        }
-        if {$inside && [$layer getType] in {ROUTING CUT}} {
-            lappend layers [$layer getName]
-        }
-        if {[$layer getName] eq $highest} {
-            break
-        }
-    }
-    return $layers
-}
-
-proc wire_layers {net} {
-    set layers {}
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-        return $layers
-    }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            foreach box [$via getBoxes] {
-                lappend layers [[$box getTechLayer] getName]
-            }
-        } else {
-            lappend layers [[$shape getTechLayer] getName]
-        }
-    }
-    return [lsort -unique $layers]
-}
-
-proc on_allowed_layers {net} {
-    foreach layer [wire_layers $net] {
-        if {$layer ni $::allowed} {
-            return 0
-        }
-    }
-    return 1
-}
 
 # ---- Spares ------------------------------------------------------------------
 

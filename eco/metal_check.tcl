@@ -4,6 +4,7 @@
 # ------------------------------------------------------------------------------
 
 source flow/common.tcl
+source eco/eco_wires.tcl
 
 read_lef $::env(TECH_LEF)
 read_lef $::env(STDCELL_LEF)
@@ -83,38 +84,10 @@ proc net_nodes {net} {
         set shape [odb::dbShape]
         $iterator begin $wire
         while {[$iterator next $shape]} {
-            if {![$shape isVia]} {
-                lappend nodes [list [list [$shape getTechLayer] [$shape getBox]]]
-                continue
-            }
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            lassign [$shape getViaXY] x y
-            set shapes {}
-            foreach box [$via getBoxes] {
-                set rect [odb::Rect]
-                $rect init [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                    [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
-                lappend shapes [list [$box getTechLayer] $rect]
-            }
-            lappend nodes $shapes
+            lappend nodes [shape_boxes $shape]
         }
     }
     return [list $pins $nodes]
-}
-
-proc touching {first second} {
-    foreach pair $first {
-        lassign $pair layer rect
-        foreach other $second {
-            if {[lindex $other 0] eq $layer && [$rect intersects [lindex $other 1]]} {
-                return 1
-            }
-        }
-    }
-    return 0
 }
 
 # Pins come first among the nodes, so a net is joined when every pin lands in
@@ -127,7 +100,7 @@ proc open_pins {net} {
     for {set index 0} {$index < [llength $reached]} {incr index} {
         set node [lindex $nodes [lindex $reached $index]]
         for {set other 0} {$other < $count} {incr other} {
-            if {![info exists seen($other)] && [touching $node [lindex $nodes $other]]} {
+            if {![info exists seen($other)] && [shapes_touch $node [lindex $nodes $other]]} {
                 set seen($other) 1
                 lappend reached $other
             }

@@ -46,23 +46,7 @@ proc wire_elements {net} {
     set shape [odb::dbShape]
     $iterator begin $wire
     while {[$iterator next $shape]} {
-        if {![$shape isVia]} {
-            lappend shapes [list [list [$shape getTechLayer] [$shape getBox]]]
-            continue
-        }
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-            set via [$shape getVia]
-        }
-        lassign [$shape getViaXY] x y
-        set boxes {}
-        foreach box [$via getBoxes] {
-            set rect [odb::Rect]
-            $rect init [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
-                [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]
-            lappend boxes [list [$box getTechLayer] $rect]
-        }
-        lappend shapes $boxes
+        lappend shapes [shape_boxes $shape]
     }
     if {[llength $shapes] != [llength $paths]} {
         fail "kept net [$net getName] has [llength $paths] paths and [llength $shapes] shapes, not one shape a path"
@@ -95,24 +79,7 @@ proc element_text {element} {
 }
 
 proc outside_layers {element allowed} {
-    foreach layer [dict get $element layers] {
-        if {$layer ni $allowed} {
-            return 1
-        }
-    }
-    return 0
-}
-
-proc shapes_touch {first second} {
-    foreach pair $first {
-        lassign $pair layer rect
-        foreach other $second {
-            if {[lindex $other 0] eq $layer && [$rect intersects [lindex $other 1]]} {
-                return 1
-            }
-        }
-    }
-    return 0
+    return [expr {[llength [layers_outside [dict get $element layers] $allowed]] > 0}]
 }
 
 proc pin_name {iterm} {
@@ -126,6 +93,27 @@ proc pin_point {iterm} {
 
 proc point_distance {first second} {
     return [expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}]
+}
+
+proc nearest_distance {targets iterm} {
+    return [tcl::mathfunc::min {*}[lmap target $targets {point_distance [pin_point $iterm] [pin_point $target]}]]
+}
+
+proc total_distance {targets iterm} {
+    return [tcl::mathop::+ {*}[lmap target $targets {point_distance [pin_point $iterm] [pin_point $target]}]]
+}
+
+# The item of least cost, the first of equal ones
+proc lowest {items cost} {
+    set best ""
+    foreach item $items {
+        set value [{*}$cost $item]
+        if {$best eq "" || $value < $best} {
+            set best $value
+            set choice $item
+        }
+    }
+    return $choice
 }
 
 # ---- Foreign pins ------------------------------------------------------------
@@ -387,31 +375,10 @@ proc keep_nets {names allowed} {
         }
         set branch {}
         dict for {value members} $others {
-            set best ""
-            foreach member $members {
-                foreach target $main {
-                    set length [point_distance [pin_point $member] [pin_point $target]]
-                    if {$best eq "" || $length < $best} {
-                        set best $length
-                        set choice $member
-                    }
-                }
-            }
-            lappend branch $choice
+            lappend branch [lowest $members [list nearest_distance $main]]
         }
         if {[llength $branch] > 0} {
-            set best ""
-            foreach target $main {
-                set total 0
-                foreach member $branch {
-                    incr total [point_distance [pin_point $member] [pin_point $target]]
-                }
-                if {$best eq "" || $total < $best} {
-                    set best $total
-                    set anchor $target
-                }
-            }
-            lappend branch $anchor
+            lappend branch [lowest $main [list total_distance $branch]]
         }
 
         # Parked pins
@@ -530,42 +497,13 @@ proc parked_markers {kept report} {
 
 # ---- Joined wire -------------------------------------------------------------
 
-proc branch_figures {wire} {
-    set length 0.0
-    set vias 0
-    set layers {}
-    if {$wire eq "NULL"} {
-        return [list $length $vias $layers]
-    }
-    set iterator [odb::dbWireShapeItr]
-    set shape [odb::dbShape]
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            foreach box [$via getBoxes] {
-                lappend layers [[$box getTechLayer] getName]
-            }
-            incr vias
-        } else {
-            lappend layers [[$shape getTechLayer] getName]
-            set box [$shape getBox]
-            set length [expr {$length + [microns [expr {max([$box dx], [$box dy])}]]}]
-        }
-    }
-    return [list $length $vias [lsort -unique $layers]]
-}
-
 # Branch first, then the kept paths in their order of the base
 proc join_branches {kept} {
     set figures {}
     foreach entry $kept {
         set net [dict get $entry net]
         set wire [$net getWire]
-        dict set figures [$net getName] [branch_figures $wire]
+        dict set figures [$net getName] [wire_figures $wire]
         $net destroySWires
         set encoder [odb::dbWireEncoder]
         if {$wire eq "NULL"} {

@@ -21,7 +21,7 @@ KEEP_NETS    ?=
 METAL_ROUTE_DIR     = $(patsubst %/,%,$(dir $(OUT_DEF)))
 METAL_ROUTED_DEF    = $(METAL_ROUTE_DIR)/metal_routed.def
 METAL_ROUTE_LOGS    = $(METAL_ROUTE_DIR)/logs
-METAL_ROUTE_SCRIPTS = eco/metal_route.tcl eco/metal_keep.tcl eco/eco_spares.tcl eco/metal_check.tcl eco/splice_def.py \
+METAL_ROUTE_SCRIPTS = eco/metal_route.tcl eco/metal_keep.tcl eco/eco_wires.tcl eco/metal_check.tcl eco/splice_def.py \
                       eco/metal_compare.py flow/common.tcl flow/timing.tcl flow/product_rules.tcl
 
 # ---- Stage -------------------------------------------------------------------

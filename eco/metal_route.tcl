@@ -6,7 +6,7 @@
 source flow/common.tcl
 source flow/timing.tcl
 source flow/product_rules.tcl
-source eco/eco_spares.tcl
+source eco/eco_wires.tcl
 source eco/metal_keep.tcl
 
 # Step times
@@ -172,11 +172,7 @@ foreach net [$block getNets] {
     $iterator begin $wire
     while {[$iterator next $shape]} {
         if {[$shape isVia]} {
-            set via [$shape getTechVia]
-            if {$via eq "NULL"} {
-                set via [$shape getVia]
-            }
-            odb::dbSBox_create $swire $via {*}[$shape getViaXY] NONE
+            odb::dbSBox_create $swire [shape_via $shape] {*}[$shape getViaXY] NONE
         } else {
             set box [$shape getBox]
             odb::dbSBox_create $swire [$shape getTechLayer] \
@@ -298,22 +294,6 @@ if {$held_after ne $held_before} {
     lappend failures "the wires of held or supply nets changed during routing"
 }
 
-# Layers of every rerouted shape, vias by each of their layers
-proc shape_layers {shape} {
-    if {![$shape isVia]} {
-        return [list [[$shape getTechLayer] getName]]
-    }
-    set via [$shape getTechVia]
-    if {$via eq "NULL"} {
-        set via [$shape getVia]
-    }
-    set layers {}
-    foreach box [$via getBoxes] {
-        lappend layers [[$box getTechLayer] getName]
-    }
-    return [lsort -unique $layers]
-}
-
 # Rerouted nets
 set lines [list [format "%-44s %5s %10s %5s %9s  %s" net pins "wire (um)" vias antennas layers]]
 set outside {}
@@ -324,53 +304,27 @@ foreach net $route_nets {
     set name [$net getName]
     set wire [$net getWire]
     set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    set label $name
     if {[dict exists $branch_figures $name]} {
-        lassign [dict get $branch_figures $name] length vias layers
-        foreach layer $layers {
-            if {$layer ni $allowed} {
-                incr outside_shapes
-                lappend outside "$name on $layer"
-            }
-        }
-        set antennas [check_antennas -net $name]
-        incr antenna_total $antennas
-        lappend lines [format "%-44s %5d %10.1f %5d %9d  %s" "$name (branch)" $pins $length $vias $antennas \
-            [lsort $layers]]
-        continue
-    }
-    if {$wire eq "NULL"} {
+        lassign [dict get $branch_figures $name] length vias layer_shapes
+        set label "$name (branch)"
+    } elseif {$wire eq "NULL"} {
         if {$pins > 1} {
             lappend unrouted $name
         }
         lappend lines [format "%-44s %5d %10s %5s %9s  %s" $name $pins - - - -]
         continue
+    } else {
+        lassign [wire_figures $wire] length vias layer_shapes
     }
-    set length 0.0
-    set vias 0
-    set layers {}
-    $iterator begin $wire
-    while {[$iterator next $shape]} {
-        foreach layer [shape_layers $shape] {
-            if {$layer ni $layers} {
-                lappend layers $layer
-            }
-            if {$layer ni $allowed} {
-                incr outside_shapes
-                if {"$name on $layer" ni $outside} {
-                    lappend outside "$name on $layer"
-                }
-            }
-        }
-        if {[$shape isVia]} {
-            incr vias
-        } else {
-            set box [$shape getBox]
-            set length [expr {$length + [microns [expr {max([$box dx], [$box dy])}]]}]
-        }
+    set layers [lsort [dict keys $layer_shapes]]
+    foreach layer [layers_outside $layers $allowed] {
+        incr outside_shapes [dict get $layer_shapes $layer]
+        lappend outside "$name on $layer"
     }
     set antennas [check_antennas -net $name]
     incr antenna_total $antennas
-    lappend lines [format "%-44s %5d %10.1f %5d %9d  %s" $name $pins $length $vias $antennas [lsort $layers]]
+    lappend lines [format "%-44s %5d %10.1f %5d %9d  %s" $label $pins $length $vias $antennas $layers]
 }
 if {[llength $unrouted] > 0} {
     lappend failures "[llength $unrouted] nets were left without wire, such as [lrange $unrouted 0 4]"

@@ -84,25 +84,8 @@ ECO1_REPORT_FILES = FINAL_DEF=$(abspath $(ECO1)/final.def) FINAL_NETLIST=$(abspa
                     SYNTH_NETLIST=$(abspath $(ECO1_NETLIST)) SCAN_REPORT=$(ECO1)/reports/eco1_scan_chains.rpt \
                     PADDING_LIST=$(ECO1_PADDING) CLOCK_SPEF_DIR=build/signoff/hse_eco1/parasitics
 
-eco1-handoff: eco1
-	$(ECO1_MAKE) handoff
-
-eco1-handoff-views: eco1
-	$(ECO1_MAKE) HANDOFF_VIEWS_DIR=views/eco1 handoff-views
-
-eco1-reports: eco1
-	$(ECO1_MAKE) $(ECO1_REPORT_FILES) reports
-
-eco1-selftest-reports: eco1
-	$(ECO1_MAKE) $(ECO1_REPORT_FILES) selftest-reports
-
-# ---- Sign-off ----------------------------------------------------------------
-
-signoff-eco1: eco1-handoff
-	@status=0; signoff run signoff/hse_eco1.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory eco1-reports || status=1; \
-	exit $$status
-
 endif
 
-.PHONY: eco1 eco1-handoff eco1-handoff-views eco1-reports eco1-selftest-reports signoff-eco1
+$(eval $(call eco_views,eco1,ECO1))
+
+.PHONY: eco1

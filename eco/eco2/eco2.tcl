@@ -3,46 +3,7 @@
 # ECO 2 netlist edit on the spare cells of the routed base
 # ------------------------------------------------------------------------------
 
-source flow/common.tcl
-source flow/timing.tcl
-source flow/scan_trace.tcl
-source flow/product_rules.tcl
-source eco/eco_netlist.tcl
-source eco/eco_spares.tcl
-
-# ---- Start database ----------------------------------------------------------
-
-read_corners
-read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_modes
-source $::env(SET_RC_TCL)
-source_tool_hooks
-
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set start_cells [cell_state]
-set start_pins [net_pins]
-index_registers
-
-# ---- Layers ------------------------------------------------------------------
-
-# Only the layers from Metal1 to ROUTE_LAYERS' top may change, so every net
-# that the edit touches must lie on them in the base already
-set allowed [layer_range {*}$::env(ROUTE_LAYERS)]
-if {[llength $allowed] == 0} {
-    fail "ROUTE_LAYERS ($::env(ROUTE_LAYERS)) names no layers"
-}
-
-# ---- Spares ------------------------------------------------------------------
-
-set eco_name eco2
-index_spares $::env(SPARE_PREFIX) $::env(SPARE_EXCLUDE)
-
-# ---- Timing before the change ------------------------------------------------
-
-set timing_before [timing_table $build/eco2_start.spef]
-puts "timing before the change\n$timing_before"
+source eco/eco_start.tcl
 
 # ---- Drop record (hist_clk) --------------------------------------------------
 
@@ -167,62 +128,9 @@ set read_value   [spare_gate inv dropped_read A $read_n]
 set read_next    [spare_gate a21o hrdata_2 A1 $local_read A2 $read_value B1 $read_old]
 move_pin $hrdata_2 $read_next
 
-# ---- Touched nets ------------------------------------------------------------
+source eco/eco_end.tcl
 
-# Every net whose pins changed loses its wires and is routed again by the
-# metal stage; none of them may leave the layers that change
-set end_pins [net_pins]
-set touched {}
-dict for {name pins} $end_pins {
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-        lappend touched $name
-    }
-}
-dict for {name pins} $start_pins {
-    if {![dict exists $end_pins $name]} {
-        fail "net $name was removed"
-    }
-}
-set high {}
-foreach name $touched {
-    set net [$block findNet $name]
-    if {![on_allowed_layers $net]} {
-        lappend high "$name ([wire_layers $net])"
-    }
-}
-if {[llength $high] > 0} {
-    fail "touched nets with wires above the layers that change: [join $high {, }]"
-}
-foreach name $touched {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-# No cell may be added, removed, moved or resized
-if {[cell_state] ne $start_cells} {
-    fail "the edit changed a cell"
-}
-
-# The flops taken get their registers' names last, so that the nets of their
-# clock, reset and scan pins count as unchanged
-foreach entry $renamed {
-    lassign $entry inst spare name
-    $inst rename $name
-}
-
-# ---- Outputs -----------------------------------------------------------------
-
-set handle [open $::env(ROUTE_NETS) w]
-puts $handle [join [lsort $touched] "\n"]
-close $handle
-
-set handle [open $::env(RENAMED) w]
-foreach entry $renamed {
-    puts $handle [join [lrange $entry 1 2] " "]
-}
-close $handle
+# ---- Report ------------------------------------------------------------------
 
 set report [open $reports/eco2.rpt w]
 puts $report "timing before the change\n$timing_before\n"

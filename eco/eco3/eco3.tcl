@@ -3,44 +3,7 @@
 # ECO 3 netlist edit on the routed ECO 2 layout
 # ------------------------------------------------------------------------------
 
-source flow/common.tcl
-source flow/timing.tcl
-source flow/scan_trace.tcl
-source flow/product_rules.tcl
-source eco/eco_netlist.tcl
-source eco/eco_spares.tcl
-
-# ---- Start database ----------------------------------------------------------
-
-read_corners
-read_db $::env(ECO_START)
-set ::clock_tree_built 1
-read_modes
-source $::env(SET_RC_TCL)
-source_tool_hooks
-
-set block [ord::get_db_block]
-set tech  [ord::get_db_tech]
-set start_cells [cell_state]
-set start_pins [net_pins]
-index_registers
-
-# ---- Layers ------------------------------------------------------------------
-
-set allowed [layer_range {*}$::env(ROUTE_LAYERS)]
-if {[llength $allowed] == 0} {
-    fail "ROUTE_LAYERS ($::env(ROUTE_LAYERS)) names no layers"
-}
-
-# ---- Spares ------------------------------------------------------------------
-
-set eco_name eco3
-index_spares $::env(SPARE_PREFIX) $::env(SPARE_EXCLUDE)
-
-# ---- Timing before the change ------------------------------------------------
-
-set timing_before [timing_table $build/eco3_start.spef]
-puts "timing before the change\n$timing_before"
+source eco/eco_start.tcl
 
 # ---- Base nets by structure --------------------------------------------------
 
@@ -193,69 +156,9 @@ foreach net [list $running_one $host_one $hist_rst_raw] {
     }
 }
 
-# ---- Touched nets ------------------------------------------------------------
+source eco/eco_end.tcl
 
-set end_pins [net_pins]
-set touched {}
-dict for {name pins} $end_pins {
-    if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne $pins} {
-        lappend touched $name
-    }
-}
-dict for {name pins} $start_pins {
-    if {![dict exists $end_pins $name]} {
-        fail "net $name was removed"
-    }
-}
-# With KEEP_NETS given, a base net whose wires reach above the layers that
-# change keeps them, and the routing stage adds only its new branches
-set keep [expr {[info exists ::env(KEEP_NETS)] && $::env(KEEP_NETS) ne ""}]
-set high {}
-set kept {}
-foreach name $touched {
-    set net [$block findNet $name]
-    if {![on_allowed_layers $net]} {
-        if {$keep} {
-            lappend kept $name
-        } else {
-            lappend high "$name ([wire_layers $net])"
-        }
-    }
-}
-if {[llength $high] > 0} {
-    fail "touched nets with wires above the layers that change: [join $high {, }]"
-}
-set touched_layers {}
-foreach name $touched {
-    set net [$block findNet $name]
-    set status [expr {$name in $kept ? "kept" : ""}]
-    lappend touched_layers [format "  %-30s %-5s %s" $name $status [join [wire_layers $net] " "]]
-    if {[$net getWire] ne "NULL" && $name ni $kept} {
-        odb::dbWire_destroy [$net getWire]
-    }
-}
-
-if {[cell_state] ne $start_cells} {
-    fail "the edit changed a cell"
-}
-
-# ---- Outputs -----------------------------------------------------------------
-
-set handle [open $::env(ROUTE_NETS) w]
-puts $handle [join [lsort $touched] "\n"]
-close $handle
-
-if {$keep} {
-    set handle [open $::env(KEEP_NETS) w]
-    puts -nonewline $handle [join [lmap name [lsort $kept] {string cat $name "\n"}] ""]
-    close $handle
-}
-
-set handle [open $::env(RENAMED) w]
-foreach entry $renamed {
-    puts $handle [join [lrange $entry 1 2] " "]
-}
-close $handle
+# ---- Report ------------------------------------------------------------------
 
 set report [open $reports/eco3.rpt w]
 puts $report "timing before the change\n$timing_before\n"
