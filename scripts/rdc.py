@@ -235,6 +235,10 @@ def read_masters(paths):
     return masters
 
 
+# Kind, clock attribute and data attribute of each storage group
+STORAGE = {"ff": ("flop", "clocked_on", "next_state"), "latch": ("latch", "enable", "data_in")}
+
+
 def read_master(master, cell):
     attributes = cell[2]
     for child in cell[3]:
@@ -250,16 +254,10 @@ def read_master(master, cell):
             elif direction == "output":
                 master.outputs[name] = None
             master.buses[name] = True
-        elif child[0] == "ff":
-            master.kind = "flop"
-            master.clock = Expression(child[2]["clocked_on"]).names[0]
-            master.next_state = Expression(child[2]["next_state"])
-            if "clear" in child[2]:
-                master.clear = Expression(child[2]["clear"]).names[0]
-        elif child[0] == "latch":
-            master.kind = "latch"
-            master.clock = Expression(child[2]["enable"]).names[0]
-            master.next_state = Expression(child[2]["data_in"])
+        elif child[0] in STORAGE:
+            master.kind, clock, data = STORAGE[child[0]]
+            master.clock = Expression(child[2][clock]).names[0]
+            master.next_state = Expression(child[2][data])
             if "clear" in child[2]:
                 master.clear = Expression(child[2]["clear"]).names[0]
         elif child[0] == "memory":
