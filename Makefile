@@ -91,6 +91,21 @@ endef
 .PHONY: FORCE
 FORCE:
 
+# ---- Self-test cases ---------------------------------------------------------
+
+# $(call selftest_verdict,NAME,REPORT,STATUS,PATTERN) follows a command that
+# left its exit status in status. The case passes with that status and a
+# line of the report that the pattern matches, and adds its name to failed
+# otherwise.
+define selftest_verdict
+if [ $$status -eq $(3) ] && grep -q -E '$(4)' $(2); then \
+    echo "self-test $(1): passed, status $$status with '$(4)'"; \
+else \
+    echo "self-test $(1): FAIL, status $$status where $(3) was expected with '$(4)'"; \
+    failed="$$failed $(1)"; \
+fi
+endef
+
 RTL_INPUTS   = design.json $(RTL_FILES)
 SYNTH_INPUTS = $(RTL_INPUTS) $(SDC_FILES) $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
                $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(SYNTH_SCRIPT)

@@ -37,12 +37,7 @@ define mask_case
 $(RUN_REPORT) $(MASK_SELFTEST_DIR)/$(1).rpt $(MASK_REPORT) --change $(MASK_SELFTEST_DIR)/$(1).gds \
     --spoil $(2) --spoil-layer $(3) --allowed Metal1 Via1 Metal2 Via2 Metal3; \
 status=$$?; \
-if [ $$status -eq $(4) ] && grep -q -E '$(5)' $(MASK_SELFTEST_DIR)/$(1).rpt; then \
-    echo "self-test $(1): passed, status $$status and the masks listed as expected"; \
-else \
-    echo "self-test $(1): FAIL, status $$status where $(4) was expected with '$(5)'"; \
-    failed="$$failed $(1)"; \
-fi
+$(call selftest_verdict,$(1),$(MASK_SELFTEST_DIR)/$(1).rpt,$(4),$(5))
 endef
 
 # A truncated copy must end as a report that could not run
