@@ -6,12 +6,13 @@
 # Release 1.5.1 is the spare-cell base with the metal layers of ECO 3, and both
 # are signed off in full with the project's reports. The layouts of releases
 # 1.0 to 1.4 that nothing in 1.5.1 takes are rebuilt and held byte for byte to
-# the final DEF and netlist of their releases by the committed digests. The
-# 1.0 and 1.1 layouts, the low-power block with the grade, and the base are
-# built in three lanes, then ECO 2 and ECO 3 on the base with their hand-off
-# views, and the two sign-off runs go side by side on seven cores each, beside
-# the timed simulation of the crossing on two. Each lane's output is printed
-# when it ends.
+# the final DEF and netlist of their releases by the committed digests, and
+# the two of 1.5.1 to those of the release 1.5 run, GDS included. The 1.0 and
+# 1.1 layouts, the low-power block with the grade, and the base are built in
+# three lanes, then ECO 2 and ECO 3 on the base with their hand-off views, and
+# the two sign-off runs go side by side on seven cores each, beside the timed
+# simulation of the crossing on two. Each lane's output is printed when it
+# ends.
 SIGNOFF_LANE_CORES = 7
 SIGNOFF_LANE_MAKE  = $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
 
@@ -57,15 +58,21 @@ signoff-lane-spare:
 	@status=0; $(MAKE) --no-print-directory SIGNOFF_CORES=5 signoff-spare || status=1; \
 	$(MAKE) --no-print-directory SIGNOFF_CORES=5 signoff-eco2 || status=1; exit $$status
 
-# ---- Earlier releases --------------------------------------------------------
+# ---- Release digests ---------------------------------------------------------
 
-# The layouts that release 1.5 holds to their releases, with the release of
-# each. make release-digests writes the list from the layouts as they stand,
-# once they are those of their releases.
+# The layouts of 1.0 to 1.4 that release 1.5 holds to their releases, and
+# the two of release 1.5, which are signed off in full as well, with the
+# release of each. The GDS of the release 1.5 layouts is listed too. make
+# release-digests writes the list from the layouts of RELEASE_BUILD as they
+# stand, once they are those of their releases.
 RELEASE_DIGESTS = signoff/release_digests.txt
-RELEASE_LAYOUTS = hse=build/hse hse_eco1=build/eco1 hse_125=build/hse_125 hse_lp=build/hse_lp hse_eco2=build/eco2
+RELEASE_BUILD  ?= build
+RELEASE_LAYOUTS = hse=$(RELEASE_BUILD)/hse hse_eco1=$(RELEASE_BUILD)/eco1 hse_125=$(RELEASE_BUILD)/hse_125 \
+                  hse_lp=$(RELEASE_BUILD)/hse_lp hse_eco2=$(RELEASE_BUILD)/eco2 hse_spare=$(RELEASE_BUILD)/spare \
+                  hse_eco3=$(RELEASE_BUILD)/eco3
 RELEASE_NAMES   = --release hse=1.0 --release hse_eco1=1.1 --release hse_125=1.2 --release hse_lp=1.3 \
-                  --release hse_eco2=1.4
+                  --release hse_eco2=1.4 --release hse_spare=1.5 --release hse_eco3=1.5 --gds hse_spare --gds hse_eco3
+RELEASE_CHECK   = python3 scripts/release_digests.py --check
 
 release-digests:
 	python3 scripts/release_digests.py --write $(RELEASE_DIGESTS) --source "$(RELEASE_SOURCE)" \
@@ -73,25 +80,47 @@ release-digests:
 
 release-digests-check:
 	@mkdir -p build/signoff
-	@scripts/run_report.sh build/signoff/release_digests.rpt \
-	    python3 scripts/release_digests.py --check $(RELEASE_DIGESTS) $(RELEASE_LAYOUTS)
+	@scripts/run_report.sh build/signoff/release_digests.rpt $(RELEASE_CHECK) $(RELEASE_DIGESTS) $(RELEASE_LAYOUTS)
+
+# ---- Self-test of the digests ------------------------------------------------
+
+# $(call digest_case,NAME,LIST,LAYOUTS,STATUS,PATTERN)
+# Each case checks the layouts against a list and must end with the status
+# and a report line that the pattern matches
+DIGEST_SELFTEST = build/selftest_digests
+
+define digest_case
+$(RELEASE_CHECK) $(2) $(3) > $(DIGEST_SELFTEST)/$(1).rpt; status=$$?; \
+$(call selftest_verdict,$(1),$(DIGEST_SELFTEST)/$(1).rpt,$(4),$(5))
+endef
 
 # A copy of the list with one digest changed must fail, and one without a
-# configuration must end as a check that could not run
+# configuration must end as a check that could not run. The GDS cases are
+# checked against a list written from ECO 3 as it stands: a copy of its GDS
+# with other dates must pass, one with a moved shape must fail, and a cut one
+# must end as a check that could not run.
 selftest-release-digests:
-	@mkdir -p build/selftest_digests
+	@rm -rf $(DIGEST_SELFTEST)
+	@mkdir -p $(DIGEST_SELFTEST)/date $(DIGEST_SELFTEST)/shape $(DIGEST_SELFTEST)/cut
 	@awk '!done && /^1\.0 / { $$4 = (substr($$4, 1, 1) == "0" ? "1" : "0") substr($$4, 2); done = 1 } { print }' \
-	    $(RELEASE_DIGESTS) > build/selftest_digests/changed.txt
-	@grep -v '^1.1 ' $(RELEASE_DIGESTS) > build/selftest_digests/missing.txt
+	    $(RELEASE_DIGESTS) > $(DIGEST_SELFTEST)/changed.txt
+	@grep -v '^1.1 ' $(RELEASE_DIGESTS) > $(DIGEST_SELFTEST)/missing.txt
+	@python3 scripts/release_digests.py --write $(DIGEST_SELFTEST)/eco3.txt --source "build/eco3 for the self-test" \
+	    --gds hse_eco3 hse_eco3=build/eco3
+	@for case in date shape cut; do \
+	    ln -s $(abspath build/eco3/final.def) $(abspath build/eco3/final.v) $(DIGEST_SELFTEST)/$$case/; \
+	done
+	@python3 scripts/release_digests.py --spoil date build/eco3/final.gds $(DIGEST_SELFTEST)/date/final.gds
+	@python3 scripts/release_digests.py --spoil shape build/eco3/final.gds $(DIGEST_SELFTEST)/shape/final.gds
+	@head -c 1000000 build/eco3/final.gds > $(DIGEST_SELFTEST)/cut/final.gds
+	@if cmp -s build/eco3/final.gds $(DIGEST_SELFTEST)/date/final.gds; then \
+	    echo "self-test: FAIL, the copy with other dates equals the GDS byte for byte"; exit 1; fi
 	@failed=""; \
-	python3 scripts/release_digests.py --check build/selftest_digests/changed.txt $(RELEASE_LAYOUTS) \
-	    > build/selftest_digests/changed.rpt; status=$$?; \
-	if [ $$status -eq 1 ]; then echo "self-test changed: passed, the changed digest failed"; \
-	else echo "self-test changed: FAIL, status $$status where 1 was expected"; failed="$$failed changed"; fi; \
-	python3 scripts/release_digests.py --check build/selftest_digests/missing.txt $(RELEASE_LAYOUTS) \
-	    > build/selftest_digests/missing.rpt; status=$$?; \
-	if [ $$status -eq 2 ]; then echo "self-test missing: passed, the check could not run"; \
-	else echo "self-test missing: FAIL, status $$status where 2 was expected"; failed="$$failed missing"; fi; \
+	$(call digest_case,changed,$(DIGEST_SELFTEST)/changed.txt,$(RELEASE_LAYOUTS),1,^1\.0 +hse +final\.def .* DIFFERS); \
+	$(call digest_case,missing,$(DIGEST_SELFTEST)/missing.txt,$(RELEASE_LAYOUTS),2,^CANNOT RUN: .*hse_eco1); \
+	$(call digest_case,date,$(DIGEST_SELFTEST)/eco3.txt,hse_eco3=$(DIGEST_SELFTEST)/date,0,hse_eco3 +final\.gds .* same); \
+	$(call digest_case,shape,$(DIGEST_SELFTEST)/eco3.txt,hse_eco3=$(DIGEST_SELFTEST)/shape,1,hse_eco3 +final\.gds .* DIFFERS); \
+	$(call digest_case,cut,$(DIGEST_SELFTEST)/eco3.txt,hse_eco3=$(DIGEST_SELFTEST)/cut,2,^CANNOT RUN: .*cut/final\.gds); \
 	if [ -n "$$failed" ]; then echo "self-test: FAIL,$$failed"; exit 1; fi
 
 .PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
