@@ -934,13 +934,11 @@ RTL, and the reports those of section 23.7.
      - Bench run reset_hist: LINK_STATUS read at every edge at eight phases
 
 Twenty-three single changes of the new logic were run against the whole
-patched testbench (``make eco3-mutants``), and 20 were caught. The three
-others are listed with their reasons. One changes the D of u_host_side_reset
-to the raw resets, which still clears the host half after the hist half
-without delays. One changes the scan bypass of the samplers, which only a
-transfer in flight at a scan-mode hist reset could show. The third removes
-the gate of F5, which only a timing simulation can show, since without delays
-the host half is cleared in the cycle in which HIST_RESET rises. The timed
+patched testbench (``make eco3-mutants``). In release 1.5, 20 were caught and
+three were listed with their reasons. Release 1.5.1 adds the cases of finding
+B2 (section 11), and 22 are caught. The one that remains listed removes the
+gate of F5, which only a timing simulation can show, since without delays the
+host half is cleared in the cycle in which HIST_RESET rises. The timed
 simulation of the crossing kills it at both corners (``make
 sdf-mutant-e19``). Where HIST_RESET rises an hclk edge before the host half is
 cleared, the mutant sets the bits of a swap in flight, which the gate stops.
@@ -997,6 +995,92 @@ The review of release 1.4 found the following faults, closed in release 1.5.
    * - A6
      - low
      - ECO 2 repeated code of earlier scripts.
-     - The spare claim, layer ranges, timing table, final stage, path
-       report and mutant runner are shared by ECO 2 and ECO 3.
-     - make eco2-layout rebuilt byte for byte, and the ECO 2 mutants
+     - In release 1.5 the spare claim, layer ranges, timing table, final
+       stage, path report and mutant runner were shared by ECO 2 and ECO 3,
+       but the change still repeated the make rules of ECO 2, the start of
+       its netlist edit and a layer-range loop (19 pairs in the duplicates
+       listing). These are shared in release 1.5.1 (finding B4).
+     - make eco2-layout rebuilt byte for byte, and the ECO 2 mutants; for
+       the rest, the runs of B4
+
+11. Review of Release 1.5
+-------------------------
+
+The review of release 1.5 found the following faults, closed in release
+1.5.1. The layouts are those of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - B1
+     - high
+     - hse_eco3 was not signed off. The path from hresetn into the first
+       flop of u_hist_side_reset was false, because the limit on the
+       longest crossing bound (8.70 ns) counted from the launch edge and so
+       held the 9.0 ns bus input delay of the port. The limit misstated the
+       requirements for a crossing launched at a port, and the specification
+       now sets 17.70 ns.
+     - The path has a bound of the bus input delay and one hist_clk period
+       with its hold cut, in both modes, each with its reason (Specification
+       23.6). The reset timing report lifts it for the order margins as it
+       lifts the other reset exceptions, and M3 is unchanged. The
+       Integration Notes, section 14, state what the chip must give at the
+       port.
+     - make signoff of release 1.5.1 (hse_eco3 SIGNOFF PASS) and
+       ``signoff run signoff/hse_eco3.toml --release``, run record Release
+       1.5.1
+   * - B2
+     - medium
+     - Three mutants of the ECO 3 logic survived: E02 (the host half's
+       sampler reading the reset ports), E18 (the scan bypass of
+       hse_reset_sample) and E19 (the gate of F5).
+     - E02: a bench check of the release order on the crossing's two reset
+       nets, built with HSE_TB_CROSSING_ORDER in the project's RTL runs, and
+       cases that queue hist writes from the cycle of the release after
+       hist_rst_n alone and after both resets at eight phases. E18: hist
+       resets in scan mode with the clocks running and scan_en at 0 that cut
+       a hist access in each half cycle at both toggle parities and the set
+       of a swap. E19: the timed simulation of the cut without the gate at
+       the slow corner, where the two first flops part most.
+     - ``make eco3-mutants`` (22 of 23, E02 in reset_hist and reset_both,
+       E18 in reset_hist by the crossing's own assertions) in CI, and ``make
+       sdf-mutant-e19`` (killed in 4 of 4 runs) in make signoff
+   * - B3
+     - low
+     - The timed simulation ran at the slow corner alone and only for the
+       sweep-done case of D1, while M2 and M3 are smallest at the fast
+       corner.
+     - Every sweep runs at the slow and the fast corner, with the late and
+       the early delays, and with resolved first flops. hresetn is swept
+       across a write of WINDOW[31] on a cut that keeps the register block
+       (X7), on ECO 3 and on 1.4. ECO 3 takes every write whole or not at
+       all; 1.4 tears writes, as its first run of the sweep showed.
+     - ``make sdf-crossing`` and ``selftest-sdf-crossing`` in make signoff,
+       run record Timed Simulation of the Register Crossing at Both Corners
+   * - B4
+     - low
+     - Finding A6 was marked closed, but the duplicates listing of the change
+       held 19 pairs, the make rules of ECO 3 repeating those of ECO 2 among
+       them.
+     - One make template (``eco/eco.mk``) builds ECO 2 and ECO 3 and serves
+       the views of ECO 1, and the start and end of the netlist edits and the
+       layer-range and wire-shape procedures are shared Tcl. The digest list
+       holds the final DEF, netlist and GDS (dates masked) of the two
+       layouts of release 1.5. The row of A6 is corrected.
+     - ``make eco3`` with every ECO stage redone, byte for byte equal to
+       release 1.5, and ``make release-digests-check`` (16 of 16 files) in
+       make signoff, with ``selftest-release-digests``
+   * - B5
+     - low
+     - The reset orders of ECO 3 rest on routed delays, and nothing told a
+       later change near the crossing what it must keep.
+     - Specification 23.7 names the cells and nets of both paths of each
+       margin, which the reset timing report now prints in full, and 23.8
+       gates any later change on make reset-timing and make rdc.
+     - ``make reset-timing`` in the reports of make signoff

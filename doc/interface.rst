@@ -36,7 +36,9 @@ This document describes release 1.5, which is release 1.4 with ECO 3. ECO 3
 orders the resets of the register crossing so that no reset changes a
 register of the other domain without a clock. It changes only the effects of
 the resets that section 9 marks as those of release 1.5, and releases 1.0 to
-1.4 have the effects that section 9 gives for release 1.4.
+1.4 have the effects that section 9 gives for release 1.4. Release 1.5.1 has
+the layouts of release 1.5, so everything in this document holds for it as
+for release 1.5.
 
 2. Ports
 --------

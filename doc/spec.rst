@@ -2398,7 +2398,10 @@ Reset timing               ``make reset-timing``, hand-off SPEF        Setup at 
                                                                        from a sampler through clear arcs, and M2, M2c
                                                                        and M3 at both corners, are positive
 Reset bench cases          The runs reset_hist, reset_ahb and          Each reset and both swept across the cycles of
-                           reset_both of the ECO 3 bench               a transfer and of the sweep-done crossing
+                           reset_both of the ECO 3 bench               a transfer and of the sweep-done crossing, in
+                                                                       functional and in scan mode
+Release order              The same runs in ``make eco3-mutants``,     The host half of the crossing leaves reset only
+                           built with HSE_TB_CROSSING_ORDER            after the hist half, once in each release case
 Timed crossing             ``make sdf-crossing``, sign-off SPEF at     On ECO 3 at both corners, no pulse that the
                            slow and fast                               reset phase moves, no partial status set, no
                                                                        set under HIST_RESET, and every write cut by
