@@ -156,6 +156,9 @@ with every other wire held, so the three rules that metal can break, the
 reserved tracks, the keep-out and TopMetal2, count only the new wires beside
 those of ECO 2.
 
+Release 1.5.1 has the layouts of release 1.5, and the reports of its release
+run (run record Release 1.5.1) gave the same counts as the table above.
+
 Each report reads the final DEF (build/hse/final.def) with the technology, cell
 and macro LEFs that the layout was made with. None of them reads the GDS. The
 kit's cells and macros are therefore seen only as their LEF abstracts, and the

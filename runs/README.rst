@@ -310,6 +310,13 @@ on ideal clocks and estimated wires, and synthesis does not time hold.
      - 0
      - 0 (router and DRC deck with the extra rules)
      - 2,288,973
+   * - ECO 3 sign-off with the bound of hresetn (same layout, commit cf245c6)
+     - +1.026
+     - 0.00
+     - +0.042 (fast)
+     - 0
+     - 0 (router and DRC deck with the extra rules)
+     - 2,288,973
 
 2. Records
 ----------
@@ -352,4 +359,9 @@ metal-only change that orders the resets of the register crossing, the runs
 that failed, the spares and nets taken, the masks that changed, the timing and
 reset margins before and after, and the item left open; ``signoff.csv`` holds
 its figures. Release 1.5 records the release run from a clean checkout, with
-the layouts of 1.0 to 1.4 held to their digests.
+the layouts of 1.0 to 1.4 held to their digests. Timed Simulation of the
+Register Crossing at Both Corners records the sweeps of hist_rst_n and of
+hresetn on the 1.4 and ECO 3 layouts at the slow and fast corners, the faults
+of the earlier bench and the timed kill of mutant E19. Release 1.5.1 records
+the release runs from a clean checkout with hse_eco3 signed off, and the four
+rows of ``signoff.csv`` that the bound of hresetn changed.
