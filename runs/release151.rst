@@ -124,8 +124,8 @@ and 93 to 97 at fast against 193 to 217 and 108 to 111 there.
 
 ``make signoff`` took 59 minutes for release 1.5.1 against 57 for release
 1.5, with the hand-off views of ECO 2 (3.6 minutes in the working folder) and
-the timed lane (4.8 minutes on two cores) added. CI took 12.0 minutes
-(section 5), within its 25.
+the timed lane (4.8 minutes on two cores) added. CI took 12.0 and 17.1
+minutes (section 5), within its 25.
 
 5. CI
 -----
@@ -134,4 +134,7 @@ the timed lane (4.8 minutes on two cores) added. CI took 12.0 minutes
 started while the release run of hse_eco3 was still going, ended with
 ``28 passed, 0 failed`` in 12.0 minutes. The new step eco3_mutants (``make
 eco3-mutants``, 22 of 23 killed, E19 listed) took 233 s in the lane of
-ECO 3, beside the other four lanes.
+ECO 3, beside the other four lanes. A second run, on a fresh clone of commit
+0cfbf07 (the records of this release added), ended with ``28 passed, 0
+failed`` in 17.1 minutes, with nothing else running; its floorplan self-test
+took 493 s and its mutants of ECO 3 312 s, where the first run took less.
