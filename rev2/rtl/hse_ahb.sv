@@ -124,11 +124,11 @@ module hse_ahb (
     end
   end
 
-  always_ff @(posedge hclk or negedge hresetn) begin
-    if (!hresetn) begin
-      data_write <= 1'b0;
-      data_addr  <= '0;
-    end else if (phase_done && start) begin
+  // No reset, so that the fields of a hist request stay put while hresetn
+  // clears the state around them. Every use waits for a state that the reset
+  // leaves.
+  always_ff @(posedge hclk) begin
+    if (phase_done && start) begin
       data_write <= hwrite;
       data_addr  <= haddr[11:2];
     end
@@ -138,8 +138,8 @@ module hse_ahb (
   // Request to the hist domain
   // ---------------------------------------------------------------------------
 
-  // The request waits for the host half of the crossing, which leaves reset a
-  // few cycles after hresetn while this logic serves the first transfer at once
+  // The request waits for the crossing, which is ready a few cycles after
+  // either reset while this logic serves the first transfer at once
   assign host_req   = (state == WAIT) & launch_pending & link_ready & ~hist_reset_seen;
   assign host_write = data_write;
   assign host_addr  = data_addr;
@@ -183,8 +183,7 @@ module hse_ahb (
   assign status_write = local_write & (data_addr == ADDR_IRQ_STATUS[11:2]);
   assign enable_write = local_write & (data_addr == ADDR_IRQ_ENABLE[11:2]);
 
-  // A pulse that a hist reset may have started is dropped. Any pulse that
-  // such a reset starts reaches this gate after HIST_RESET has risen.
+  // A swap that reaches this side while HIST_RESET is 1 sets none of its bits
   assign sweep_set = sweep_done_hclk & ~hist_reset_seen;
 
   // A sweep done in the cycle of a clearing write wins

@@ -35,54 +35,41 @@ module hse_cdc (
 );
 
   // ---------------------------------------------------------------------------
-  // Reset of each half
+  // Resets of the crossing
   // ---------------------------------------------------------------------------
 
-  logic host_side_rst_n;
-  logic hist_side_rst_n;
-  logic hist_running;
+  // The toggles and their synchronizers are cleared only while both resets
+  // are asserted, so that a reset of one domain alone never flips a toggle.
+  // Each half then ends a transfer cut by that reset by a handshake through
+  // the samplers below (Specification, section 24).
+  logic host_link_rst_n;
+  logic hist_link_rst_n;
 
-  // Either reset clears both halves, so the toggles of a pair always restart
-  // equal. Each half is cleared just after an edge of its own clock, the hist
-  // half first, and the host half only once the hist half is in reset, so
-  // that no register of the other domain sees a half change without a clock
-  // (Specification, section 23).
-  hse_reset_sample u_host_side_reset (
+  hse_reset_sample u_host_link_reset (
     .clk        (hclk),
-    .clear_n    (1'b1),
-    .d          (hist_side_rst_n),
+    .clear_n    (hresetn | hist_rst_n),
+    .d          (1'b1),
     .bypass_n   (hresetn & hist_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (host_side_rst_n)
+    .rst_sync_n (host_link_rst_n)
   );
 
-  // host_reset_q reaches only the bypass, where scan mode selects hresetn
-  // itself, so it has no effect in either mode. The metal-only change keeps
-  // its cell in the chain, and the RTL keeps the register with it.
-  logic host_reset_q;
-  logic host_reset_n;
-
-  always_ff @(posedge hclk) begin
-    host_reset_q <= hresetn;
-  end
-
-  assign host_reset_n = scan_mode ? hresetn : host_reset_q;
-
-  // hresetn is sampled straight from the port, so that the hist half is in
-  // reset before a request that the bus reset cuts can reach the register
-  // block. The hist reset still clears it without a clock, with the units
-  // that it serves.
-  hse_reset_sample u_hist_side_reset (
+  hse_reset_sample u_hist_link_reset (
     .clk        (hist_clk),
-    .clear_n    (hist_rst_sync_n),
-    .d          (hresetn),
-    .bypass_n   (host_reset_n & hist_rst_sync_n),
+    .clear_n    (hresetn | hist_rst_n),
+    .d          (1'b1),
+    .bypass_n   (hresetn & hist_rst_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (hist_side_rst_n)
+    .rst_sync_n (hist_link_rst_n)
   );
 
-  // hist_rst_n is sampled, not applied, so that HIST_RESET changes only
-  // just after an hclk edge
+  // Port resets sampled by the clock of each half
+  logic hist_running;
+  logic host_bus_run;
+  logic hist_bus_run;
+  logic hist_half_run;
+  logic hist_half_run_hclk;
+
   hse_reset_sample u_hist_running (
     .clk        (hclk),
     .clear_n    (1'b1),
@@ -94,14 +81,51 @@ module hse_cdc (
 
   assign hist_reset_seen = ~hist_running;
 
+  hse_reset_sample u_host_bus_sample (
+    .clk        (hclk),
+    .clear_n    (1'b1),
+    .d          (hresetn),
+    .bypass_n   (hresetn),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (host_bus_run)
+  );
+
+  hse_reset_sample u_hist_bus_sample (
+    .clk        (hist_clk),
+    .clear_n    (1'b1),
+    .d          (hresetn),
+    .bypass_n   (hresetn),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (hist_bus_run)
+  );
+
+  hse_reset_sample u_hist_run_sample (
+    .clk        (hist_clk),
+    .clear_n    (1'b1),
+    .d          (hist_rst_n),
+    .bypass_n   (hist_rst_n),
+    .scan_mode  (scan_mode),
+    .rst_sync_n (hist_half_run)
+  );
+
+  hse_sync u_hist_half_sync (
+    .clk   (hclk),
+    .rst_n (host_link_rst_n),
+    .d     (hist_half_run),
+    .q     (hist_half_run_hclk)
+  );
+
   // ---------------------------------------------------------------------------
   // Host half (hclk)
   // ---------------------------------------------------------------------------
 
   logic        req_toggle;
+  logic        req_sent;
+  logic        req_new;
   logic        ack_synced;
   logic        ack_seen;
   logic        outstanding;
+  logic        abandon;
   logic        held_write;
   logic [11:2] held_addr;
   logic [31:0] held_wdata;
@@ -113,22 +137,35 @@ module hse_cdc (
   logic        held_saturated;
   logic        held_dropped;
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  // New requests wait until the bus reset has passed its sampler and the
+  // hist half has left its own reset
+  always_ff @(posedge hclk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
       link_ready <= 1'b0;
     end else begin
-      link_ready <= 1'b1;
+      link_ready <= host_bus_run & hist_half_run_hclk;
     end
   end
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  // req_toggle alone decides whether a request is sent. A bus reset can end
+  // host_req at any phase, so the fields are loaded at every edge while the
+  // crossing is idle, and the edge that flips the toggle loads them with it.
+  always_ff @(posedge hclk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
       req_toggle <= 1'b0;
-      held_write <= 1'b0;
-      held_addr  <= '0;
-      held_wdata <= '0;
-    end else if (host_req) begin
-      req_toggle <= ~req_toggle;
+      req_sent   <= 1'b0;
+    end else begin
+      if (host_req) begin
+        req_toggle <= ~req_toggle;
+      end
+      req_sent <= req_toggle;
+    end
+  end
+
+  assign req_new = req_toggle ^ req_sent;
+
+  always_ff @(posedge hclk) begin
+    if (!outstanding && !req_new) begin
       held_write <= host_write;
       held_addr  <= host_addr;
       held_wdata <= host_wdata;
@@ -137,28 +174,33 @@ module hse_cdc (
 
   hse_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (host_side_rst_n),
+    .rst_n (host_link_rst_n),
     .d     (ack_toggle),
     .q     (ack_synced)
   );
 
   assign host_done = ack_synced ^ ack_seen;
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  always_ff @(posedge hclk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
       ack_seen <= 1'b0;
     end else begin
       ack_seen <= ack_synced;
     end
   end
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  // A request that a hist reset cuts gets no acknowledge. It is given up once
+  // the hist half is seen in reset, which then drops it if it is still on
+  // its way.
+  assign abandon = ~hist_half_run_hclk;
+
+  always_ff @(posedge hclk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
       outstanding <= 1'b0;
-    end else if (host_req) begin
+    end else if (host_done || abandon) begin
+      outstanding <= 1'b0;
+    end else if (req_new) begin
       outstanding <= 1'b1;
-    end else if (host_done) begin
-      outstanding <= 1'b0;
     end
   end
 
@@ -168,7 +210,7 @@ module hse_cdc (
   // Sweep done
   hse_sync u_done_sync (
     .clk   (hclk),
-    .rst_n (host_side_rst_n),
+    .rst_n (host_link_rst_n),
     .d     (done_toggle),
     .q     (done_synced)
   );
@@ -180,8 +222,8 @@ module hse_cdc (
   assign sweep_saturated_hclk = held_saturated;
   assign sweep_dropped_hclk   = held_dropped;
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  always_ff @(posedge hclk or negedge host_link_rst_n) begin
+    if (!host_link_rst_n) begin
       done_seen <= 1'b0;
     end else begin
       done_seen <= done_synced;
@@ -194,63 +236,81 @@ module hse_cdc (
 
   logic req_synced;
   logic req_seen;
+  logic req_taken;
   logic busy;
+  logic done_pending;
 
   hse_sync u_req_sync (
     .clk   (hist_clk),
-    .rst_n (hist_side_rst_n),
+    .rst_n (hist_link_rst_n),
     .d     (req_toggle),
     .q     (req_synced)
   );
 
-  assign reg_req   = req_synced ^ req_seen;
+  // While the hist half is in reset a request is dropped as it arrives
+  assign reg_req   = (req_synced ^ req_seen) & hist_half_run;
   assign reg_write = held_write;
   assign reg_addr  = held_addr;
   assign reg_wdata = held_wdata;
 
-  always_ff @(posedge hist_clk or negedge hist_side_rst_n) begin
-    if (!hist_side_rst_n) begin
+  always_ff @(posedge hist_clk or negedge hist_link_rst_n) begin
+    if (!hist_link_rst_n) begin
       req_seen <= 1'b0;
     end else begin
       req_seen <= req_synced;
     end
   end
 
-  // An ack that arrives while not busy belongs to a request abandoned by a reset
-  always_ff @(posedge hist_clk or negedge hist_side_rst_n) begin
-    if (!hist_side_rst_n) begin
-      busy       <= 1'b0;
+  // busy follows from the two toggles, so that the acknowledge alone decides
+  // the end of a transfer. A hist reset gives up the transfer by taking the
+  // acknowledge's parity, without a flip.
+  always_ff @(posedge hist_clk or negedge hist_link_rst_n) begin
+    if (!hist_link_rst_n) begin
+      req_taken  <= 1'b0;
       ack_toggle <= 1'b0;
+    end else if (!hist_half_run) begin
+      req_taken  <= ack_toggle;
     end else if (reg_req) begin
-      busy       <= 1'b1;
+      req_taken  <= ~req_taken;
     end else if (busy && reg_ack) begin
-      busy       <= 1'b0;
       ack_toggle <= ~ack_toggle;
     end
   end
 
-  // No reset, so that a read answered just before a hist reset is returned
-  // whole. The host half samples it only after an ack.
+  assign busy = req_taken ^ ack_toggle;
+
+  // Loaded in every busy cycle from a register block output that no reset
+  // clears, so the read data of an acknowledge is in place a cycle before it
   always_ff @(posedge hist_clk) begin
-    if (!reg_req && busy && reg_ack) begin
+    if (busy) begin
       held_rdata <= reg_rdata;
     end
   end
 
-  always_ff @(posedge hist_clk or negedge hist_side_rst_n) begin
-    if (!hist_side_rst_n) begin
-      done_toggle <= 1'b0;
-    end else if (sweep_done) begin
-      done_toggle <= ~done_toggle;
+  // The flags are loaded a cycle before the toggle flips. done_pending is
+  // cleared with the result buffer, so a hist reset either lets a swap
+  // through with its flags settled or drops it whole.
+  always_ff @(posedge hist_clk or negedge hist_rst_sync_n) begin
+    if (!hist_rst_sync_n) begin
+      done_pending <= 1'b0;
+    end else begin
+      done_pending <= sweep_done;
     end
   end
 
-  // No reset, so that a hist reset can't change the flags while hclk samples
-  // them. Every flip of the toggle loads them first.
   always_ff @(posedge hist_clk) begin
     if (sweep_done) begin
       held_saturated <= sweep_saturated;
       held_dropped   <= sweep_dropped;
+    end
+  end
+
+  // A swap taken while the hist half samples hresetn at 0 is lost
+  always_ff @(posedge hist_clk or negedge hist_link_rst_n) begin
+    if (!hist_link_rst_n) begin
+      done_toggle <= 1'b0;
+    end else if (done_pending && hist_bus_run) begin
+      done_toggle <= ~done_toggle;
     end
   end
 
@@ -259,48 +319,71 @@ module hse_cdc (
   // ---------------------------------------------------------------------------
 
   one_request_outstanding : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n)
-    host_req |-> !outstanding
+    @(posedge hclk) disable iff (!host_link_rst_n)
+    host_req |-> !outstanding && !req_new
   );
 
   held_request_stable : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n)
-    outstanding |=> $stable({held_write, held_addr, held_wdata})
+    @(posedge hclk) disable iff (!host_link_rst_n)
+    (outstanding || req_new) |=> $stable({held_write, held_addr, held_wdata})
   );
 
   held_request_stable_at_hist : assert property (
-    @(posedge hist_clk) disable iff (!hist_side_rst_n || !host_side_rst_n)
+    @(posedge hist_clk) disable iff (!hist_link_rst_n || !host_link_rst_n)
     busy |=> $stable({held_write, held_addr, held_wdata})
   );
 
   held_rdata_stable_at_done : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n || !hist_side_rst_n)
+    @(posedge hclk) disable iff (!host_link_rst_n || !hist_link_rst_n)
     host_done |-> $stable(held_rdata)
   );
 
   no_request_while_busy : assert property (
-    @(posedge hist_clk) disable iff (!hist_side_rst_n)
+    @(posedge hist_clk) disable iff (!hist_link_rst_n)
     reg_req |-> !busy
   );
 
   held_saturated_stable_at_done : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n || !hist_side_rst_n)
+    @(posedge hclk) disable iff (!host_link_rst_n || !hist_link_rst_n)
     sweep_done_hclk |-> $stable(held_saturated)
   );
 
   held_dropped_stable_at_done : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n || !hist_side_rst_n)
+    @(posedge hclk) disable iff (!host_link_rst_n || !hist_link_rst_n)
     sweep_done_hclk |-> $stable(held_dropped)
   );
 
   done_only_when_outstanding : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n)
-    host_done |-> outstanding
+    @(posedge hclk) disable iff (!host_link_rst_n || scan_mode)
+    host_done |-> outstanding || abandon || !host_bus_run
   );
 
-  host_half_reset_after_hist_half : assert property (
-    @(posedge hclk)
-    $fell(host_side_rst_n) && !scan_mode |-> !hist_side_rst_n
+  // Orders of the resets (Specification, section 24)
+  // A request can meet the register block in reset only in the cycles before
+  // the hist half samples the assertion, never after the release
+  no_request_in_hist_reset : assert property (
+    @(posedge hist_clk)
+    reg_req |-> hist_half_run && (hist_rst_sync_n || $past(hist_rst_sync_n, 3))
+  );
+
+  no_acknowledge_in_hist_reset : assert property (
+    @(posedge hist_clk) disable iff (!hist_link_rst_n)
+    !hist_half_run |=> $stable(ack_toggle)
+  );
+
+  no_done_without_swap : assert property (
+    @(posedge hist_clk) disable iff (!hist_link_rst_n)
+    $changed(done_toggle) |-> $past(done_pending && hist_bus_run)
+  );
+
+  host_half_after_hist_half : assert property (
+    @(posedge hclk) disable iff (scan_mode)
+    $rose(link_ready) |-> $past(hist_half_run, 2)
+  );
+
+  abandon_after_hist_half_reset : assert property (
+    @(posedge hclk) disable iff (!host_link_rst_n || scan_mode)
+    $fell(outstanding) && !$past(host_done) |-> $past(!hist_half_run_hclk)
   );
 
 endmodule

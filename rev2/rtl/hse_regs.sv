@@ -425,10 +425,10 @@ module hse_regs (
     end
   end
 
-  always_ff @(posedge rdata_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rdata <= '0;
-    end else if (result_done) begin
+  // No reset, so that the crossing can load it in any cycle of a transfer.
+  // The gate runs in reset, which loads the reset value of CTRL.
+  always_ff @(posedge rdata_clk) begin
+    if (result_done) begin
       rdata <= rd_data;
     end else begin
       rdata <= request_write ? 32'h0 : read_value;
