@@ -229,14 +229,16 @@ Cycle numbers count from the first sweep read unless stated otherwise.
      - Bench run stats (reads STATUS in the due state)
    * - B4
      - low
-     - Documents left at BINS = 16. The README gives a 512-cycle sweep, a sweep
-       target of 512 cycles and 3,399 hits per 1,000 cycles. Finding R5 gives
-       stage rates of 4, 3 and 2 bits, now 2, 2 and 1. The record of the first
+     - Documents left at BINS = 16. The targets and results of release 1.0
+       (now Lisieux-HSE Release History, section 8.1) give a 512-cycle sweep, a
+       sweep target of 512 cycles and 3,399 hits per 1,000 cycles. Finding R5
+       gives stage rates of 4, 3 and 2 bits, now 2, 2 and 1. The record of the first
        synthesis run keeps BINS = 16 because BINS = 8 missed the sweep goal of
        that time, while the Specification (section 3) gives the count of that
        run as the reason for BINS = 8.
-     - The README and R5 follow the change. The first-synthesis record keeps the
-       decision of its time and points to the BINS = 8 synthesis record.
+     - The targets and results of release 1.0 (Lisieux-HSE Release History,
+       section 8.1) and R5 follow the change. The first-synthesis record keeps
+       the decision of its time and points to the BINS = 8 synthesis record.
      - Review of the documents
    * - B5
      - note
