@@ -1086,3 +1086,93 @@ The review of release 1.5 found the following faults, closed in release
        margin, which the reset timing report now prints in full, and 23.8
        gates any later change on make reset-timing and make rdc.
      - ``make reset-timing`` in the reports of make signoff
+
+12. Review of the Revision 2.0 Plan
+-----------------------------------
+
+The plan of Specification section 24 was worked through against each order of
+section 23.4 and each reset case of the 1.5.1 bench (the runs reset_hist,
+reset_ahb and reset_both), against the windows that the bench checks. The
+first plan cleared each half's toggles from a sampled copy of its own reset,
+with a third hist_clk flop to delay the clear. The review found the following
+faults in it, and the plan of section 24 is the result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 32 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - high
+     - hist_rst_n asserted in the setup window of an hclk edge, with
+       u_hist_running resolving late. A toggle that the hist reset clears a
+       cycle later still reaches the host synchronizer at the edge at which
+       HIST_RESET is first seen, so the order of M2 held by zero cycles, and
+       HIST_RESET must keep its window of E2 or E3.
+     - No reset of one domain clears a toggle. Each receiving half follows
+       the toggle in every cycle, and the link resets clear the pairs only
+       while both ports are low (R1).
+     - The crossing's assertion no_done_without_swap in every bench run,
+       and the 2.0 reset cases with late first flops
+   * - C2
+     - high
+     - hist_rst_n in the setup window of the hist_clk edge at which
+       done_toggle flips. The toggle and the held flags sample the cleared
+       result buffer and resolve apart, so SWEEP_DONE is set with stale
+       SATURATED or DROPPED bits.
+     - done_pending, cleared with the result buffer, delays the flip by a
+       hist_clk cycle after the flags are loaded (R2).
+     - The 2.0 reset cases, hist_rst_n in each hist_clk cycle of a swap
+   * - C3
+     - high
+     - hist_rst_n in the setup window of the edge at which ack_toggle flips.
+       held_rdata was loaded under the same changing enable from a cleared
+       u_regs.rdata, so a read could end OKAY with part of its data cleared.
+     - u_regs.rdata has no reset, held_rdata is loaded in every busy cycle,
+       and busy follows from the toggles, so the flip alone ends a transfer
+       (R3).
+     - The 2.0 reset cases, hist_rst_n in each cycle of a read
+   * - C4
+     - high
+     - hresetn in the setup window of the hclk edge at which host_req
+       launches a write. req_toggle and the held fields sampled host_req
+       and u_ahb's cleared data phase apart, so a torn write could go out;
+       in 1.5.1 the hist half's reset stopped it by the margin M3.
+     - The held fields load at every edge while the crossing is idle, from
+       data_addr and data_write, which have no reset, so req_toggle alone
+       decides and the write goes whole or not at all (R4).
+     - The 1.5.1 bench (reset_ahb, hresetn in each step of a hist write) and
+       the 2.0 reset cases
+   * - C5
+     - medium
+     - A request that hist_rst_n cuts was given up by the host half from its
+       own sample of the reset, while the hist half could still answer it.
+       The late acknowledge then ends the next transfer.
+     - The host half gives a request up only once it sees the hist half in
+       reset through u_hist_half_sync, and link_ready waits for the hist
+       half to run again (R5, R6).
+     - The crossing's assertions abandon_after_hist_half_reset and
+       host_half_after_hist_half, and the 2.0 reset cases
+   * - C6
+     - low
+     - The first 2.0 RTL failed its own assertion no_request_in_hist_reset
+       in the reset_both and reset_hist runs of the 1.5.1 bench: a request
+       can reach the register block in the two or three hist_clk cycles
+       between the assertion of hist_rst_n and its sample, while the
+       register block is already in reset. The property, not the design,
+       was wrong, since the register block takes nothing in reset.
+     - The property allows such a request only within three cycles of the
+       assertion, and never after the release.
+     - The 1.5.1 bench on the 2.0 RTL, 12 of 12 runs
+   * - C7
+     - low
+     - Leaving scan mode during a hist reset, just after the release of an
+       earlier one in scan mode: host_half_after_hist_half compared the rise
+       of link_ready with hist_half_run at the sampling edge, after the new
+       reset had already cleared it.
+     - The property compares with hist_half_run two hclk edges earlier.
+     - The reset_hist run of the 1.5.1 bench

@@ -2492,3 +2492,189 @@ The delay cells hold22450 and hold22451 on the request path are part of M3
 and must not be removed by a later hold or area repair. The reset-domain
 report (``make rdc``) runs on the same netlist, since a change can also add a
 crossing that the list does not hold.
+
+24. Revision 2.0
+----------------
+
+24.1 Scope
+^^^^^^^^^^
+
+Revision 2.0 (configuration hse_rev2) is the next full-layer tape-out of the
+block. Its RTL in ``rev2/rtl`` is the current design, one module to a file,
+with no patch applied at build time. It holds the function of release 1.5.1
+at BINS 8: the 1.0 function, the clock gating of the low-power block
+(section 20), ECO 1 (section 18), ECO 2 (section 22) and the effects at the
+ports of ECO 3 (section 23.5). The ports, the outline and the pins with their
+order are those of release 1.5.1, so the chip top keeps its abstract. The
+releases 1.0 to 1.5.1 stay buildable from ``rtl`` and the patches in
+``lowpower`` and ``eco``, and make signoff holds them to their digests.
+
+The one change of function is in the resets of the register crossing. In
+release 1.5.1 the orders of section 23.4 rest on routed delays (M2, M2c and
+M3). In 2.0 each order that the crossing counts on follows from the number of
+flops between its two events, so that it holds by at least one whole cycle of
+the clock that samples it, at any phase of the two clocks and at every corner.
+Scan mode keeps the tester's control of every reset, as in 1.5.1.
+
+24.2 Reset Structure
+^^^^^^^^^^^^^^^^^^^^
+
+The crossing takes its resets from the following synchronizers. A sampler
+(hse_reset_sample) is a pair of flops that samples a reset port on its D pin,
+so its output changes only just after an edge of its own clock. In scan mode
+each one passes its raw reset through its bypass multiplexer.
+
+===================  =========  ==================  ==================================================
+Instance             Clock      Input               Use
+===================  =========  ==================  ==================================================
+u_hist_running       hclk       hist_rst_n          LINK_STATUS.HIST_RESET and the ERROR decisions of
+                                                    u_ahb, as in 1.5.1
+u_host_bus_sample    hclk       hresetn             link_ready after the bus reset
+u_hist_bus_sample    hist_clk   hresetn             A swap is dropped while it reads 0
+u_hist_run_sample    hist_clk   hist_rst_n          While 0, the hist half drops an arriving request
+                                                    and gives up a transfer in flight, without an
+                                                    acknowledge
+u_hist_half_sync     hclk       u_hist_run_sample   The host half gives up an outstanding request while
+                                                    0, and link_ready waits for 1
+u_host_link_reset,   hclk,      Both ports low      Clears the toggles, their synchronizers and the
+u_hist_link_reset    hist_clk                       state of both halves. Asserts only while both
+                                                    resets are asserted, releases after an edge
+===================  =========  ==================  ==================================================
+
+No toggle of the crossing is cleared by a reset of one domain. Each
+receiving half compares the toggle with its own copy in every cycle, so the
+pairs stay equal through such a reset and from any start state. The hist
+units keep hist_rst_sync_n, which clears them without a clock as in 1.5.1,
+and u_ahb keeps hresetn, as AHB-Lite requires.
+
+Four registers lose their reset so that no reset changes them in the cycle
+in which the crossing samples them: u_ahb.data_addr and data_write (the
+fields of a hist request), u_regs.rdata (the read data of an acknowledge) and
+the held fields of the host half. Each is read only under a state that the
+reset clears, and u_regs.rdata is loaded with the value of CTRL in every
+cycle of a hist reset.
+
+24.3 Orders
+^^^^^^^^^^^
+
+The orders that the 2.0 crossing counts on are given in the following table,
+with the flops that make each one. Where a transfer between the clocks is cut
+at any phase by the assertion of a reset, exactly one flop decides whether it
+goes through, and the data that goes with it has been in place for a whole
+cycle of the same clock (scheme e of section 23.2).
+
+====  ==============================================  =============================================================
+ID    Order                                           Cycles that make it
+====  ==============================================  =============================================================
+R1    A toggle flips only for its own event           No reset of one domain clears a toggle. The link resets clear
+                                                      both halves while both ports are low, when u_ahb and the
+                                                      register block are already held in reset by the same
+                                                      assertion, and a flip reaches them through a two-flop
+                                                      synchronizer, at least one cycle later (scheme b)
+R2    The sweep flags settle before done_toggle       done_pending delays the flip by one hist_clk cycle after the
+      flips                                           flags are loaded. A hist reset clears done_pending with the
+                                                      result buffer, so a swap goes whole or not at all
+R3    The read data of an acknowledge is in place     u_regs sets rdata with ack, and held_rdata is loaded in every
+      before ack_toggle flips                         busy cycle, so the data is one hist_clk cycle old at the flip.
+                                                      busy follows from the two toggles, so the flip alone ends the
+                                                      transfer
+R4    The fields of a request are in place when      The host half loads them at every hclk edge while idle, from
+      req_toggle flips                                registers that no reset clears, and freezes them from the flip
+                                                      until the acknowledge. The hist half reads them two or three
+                                                      hist_clk edges after the flip
+R5    The hist half drops a cut request before the    hist_half_run falls two or three hist_clk edges after
+      host half gives it up                           hist_rst_n. The host half learns it through u_hist_half_sync,
+                                                      two or three hclk edges later, so the request is already
+                                                      dropped or answered
+R6    The host half sends again only after the        link_ready follows hist_half_run through u_hist_half_sync and
+      hist half and the register block have left     one more register, at least three hclk edges after the hist
+      reset                                           half's release. The register block leaves reset within one
+                                                      hist_clk edge of the hist half, and a request needs two
+                                                      hist_clk edges more to reach it
+R7    A request cut by hresetn is answered before     The hist half serves it, and its acknowledge reaches the host
+      the next one starts                             half within about seven hclk cycles, while hresetn lasts at
+                                                      least 16 and link_ready rises three edges after the release
+R8    A swap within a hist_clk cycle of the bus       u_hist_bus_sample, two hist_clk flops, holds done_toggle, as
+      reset's release is lost                         u_hist_side_reset did in 1.5.1
+====  ==============================================  =============================================================
+
+The orders M2, M2c and M3 of release 1.5.1 are no longer there. M2 and M2c
+raced HIST_RESET against the flip of a toggle that the hist reset cleared, and
+no toggle is cleared by that reset now. M3 raced the hist half's reset against
+a request that the bus reset tore, and such a request is now sent whole or not
+at all (R4), and served. The gate of F5 stays in u_ahb, so a swap that reaches
+the host half while HIST_RESET is 1 still sets none of its bits.
+
+24.4 Crossings
+^^^^^^^^^^^^^^
+
+The reset-domain report (section 23.7) lists every crossing of the 2.0
+netlist in ``rdc/crossings_rev2.toml`` with its scheme, and the reset timing
+report shows each order of section 24.3 as a timed path of whole cycles, or
+states why an order of 1.5.1 is no longer there.
+
+24.5 Effects at the Ports
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The reset effects of 2.0 against release 1.5.1 are given in the following
+table. E0 is the hclk edge after which a reset port changes. The figures are
+the least and greatest over all phases of the two clocks and both outcomes of
+each first synchronizer flop, and the Interface Specification, sections 8 and
+9, states them.
+
+====================================  =========================================  =========================================
+Effect                                Release 1.5.1                              Revision 2.0
+====================================  =========================================  =========================================
+HIST_RESET after hist_rst_n changes   Just after E2 or E3                        The same
+Hist access between the assertion     Waits, then the two-cycle ERROR, which     The same
+and HIST_RESET                        ends by E6
+Read acknowledged just before         OKAY with its data, or ERROR               The same
+hist_rst_n
+Status bits after hist_rst_n alone    A swap in flight sets all its bits or      The same
+                                      none, and no bit is set without a swap
+Swap to IRQ_STATUS                    Third or fourth hclk edge after the        The same after the second hist_clk edge
+                                      hist_clk edge after the swap, or the       after the swap
+                                      fifth
+Hist write cut by hresetn             Taken whole or not at all                  The same, by R4
+Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3, so a transfer
+                                      later                                      at E1 waits up to two more cycles
+Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, so the
+                                      falls                                      first access waits up to three more
+                                                                                 cycles
+Swap window after hresetn             None set at the first two hist_clk edges   The same against the edge at which
+                                      after hresetn rises, none or all at the    done_toggle flips, one hist_clk edge
+                                      third                                      earlier against the swap
+Start state                           Either reset clears both halves            The pairs settle within three cycles of
+                                                                                 each clock from any start state, and
+                                                                                 both resets together clear them
+====================================  =========================================  =========================================
+
+24.6 Minimum Reset Length
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Each reset must still be held for 16 hclk cycles (320 ns), alone or together,
+with both clocks running. The longest chain that a reset must clear is that of
+hist_rst_n: two hist_clk edges to hist_half_run, three hclk edges to the
+abandon of a cut request, and the two-cycle ERROR that ends by E6, about
+130 ns. For hresetn the longest is the acknowledge of a cut request (R7), about
+140 ns. At 320 ns both are complete before the release, and the release
+chains of section 24.5 start only from the release.
+
+24.7 Implementation Plan
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+The RTL takes the 1.5.1 source as whole files and changes hse_cdc, the reset
+of the three registers named in section 24.2, and nothing else. The sign-off
+bench of hse_rev2 is the bench of release 1.5.1, unchanged, on the 2.0 RTL and
+netlists; its internal order check of the 1.x crossing (HSE_TB_CROSSING_ORDER)
+is not built. The assertions of hse_cdc check the orders of section 24.3 in
+every run of that bench. 2.0's own reset cases sweep each reset across the
+phases of the two clocks and the cycles of every transfer between them, with a
+simulation model of a first flop that resolves late, and its mutants run
+against both benches. An equivalence run compares the 2.0 RTL with the 1.5.1
+source register by register with both resets inactive.
+
+The layout is a new implementation from the 2.0 netlist on the 1.5.1 outline:
+the floorplan, grid, scan chains and spare cells of sections 12 to 15 and 21,
+with the spare cells placed by the plan from the 2.0 netlist and none excluded
+by hand, and the pins of 1.5.1 in their places and order.
