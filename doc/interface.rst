@@ -32,13 +32,18 @@ software written for those releases that writes all ones to IRQ_ENABLE enables
 DROPPED in release 1.4, and its interrupt handler must then clear IRQ_STATUS[2]
 too, or irq stays high after the first drop.
 
-This document describes release 1.5, which is release 1.4 with ECO 3. ECO 3
-orders the resets of the register crossing so that no reset changes a
-register of the other domain without a clock. It changes only the effects of
-the resets that section 9 marks as those of release 1.5, and releases 1.0 to
-1.4 have the effects that section 9 gives for release 1.4. Release 1.5.1 has
-the layouts of release 1.5, so everything in this document holds for it as
-for release 1.5.
+Release 1.5 is release 1.4 with ECO 3. ECO 3 orders the resets of the
+register crossing so that no reset changes a register of the other domain
+without a clock. It changes only the effects of the resets that section 9
+marks as those of release 1.5, and releases 1.0 to 1.4 have the effects that
+section 9 gives for release 1.4. Release 1.5.1 has the layouts of release
+1.5, so everything in this document holds for it as for release 1.5.
+
+This document describes revision 2.0, a full-layer revision with the function
+of release 1.5.1 and the same ports. Its crossing orders its resets by whole
+clock cycles, which moves a few latencies between the clocks by a cycle. The
+figures that differ from release 1.5.1 are marked as those of revision 2.0 in
+sections 8.2 and 9, and everything else holds for both.
 
 2. Ports
 --------
@@ -416,7 +421,8 @@ Bit  Field       Set when
 
 The bits of a swap are set together at the third or fourth rising edge of hclk
 after the hist_clk edge at which the swap is taken, or at the fifth when the
-first flop of the synchronizer resolves late. The hclk cycle that ends at that
+first flop of the synchronizer resolves late. In revision 2.0 the count starts
+at the second hist_clk edge after the swap, one hist_clk cycle later. The hclk cycle that ends at that
 edge is the setting cycle of the swap. SATURATED and DROPPED are thus set in the
 same hclk cycle as SWEEP_DONE, and a read shows the bits of one swap together,
 except after a hist reset in the setting cycle (section 9.1). A swap that HOLD
