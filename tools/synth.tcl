@@ -68,7 +68,13 @@ read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # ---- Synthesis ---------------------------------------------------------------
 
-synthesize -stages $build/1_synth_stages
+# SYNTH_WORDS adds the design as read, in word-level cells with the flops
+# under their netlist names, as a reference that pairs register by register
+set words {}
+if {[info exists ::env(SYNTH_WORDS)] && $::env(SYNTH_WORDS)} {
+    set words [list -words $build/1_synth_words.v]
+}
+synthesize -stages $build/1_synth_stages {*}$words
 
 # ---- Reports -----------------------------------------------------------------
 
