@@ -137,6 +137,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include scripts/sdf.mk
 -include scripts/masks.mk
 -include flow/signoff.mk
+-include tools/rev2_equiv.mk
 
 # Detailed placement is the last stage that CI runs
 PLACE_DEF  ?= $(BUILD)/3_2_dpl.def
