@@ -16,6 +16,18 @@ RDC_SPOIL    = python3 $(RDC_SCRIPT) spoil --liberty $(RDC_LIBS)
 RDC_NETLIST ?= $(if $(wildcard $(ECO3)/final.v),$(ECO3)/final.v,$(ECO3_NETLIST))
 RDC_REPORT  ?= $(dir $(RDC_NETLIST))reports/rdc.rpt
 
+# Revision 2.0 has a list of its own, and its synthesized netlist stands in
+# until the layout has a final one
+REV2          ?= build/rev2
+RDC_REV2_LIST ?= rdc/crossings_rev2.toml
+RDC_REV2       = $(filter $(REV2)%,$(BUILD))
+
+ifneq ($(RDC_REV2),)
+RDC_LIST             = $(RDC_REV2_LIST)
+RDC_NETLIST          = $(if $(wildcard $(BUILD)/final.v),$(BUILD)/final.v,$(BUILD)/1_synth.v)
+RDC_SELFTEST_NETLIST = $(BUILD)/1_synth.v
+endif
+
 # ---- Report ------------------------------------------------------------------
 
 rdc:
@@ -48,6 +60,8 @@ rdc-1.4:
 RDC_SELFTEST_NETLIST ?= $(ECO3_NETLIST)
 RDC_SELFTEST_DIR     ?= $(dir $(RDC_SELFTEST_NETLIST))selftest
 
+ifeq ($(RDC_REV2),)
+
 selftest-rdc: $(RDC_SELFTEST_NETLIST)
 	@mkdir -p $(RDC_SELFTEST_DIR)
 	@$(RDC_SPOIL) --how host-reset --netlist $< --out $(RDC_SELFTEST_DIR)/rdc_host_reset.v
@@ -61,6 +75,32 @@ selftest-rdc: $(RDC_SELFTEST_NETLIST)
 	    --netlist $(RDC_SELFTEST_DIR)/rdc_truncated.v || status=$$?; \
 	if [ $$status -ne 2 ]; then echo "self-test: FAIL, the report ran on a truncated netlist (status $$status)"; exit 1; fi; \
 	echo "self-test: passed, the report could not run on a truncated netlist"
+
+else
+
+# Revision 2.0: each toggle cleared by the hist reset alone, the sampler of
+# HIST_RESET cleared by its port, and the AHB state left without reset, which
+# scheme (b) of the host half must catch. The netlist is not a prerequisite,
+# because this build's synthesis reads the RTL of the revision.
+selftest-rdc:
+	@test -f $(RDC_SELFTEST_NETLIST) || { echo "CANNOT RUN: $(RDC_SELFTEST_NETLIST) is missing"; exit 2; }
+	@mkdir -p $(RDC_SELFTEST_DIR)
+	@$(RDC_SPOIL) --how toggle-reset --netlist $(RDC_SELFTEST_NETLIST) --out $(RDC_SELFTEST_DIR)/rdc_toggle_reset.v
+	@$(RUN_REPORT) --expect 'FAIL unlisted: under hist_rst_n async via u_hist_reset_sync: u_cdc \(ack_toggle\) -> u_cdc.u_ack_sync \(stage\)' \
+	    $(RDC_SELFTEST_DIR)/rdc_toggle_reset.rpt $(RDC_CHECK) --netlist $(RDC_SELFTEST_DIR)/rdc_toggle_reset.v
+	@$(RDC_SPOIL) --how sampler-reset --netlist $(RDC_SELFTEST_NETLIST) --out $(RDC_SELFTEST_DIR)/rdc_sampler_reset.v
+	@$(RUN_REPORT) --expect 'FAIL unlisted: under hist_rst_n async: u_cdc.u_hist_running \(released\) -> u_ahb ' \
+	    $(RDC_SELFTEST_DIR)/rdc_sampler_reset.rpt $(RDC_CHECK) --netlist $(RDC_SELFTEST_DIR)/rdc_sampler_reset.v
+	@$(RDC_SPOIL) --how ahb-unreset --netlist $(RDC_SELFTEST_NETLIST) --out $(RDC_SELFTEST_DIR)/rdc_ahb_unreset.v
+	@$(RUN_REPORT) --expect 'FAIL scheme b does not hold: under hist_rst_n and hresetn async via u_cdc.u_host_link_reset: .* -> u_ahb \(state\)' \
+	    $(RDC_SELFTEST_DIR)/rdc_ahb_unreset.rpt $(RDC_CHECK) --netlist $(RDC_SELFTEST_DIR)/rdc_ahb_unreset.v
+	@$(RDC_SPOIL) --how truncate --netlist $(RDC_SELFTEST_NETLIST) --out $(RDC_SELFTEST_DIR)/rdc_truncated.v
+	@status=0; $(RUN_REPORT) $(RDC_SELFTEST_DIR)/rdc_truncated.rpt $(RDC_CHECK) \
+	    --netlist $(RDC_SELFTEST_DIR)/rdc_truncated.v || status=$$?; \
+	if [ $$status -ne 2 ]; then echo "self-test: FAIL, the report ran on a truncated netlist (status $$status)"; exit 1; fi; \
+	echo "self-test: passed, the report could not run on a truncated netlist"
+
+endif
 
 .PHONY: rdc rdc-1.4 selftest-rdc
 

@@ -16,6 +16,9 @@ PASS, MISS, CANNOT_RUN = 0, 1, 2
 # Functional mode: the scan controls hold these values
 FUNCTIONAL = {"scan_mode": 0, "scan_en": 0}
 
+# Reset ports and the value at which each is asserted
+RESET_PORTS = {"hist_rst_n": 0, "hresetn": 0}
+
 # Register names lose the suffix that synthesis gives the flop, so that one
 # pattern matches the synthesized and the routed netlists
 FLOP_SUFFIX = re.compile(r"\$.*$")
@@ -181,6 +184,7 @@ class Master:
         self.buses = {}
         self.clock = None
         self.clear = None
+        self.clear_active = 0
         self.next_state = None
         self.enables = []
         self.clocks = set()
@@ -259,7 +263,9 @@ def read_master(master, cell):
             master.clock = Expression(child[2][clock]).names[0]
             master.next_state = Expression(child[2][data])
             if "clear" in child[2]:
-                master.clear = Expression(child[2]["clear"]).names[0]
+                clear = Expression(child[2]["clear"])
+                master.clear = clear.names[0]
+                master.clear_active = 0 if clear.function({master.clear: 0}) else 1
         elif child[0] == "memory":
             master.kind = "macro"
     if "clock_gating_integrated_cell" in attributes:
@@ -528,9 +534,10 @@ def term_text(term):
 class Design:
     """Constants, clocks and resets of the netlist in functional mode."""
 
-    def __init__(self, netlist):
+    def __init__(self, netlist, sampled=False):
         sys.setrecursionlimit(100000)
         self.netlist = netlist
+        self.sampled = sampled
         self.cells = netlist.cells
         self.values = dict(netlist.constants)
         self.ports = set(netlist.inputs) | set(netlist.outputs)
@@ -547,6 +554,7 @@ class Design:
         self.trace_cache = {}
         self.term_cache = {}
         self.clear_cache = {}
+        self.sample_cache = {}
         self.fanin_cache = {}
         self.live_cache = {}
 
@@ -583,6 +591,31 @@ class Design:
                         if constant is not None:
                             self.values[output] = constant
                             work.append(output)
+
+    def evaluate(self, index, assignment):
+        """Value of a net that only ports and constants reach through logic,
+        for the given port values, or None."""
+        if index in self.values:
+            return self.values[index]
+        driver = self.netlist.driver.get(index)
+        if driver is None:
+            return None
+        if driver[0] == "port":
+            return assignment.get(driver[1])
+        number, pin = driver
+        master, _, pins = self.cells[number]
+        function = master.outputs.get(pin)
+        if master.kind not in ("comb", "tie") or function is None:
+            return None
+        inputs = {}
+        for name in function.names:
+            if name not in pins:
+                return None
+            value = self.evaluate(pins[name], assignment)
+            if value is None:
+                return None
+            inputs[name] = value
+        return function.function(inputs)
 
     def sensitive_inputs(self, number, output):
         master = self.cells[number][0]
@@ -659,13 +692,77 @@ class Design:
         terms = set()
         if master.clear is not None and master.clear in pins and pins[master.clear] not in self.values:
             ports, registers, _ = self.trace(pins[master.clear])
-            terms |= {(port, "async", ()) for port in ports}
+            terms |= self.port_terms(pins[master.clear], ports, registers, master.clear_active)
             for source in registers:
                 for origin, timing, chain in self.q_terms(source, depth + 1):
                     terms.add((origin, timing, extend(chain, synchronizer_name(self.cells[source][1]))))
         result = dominate(terms)
         self.clear_cache[number] = result
         return result
+
+    def port_terms(self, index, ports, registers, active):
+        """The ports that assert a clear net. Where only reset ports reach it
+        and it asserts only once several of them are asserted together, the
+        term names that group, as in "hist_rst_n and hresetn"; any other
+        function gives one term for each port."""
+        single = {(port, "async", ()) for port in ports}
+        order = sorted(ports)
+        if len(order) < 2 or registers or len(order) > 6 or any(port not in RESET_PORTS for port in order):
+            return single
+        asserted = {}
+        for bits in itertools.product((0, 1), repeat=len(order)):
+            group = frozenset(port for port, bit in zip(order, bits) if bit)
+            assignment = {port: RESET_PORTS[port] if port in group else 1 - RESET_PORTS[port] for port in order}
+            value = self.evaluate(index, assignment)
+            if value is None:
+                return single
+            asserted[group] = value == active
+        groups = [group for group, value in asserted.items() if value
+                  and not any(asserted[group - {port}] for port in group)]
+        # Only a clear that grows with the ports asserted is read as a group
+        monotone = all(asserted[group | {port}] for group, value in asserted.items() if value for port in order)
+        if not groups or not monotone:
+            return single
+        return {(" and ".join(sorted(group)), "async", ()) for group in groups}
+
+    def sample_terms(self, number):
+        """Where a register samples reset ports on its data pins, directly or
+        through other such registers and nothing else: each port with the
+        clock of the register and the samplers on the way."""
+        cached = self.sample_cache.get(number)
+        if cached is not None:
+            return cached
+        self.sample_cache[number] = frozenset()
+        terms = set()
+        clock = self.clock(number)[0]
+        for pin in self.data_pins(number):
+            ports, registers, _ = self.trace(self.cells[number][2][pin])
+            if any(port not in RESET_PORTS for port in ports):
+                terms = set()
+                break
+            terms |= {(port, clock, ()) for port in ports}
+            sampled = True
+            for source in registers:
+                upstream = self.sample_terms(source)
+                if not upstream:
+                    sampled = False
+                    break
+                for origin, _, chain in upstream:
+                    terms.add((origin, clock, extend(chain, synchronizer_name(self.cells[source][1]))))
+            if not sampled:
+                terms = set()
+                break
+        result = frozenset(terms)
+        self.sample_cache[number] = result
+        return result
+
+    def source_terms(self, number):
+        """Reset terms that change a register: its clear, and where the list
+        asks for it, the reset ports that it samples."""
+        terms = self.clear_terms(number)
+        if self.sampled:
+            terms = terms | self.sample_terms(number)
+        return terms
 
     def q_terms(self, number, depth):
         """What can assert the output of a register that serves as a reset:
@@ -706,7 +803,7 @@ class Design:
             number, pin = driver
             master, _, pins = self.cells[number]
             if master.kind in REGISTER_KINDS:
-                if self.clear_terms(number):
+                if self.source_terms(number):
                     result = frozenset((number,))
             elif master.kind in ("comb", "tie"):
                 parts = [self.fanin(pins[name]) for name in self.sensitive_inputs(number, pin) if name in pins]
@@ -783,7 +880,7 @@ def find_crossings(design):
     term clears the source and not the destination at the same moment."""
     crossings = {}
     for number, name, nets in design.destinations():
-        cell_terms = design.clear_terms(number) if design.cells[number][0].kind in REGISTER_KINDS else frozenset()
+        cell_terms = design.source_terms(number) if design.cells[number][0].kind in REGISTER_KINDS else frozenset()
         sources = set()
         for index in nets:
             sources |= design.fanin(index)
@@ -793,7 +890,7 @@ def find_crossings(design):
             # A register cleared through the source itself is in reset
             # whenever the source is, whatever reaches it as data
             through = synchronizer_name(design.cells[source][1])
-            for term in design.clear_terms(source):
+            for term in design.source_terms(source):
                 if term in cell_terms or (term[0], term[1], extend(term[2], through)) in cell_terms:
                     continue
                 crossings[(source, name, term)] = number
@@ -848,7 +945,10 @@ def read_list(path):
     entries = [Entry(table, path, position) for position, table in enumerate(data.get("crossing", []), 1)]
     if not entries:
         raise CannotRun(f"{path} lists no crossing")
-    return entries
+    sampled = data.get("sampled_resets", False)
+    if not isinstance(sampled, bool):
+        raise CannotRun(f"{path}: sampled_resets must be true or false")
+    return entries, sampled
 
 
 def matches(patterns, text):
@@ -864,8 +964,18 @@ def scheme_holds(design, scheme, source, destination, term):
         if term[1] != "async" or destination is None:
             return False
         first = term[2][:1]
-        return any(other[0] == term[0] and other[1] == "async" and other[2][:1] == first
-                   for other in design.clear_terms(destination))
+        ports = set(term[0].split(" and "))
+        for other in design.clear_terms(destination):
+            if other[1] != "async":
+                continue
+            if other[0] == term[0] and other[2][:1] == first:
+                return True
+            # A group of ports clears the source only while each of them is
+            # asserted, so a clear of the destination by the same group or a
+            # part of it is asserted no later and held while the source changes
+            if len(ports) > 1 and set(other[0].split(" and ")) <= ports:
+                return True
+        return False
     return None
 
 
@@ -902,7 +1012,7 @@ def classify(design, crossings, entries):
 
 def add_row(design, rows, source_name, destination, term, number):
     """Gathers crossings by reset term and the units at both ends."""
-    target_terms = design.clear_terms(number) if design.cells[number][0].kind in REGISTER_KINDS else ()
+    target_terms = design.source_terms(number) if design.cells[number][0].kind in REGISTER_KINDS else ()
     key = (term_text(term), unit_name(source_name), unit_name(destination),
            ", ".join(sorted(term_text(other) for other in target_terms)) or "no reset")
     row = rows.setdefault(key, {"count": 0, "sources": set(), "destinations": set()})
@@ -944,8 +1054,8 @@ def reset_table(design):
 def check(args):
     masters = read_masters(args.liberty)
     netlist = Netlist(args.netlist, masters)
-    design = Design(netlist)
-    entries = read_list(args.crossings)
+    entries, sampled_resets = read_list(args.crossings)
+    design = Design(netlist, sampled_resets)
     for port in ("hist_rst_n", "hresetn", "hist_clk", "hclk"):
         if port not in netlist.inputs:
             raise CannotRun(f"{args.netlist} has no input {port}")
@@ -960,6 +1070,10 @@ def check(args):
     print("note: every reset is released just after an edge of the clock of the registers that it clears, "
           "hresetn by the bus and the others by their synchronizers, so release is timed and only the "
           "assertion is checked here.")
+    print("note: a reset term of several ports joined by 'and' clears only while each of them is asserted.")
+    if sampled_resets:
+        print("note: the list asks for sampled resets, so a register that samples a reset port, directly or "
+              "through other samplers, is a source of that port's term on its own clock.")
 
     for scheme, text in SCHEMES.items():
         print(f"scheme {scheme}: {text}")
@@ -978,7 +1092,8 @@ def check(args):
     # Reset ports taken as data
     print()
     print("---- Reset ports sampled as data " + "-" * 45)
-    reset_ports = {term[0] for number in design.registers for term in design.clear_terms(number)}
+    reset_ports = {port for number in design.registers for term in design.clear_terms(number)
+                   for port in term[0].split(" and ")}
     sampled = {}
     for number in design.registers:
         for pin in design.data_pins(number):
@@ -988,6 +1103,8 @@ def check(args):
         print(f"{port:<11} on {clock:<9} {', '.join(sorted(names))}")
     print("note: these synchronizer inputs take a port, not a register, and are left to the clock-domain "
           "crossing check.")
+    if sampled_resets:
+        print("note: their outputs are sources of the crossings below.")
 
     # Listed rows
     print()
@@ -1038,7 +1155,8 @@ def check(args):
 
 def spoil(args):
     """Writes a copy of the netlist with one reset moved back to where it
-    stood in release 1.4, or cut short."""
+    stood in release 1.4, or off the structure of revision 2.0, or cut
+    short."""
     with open(args.netlist) as handle:
         text = handle.read()
     if args.how == "truncate":
@@ -1056,12 +1174,34 @@ def spoil(args):
         new_net = netlist.net_names[bypass[2]["A1"]]
         victims = [name for name in by_name if name.startswith("u_cdc.u_host_side_reset.")
                    and by_name[name][0].kind in REGISTER_KINDS]
-    else:
+    elif args.how == "held-rdata":
         busy = by_name.get("u_cdc.busy")
         if busy is None:
             raise CannotRun("the netlist has no u_cdc.busy")
         new_net = netlist.net_names[busy[2][busy[0].clear]]
         victims = [name for name in by_name if re.fullmatch(r"u_cdc\.held_rdata\[\d+\]", name)]
+
+    # Revision 2.0: the toggles back on the hist reset alone, the sampler of
+    # HIST_RESET cleared by its port as in release 1.4, and the AHB state
+    # without reset
+    elif args.how == "toggle-reset":
+        pending = by_name.get("u_cdc.done_pending")
+        if pending is None:
+            raise CannotRun("the netlist has no u_cdc.done_pending")
+        new_net = netlist.net_names[pending[2][pending[0].clear]]
+        victims = [name for name in by_name if name in ("u_cdc.ack_toggle", "u_cdc.done_toggle")]
+    elif args.how == "sampler-reset":
+        new_net = "hist_rst_n"
+        victims = [name for name in by_name if name.startswith("u_cdc.u_hist_running.")
+                   and by_name[name][0].kind in REGISTER_KINDS]
+    else:
+        sampler = by_name.get("u_cdc.u_hist_running.stage")
+        if sampler is None:
+            raise CannotRun("the netlist has no u_cdc.u_hist_running.stage")
+        new_net = netlist.net_names[sampler[2][sampler[0].clear]]
+        if new_net not in netlist.net_index or netlist.net_index[new_net] not in Design(netlist).values:
+            raise CannotRun(f"the reset pin of u_cdc.u_hist_running.stage is not tied ({new_net})")
+        victims = [name for name in by_name if re.fullmatch(r"u_ahb\.state\[\d+\]", name)]
     if not victims:
         raise CannotRun(f"the netlist has no register to spoil for {args.how}")
     escaped = f"\\{new_net} " if re.search(r"[^\w]", new_net) else new_net
@@ -1088,7 +1228,8 @@ def main():
     check_parser = commands.add_parser("check", help="crossings of a netlist against the list")
     check_parser.add_argument("--crossings", required=True, help="list of crossings with their schemes")
     spoil_parser = commands.add_parser("spoil", help="copy of a netlist with one reset moved")
-    spoil_parser.add_argument("--how", required=True, choices=("host-reset", "held-rdata", "truncate"))
+    spoil_parser.add_argument("--how", required=True, choices=("host-reset", "held-rdata", "toggle-reset",
+                                                               "sampler-reset", "ahb-unreset", "truncate"))
     spoil_parser.add_argument("--out", required=True)
     for sub in (check_parser, spoil_parser):
         sub.add_argument("--netlist", required=True)
