@@ -1115,7 +1115,7 @@ faults in it, and the plan of section 24 is the result.
        HIST_RESET must keep its window of E2 or E3.
      - No reset of one domain clears a toggle. Each receiving half follows
        the toggle in every cycle, and the link resets clear the pairs only
-       while both ports are low (R1).
+       while both ports are low (Specification 24.3).
      - The crossing's assertion no_done_without_swap in every bench run,
        and the 2.0 reset cases with late first flops
    * - C2
@@ -1125,7 +1125,7 @@ faults in it, and the plan of section 24 is the result.
        result buffer and resolve apart, so SWEEP_DONE is set with stale
        SATURATED or DROPPED bits.
      - done_pending, cleared with the result buffer, delays the flip by a
-       hist_clk cycle after the flags are loaded (R2).
+       hist_clk cycle after the flags are loaded (Specification 24.3, R3).
      - The 2.0 reset cases, hist_rst_n in each hist_clk cycle of a swap
    * - C3
      - high
@@ -1134,7 +1134,7 @@ faults in it, and the plan of section 24 is the result.
        u_regs.rdata, so a read could end OKAY with part of its data cleared.
      - u_regs.rdata has no reset, held_rdata is loaded in every busy cycle,
        and busy follows from the toggles, so the flip alone ends a transfer
-       (R3).
+       (Specification 24.3, R2).
      - The 2.0 reset cases, hist_rst_n in each cycle of a read
    * - C4
      - high
@@ -1144,7 +1144,8 @@ faults in it, and the plan of section 24 is the result.
        in 1.5.1 the hist half's reset stopped it by the margin M3.
      - The held fields load at every edge while the crossing is idle, from
        data_addr and data_write, which have no reset, so req_toggle alone
-       decides and the write goes whole or not at all (R4).
+       decides and the write goes whole or not at all (Specification 24.3,
+       R1).
      - The 1.5.1 bench (reset_ahb, hresetn in each step of a hist write) and
        the 2.0 reset cases
    * - C5
@@ -1154,7 +1155,7 @@ faults in it, and the plan of section 24 is the result.
        The late acknowledge then ends the next transfer.
      - The host half gives a request up only once it sees the hist half in
        reset through u_hist_half_sync, and link_ready waits for the hist
-       half to run again (R5, R6).
+       half to run again (Specification 24.3, R4 and R5).
      - The crossing's assertions abandon_after_hist_half_reset and
        host_half_after_hist_half, and the 2.0 reset cases
    * - C6

@@ -2557,61 +2557,120 @@ cycle of a hist reset.
 24.3 Orders
 ^^^^^^^^^^^
 
-The orders that the 2.0 crossing counts on are given in the following table,
-with the flops that make each one. Where a transfer between the clocks is cut
-at any phase by the assertion of a reset, exactly one flop decides whether it
-goes through, and the data that goes with it has been in place for a whole
-cycle of the same clock (scheme e of section 23.2).
+No toggle of the crossing is cleared by a reset of one domain, so no reset
+starts a flip that a port could see. The link resets clear the pairs only
+while both ports are low, when u_ahb and the register block are already held
+in reset by the same assertion, and a flip reaches them through a two-flop
+synchronizer, at least one cycle later (scheme b). Where a transfer between
+the clocks is cut at any phase by the assertion of a reset, exactly one flop
+decides whether it goes through, and the data that goes with it was loaded a
+cycle before (scheme e of section 23.2).
 
-====  ==============================================  =============================================================
-ID    Order                                           Cycles that make it
-====  ==============================================  =============================================================
-R1    A toggle flips only for its own event           No reset of one domain clears a toggle. The link resets clear
-                                                      both halves while both ports are low, when u_ahb and the
-                                                      register block are already held in reset by the same
-                                                      assertion, and a flip reaches them through a two-flop
-                                                      synchronizer, at least one cycle later (scheme b)
-R2    The sweep flags settle before done_toggle       done_pending delays the flip by one hist_clk cycle after the
-      flips                                           flags are loaded. A hist reset clears done_pending with the
-                                                      result buffer, so a swap goes whole or not at all
-R3    The read data of an acknowledge is in place     u_regs sets rdata with ack, and held_rdata is loaded in every
-      before ack_toggle flips                         busy cycle, so the data is one hist_clk cycle old at the flip.
-                                                      busy follows from the two toggles, so the flip alone ends the
-                                                      transfer
-R4    The fields of a request are in place when      The host half loads them at every hclk edge while idle, from
-      req_toggle flips                                registers that no reset clears, and freezes them from the flip
-                                                      until the acknowledge. The hist half reads them two or three
-                                                      hist_clk edges after the flip
-R5    The hist half drops a cut request before the    hist_half_run falls two or three hist_clk edges after
-      host half gives it up                           hist_rst_n. The host half learns it through u_hist_half_sync,
-                                                      two or three hclk edges later, so the request is already
-                                                      dropped or answered
-R6    The host half sends again only after the        link_ready follows hist_half_run through u_hist_half_sync and
-      hist half and the register block have left     one more register, at least three hclk edges after the hist
-      reset                                           half's release. The register block leaves reset within one
-                                                      hist_clk edge of the hist half, and a request needs two
-                                                      hist_clk edges more to reach it
-R7    A request cut by hresetn is answered before     The hist half serves it, and its acknowledge reaches the host
-      the next one starts                             half within about seven hclk cycles, while hresetn lasts at
-                                                      least 16 and link_ready rises three edges after the release
-R8    A swap within a hist_clk cycle of the bus       u_hist_bus_sample, two hist_clk flops, holds done_toggle, as
-      reset's release is lost                         u_hist_side_reset did in 1.5.1
-====  ==============================================  =============================================================
+The orders that the 2.0 crossing counts on are given in the following table.
+Each is a count of whole cycles that its flops set, and where a path carries
+the later event, it must fit in that count less the setup time, the
+uncertainty and the skew of each domain.
 
-The orders M2, M2c and M3 of release 1.5.1 are no longer there. M2 and M2c
-raced HIST_RESET against the flip of a toggle that the hist reset cleared, and
-no toggle is cleared by that reset now. M3 raced the hist half's reset against
-a request that the bus reset tore, and such a request is now sent whole or not
-at all (R4), and served. The gate of F5 stays in u_ahb, so a swap that reaches
-the host half while HIST_RESET is 1 still sets none of its bits.
+=====  ==============================================  =========================  ===========================================
+Order  Events                                          Whole cycles               What makes it
+=====  ==============================================  =========================  ===========================================
+R1     Request fields at u_regs before the request     2 hist_clk                 The host half loads the fields at every
+       that u_req_sync passes on                                                  hclk edge while idle, from registers that
+                                                                                  no reset clears, and freezes them from the
+                                                                                  flip of req_toggle until the acknowledge
+R2     held_rdata at u_ahb.read_data before            2 hclk                     u_regs sets rdata, which has no reset,
+       host_done                                                                  with ack, and held_rdata is loaded in
+                                                                                  every busy cycle. busy follows from the two
+                                                                                  toggles, so the flip alone ends a transfer
+R3     Sweep flags at the status bits before           1 hist_clk + 2 hclk        done_pending delays the flip by one
+       sweep_done_hclk                                                            hist_clk cycle after the flags are loaded,
+                                                                                  and a hist reset clears it with the result
+                                                                                  buffer
+R4     A request in flight when the host half gives    5 hist_clk + 3 hclk,       hist_half_run falls two or three hist_clk
+       it up meets the hist half in reset              against the 16 hclk of     edges after hist_rst_n, and the host half
+                                                       the minimum reset          gives up only once u_hist_half_sync shows
+                                                                                  it, so the request is dropped or answered
+R5     A new request reaches the register block        3 hclk + 2 hist_clk,       link_ready follows hist_half_run through
+       after hist_rst_sync_n rises                     against 1 hist_clk         u_hist_half_sync and one more register,
+                                                                                  and hist_rst_sync_n rises within one
+                                                                                  hist_clk edge of hist_half_run
+R6     A swap reaches u_ahb only after hresetn rises   2 hist_clk + 2 hclk        u_hist_bus_sample holds done_toggle while
+                                                                                  it samples hresetn at 0, as
+                                                                                  u_hist_side_reset did in 1.5.1
+R7     A request cut by hresetn is answered before     16 hclk of the minimum     The hist half serves the request, and its
+       link_ready rises                                reset + 3 hclk, against    acknowledge reaches the host half within
+                                                       about 7 hclk               about seven hclk cycles
+=====  ==============================================  =========================  ===========================================
+
+The orders M2, M2c and M3 of release 1.5.1 are no longer there. M2 raced
+HIST_RESET against the flip of a toggle that the hist reset cleared, and no
+toggle is cleared by that reset now. M2c raced it against a flip that the
+clear of the register block or the result buffer caused, and such a flip is
+now decided by one flop with its data loaded before (R2, R3). M3 raced the
+hist half's reset against a request that the bus reset tore, and such a
+request is now sent whole or not at all (R1) and served, since hresetn alone
+resets no part of the hist half. The gate of F5 stays in u_ahb, so a swap
+that reaches the host half while HIST_RESET is 1 still sets none of its bits.
+The reset timing report checks each of these premises in the netlist.
 
 24.4 Crossings
 ^^^^^^^^^^^^^^
 
-The reset-domain report (section 23.7) lists every crossing of the 2.0
-netlist in ``rdc/crossings_rev2.toml`` with its scheme, and the reset timing
-report shows each order of section 24.3 as a timed path of whole cycles, or
-states why an order of 1.5.1 is no longer there.
+The crossings of revision 2.0 are given in the following table. The
+reset-domain report (section 23.7) finds each of them in the 2.0 netlist and
+holds every one to its row in ``rdc/crossings_rev2.toml``. A term of two ports
+clears only while both are asserted, and a sampled reset is a source on the
+clock of its sampler. The rows of the hist units (X8 of section 23.3) are
+unchanged.
+
+====  ===============================  ==========  ==============================  =========================================  ======
+ID    Source                           Reset       Destination                     What the destination can take              Scheme
+====  ===============================  ==========  ==============================  =========================================  ======
+Y1    Host half: ack_seen, done_seen,  Both        u_ahb                           A clear at any hclk phase, while hresetn   b
+      link_ready, u_ack_sync,                                                      holds u_ahb in reset
+      u_done_sync
+Y2    req_toggle, ack_toggle,          Both        First flop of the other half's  The clear of a toggle                      b
+      done_toggle                                  synchronizer
+Y3    u_req_sync, req_seen             Both        Register block                  reg_req falling at any phase               b
+Y4    req_toggle, req_sent,            Both        held_write, held_addr,          Part of an idle load                       d
+      outstanding                                  held_wdata
+Y5    ack_toggle, req_taken            Both        held_rdata                      Part of a busy load                        d
+Y6    done_pending                     hist alone  done_toggle                     The cut of a swap in its setting cycle     e
+Y7    u_regs.ack                       hist alone  ack_toggle                      The cut of an acknowledge                  e
+Y8    Register block, result buffer,   hist alone  u_regs.rdata                    Part of a word                             c
+      sweep, u_hist_reset_sync
+Y9    Result buffer                    hist alone  held_saturated, held_dropped    Part of a load with sweep_done             c
+Y10   u_ahb: state, launch_pending     hresetn     req_toggle                      host_req falling at any phase              e
+                                       alone
+Y11   u_ahb.state                      hresetn     data_addr, data_write           Part of an address phase load              c
+                                       alone
+Y12   u_hist_running                   hist_rst_n  u_ahb, req_toggle               HIST_RESET just after an hclk edge         a
+                                       on hclk
+Y13   u_hist_run_sample                hist_rst_n  req_taken, ack_toggle,          hist_half_run just after a hist_clk edge   a
+                                       on          register block
+                                       hist_clk
+Y14   u_hist_run_sample                hist_rst_n  First flop of u_hist_half_sync  hist_half_run at any hclk phase            e
+                                       on
+                                       hist_clk
+Y15   u_hist_half_sync, link_ready     hist_rst_n  outstanding, link_ready,        A change just after an hclk edge           a
+                                       on hclk     req_toggle, u_ahb
+Y16   u_host_bus_sample,               hresetn on  u_ahb, req_toggle, done_toggle  A change just after an edge of the clock   a
+      u_hist_bus_sample, link_ready    each clock                                  of the loads
+====  ===============================  ==========  ==============================  =========================================  ======
+
+In Y6 and Y7 one flop decides a transfer that the reset cuts. A flip carries
+data that was loaded before, and without a flip the transfer is dropped whole
+or given up by handshake. In Y10 req_toggle alone decides a request that
+hresetn cuts, and the hist half, which hresetn alone does not reset, serves a
+request that goes out.
+
+Every path from a sampler or a link reset, through the clear arcs of the
+registers that a link reset clears, is timed for setup and recovery at the
+slow corner and for hold and removal at the fast one. Each reset port must
+reach its samplers within one cycle of the sampling clock after the latest
+arrival that its budget allows. ``make reset-timing`` on the 2.0 build checks
+these paths, the orders R1 to R6 and the premises above on the final netlist
+with its hand-off parasitics, and fails where one of them fails.
 
 24.5 Effects at the Ports
 ^^^^^^^^^^^^^^^^^^^^^^^^^
