@@ -2694,7 +2694,7 @@ Status bits after hist_rst_n alone    A swap in flight sets all its bits or     
 Swap to IRQ_STATUS                    Third or fourth hclk edge after the        The same after the second hist_clk edge
                                       hist_clk edge after the swap, or the       after the swap
                                       fifth
-Hist write cut by hresetn             Taken whole or not at all                  The same, by R4
+Hist write cut by hresetn             Taken whole or not at all                  The same, by R1
 Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3, so a transfer
                                       later                                      at E1 waits up to two more cycles
 Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, so the
