@@ -27,3 +27,11 @@ sim_threads = --threads $(1) --build-threads $(1)
 # DELAYS picks min or max of the SDF's triples; the simulator takes max
 # where it is left out. One thread, since the run gains nothing from more.
 sim_timed = $(SIM) $(call sim_threads,1) $(if $(4),-sdf_mtm $(4)) $(2) --top $(1) $(3)
+
+# $(call sim_seed,SEED) seeds the run's own random draws
+sim_seed = --seed $(1)
+
+# $(call sim_random_start,SEED,MODULE) starts every instance of MODULE, and
+# all below it, from a random two-state value drawn from SEED, and seeds the
+# run's own random draws with SEED as well
+sim_random_start = --seed $(1) --two-state=random:$(1) --two-state-module $(2)
