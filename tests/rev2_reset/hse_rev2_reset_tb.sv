@@ -424,7 +424,8 @@ module hse_rev2_reset_tb;
   endfunction
 
   // A transfer cut by hresetn gets no response. A write among them may take
-  // effect, whole, so its value joins those a read may return.
+  // effect, whole, so its value joins those a read may return. The bus then
+  // carries other values, as it may once its manager is reset.
   function automatic void ahb_cut();
     if (data_busy) begin
       txn_state[data_id] = CUT;
@@ -436,6 +437,9 @@ module hse_rev2_reset_tb;
     data_busy    = 1'b0;
     address_busy = 1'b0;
     htrans       = 2'b00;
+    haddr        = 12'($urandom());
+    hwrite       = 1'($urandom());
+    hwdata       = $urandom();
   endfunction
 
   function automatic void complete(input txn_state_t state);
@@ -1317,8 +1321,12 @@ module hse_rev2_reset_tb;
     check((irq_rises != rises) == (data[2:0] != 3'b000), {what, ": irq and IRQ_STATUS differ"});
     if (swaps != swaps_before)
       check_swap_time(predicted, what);
-    if (swaps != swaps_before && data[2:0] != 3'b000)
+    if (swaps != swaps_before && data[2:0] != 3'b000) begin
       figure(SWAP_TO_STATUS, int'(irq_rise_edge - 1 - swap_hclk_edges), phase_bin(swap_ns + 0.01), what);
+      check(irq_rise_edge - 1 <= seen_rise_edge || seen_rise_edge <= hist_fall_edges,
+            $sformatf("%s: bits set at hclk edge %0d after hist_rst_n, HIST_RESET already 1 from %0d",
+                      what, irq_rise_edge - 1 - hist_fall_edges, seen_rise_edge - hist_fall_edges));
+    end
     note($sformatf("%s: swap %0d, bits %b", what, swaps != swaps_before, data[2:0]));
     reg_write(REG_IRQ_STATUS, 32'h7);
     wait_init_done(what);
@@ -1417,6 +1425,23 @@ module hse_rev2_reset_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "traffic";
     $display("NOTE running %s", test_name);
+
+    // A run that waits for an event that never comes ends at about four
+    // times its own length
+    case (test_name)
+      "traffic":  limit_ns = 1_000_000;
+      "latency":  limit_ns = 1_000_000;
+      "crossing": limit_ns = 4_000_000;
+      default:    limit_ns = 16_000_000;
+    endcase
+    fork
+      begin
+        #(limit_ns);
+        fail("still running at the time limit");
+        $display("BENCH FAIL time limit");
+        $finish;
+      end
+    join_none
 
     // Both resets at the start, from the start state, which is random where
     // the simulator is given one. A random reset net that starts low gives no

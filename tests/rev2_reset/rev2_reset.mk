@@ -42,7 +42,8 @@ REV2_RUNS = traffic-random-1 traffic-random-2 traffic-random-3 traffic-random-4 
             crossing-early-8 crossing-late-9 crossing-random-10 \
             swap-early-11 swap-late-12 swap-random-13
 
-# The mutants run one of each test with random late flops
+# The mutants run one of each test with random late flops, all from unknown
+# values, which take a third of the time of a random start
 REV2_MUTANT_RUNS = traffic-random-1 latency-random-21 crossing-random-10 swap-random-13
 
 REV2_JOBS ?= 4
@@ -56,7 +57,9 @@ rev2_seed = $(word 3,$(subst -, ,$(1)))
 rev2_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(1)/design.json 2> /dev/null)
 
-rev2_start = $(if $(filter traffic,$(call rev2_test,$(1))),$(call sim_random_start,$(call rev2_seed,$(1)),hse), \
+REV2_RANDOM_START ?= traffic
+
+rev2_start = $(if $(filter $(REV2_RANDOM_START),$(call rev2_test,$(1))),$(call sim_random_start,$(call rev2_seed,$(1)),hse), \
     $(call sim_seed,$(call rev2_seed,$(1))))
 
 REV2_RUN_SOURCES ?= $(REV2_SRC)
@@ -104,7 +107,7 @@ REV2_MUTANT_CHECK = REV2_CHECK_SOURCES=@SOURCES@ REV2_CHECK_WORK=@WORK@ rev2-mut
 
 rev2-mutant-check:
 	@$(MAKE) --no-print-directory REV2_RUN_SOURCES=$(REV2_CHECK_SOURCES) REV2_RUN_LOGS=$(REV2_CHECK_WORK)/runs \
-	    REV2_RUNS="$(REV2_MUTANT_RUNS)" REV2_VERDICT_OPTIONS=--no-ranges rev2-reset-runs
+	    REV2_RUNS="$(REV2_MUTANT_RUNS)" REV2_RANDOM_START= REV2_VERDICT_OPTIONS=--no-ranges rev2-reset-runs
 	@$(MAKE) --no-print-directory ECO3_BENCH_SOURCES=$(REV2_CHECK_SOURCES) \
 	    ECO3_BENCH_LOGS=$(REV2_CHECK_WORK)/bench ECO3_BENCH_DEFINES= eco3-mutant-bench
 
