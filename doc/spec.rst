@@ -2695,14 +2695,14 @@ Swap to IRQ_STATUS                    Third or fourth hclk edge after the       
                                       hist_clk edge after the swap, or the       after the swap
                                       fifth
 Hist write cut by hresetn             Taken whole or not at all                  The same, by R1
-Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3, so a transfer
-                                      later                                      at E1 waits up to two more cycles
-Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, so the
-                                      falls                                      first access waits up to three more
-                                                                                 cycles
-Swap window after hresetn             None set at the first two hist_clk edges   The same against the edge at which
-                                      after hresetn rises, none or all at the    done_toggle flips, one hist_clk edge
-                                      third                                      earlier against the swap
+Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3 or E4, and the
+                                      later                                      first access takes 7 to 10 wait states
+Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, and the
+                                      falls                                      first access after HIST_RESET falls
+                                                                                 takes 5 to 10 wait states
+Swap window after hresetn             None set at the first two hist_clk edges   None set up to the last hist_clk edge
+                                      after hresetn rises, none or all at the    before hresetn rises, none or all at the
+                                      third                                      first after it, all later
 Start state                           Either reset clears both halves            The pairs settle within three cycles of
                                                                                  each clock from any start state, and
                                                                                  both resets together clear them
