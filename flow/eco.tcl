@@ -150,7 +150,10 @@ if {$violations == 0} {
     puts "ECO: nothing to repair"
     puts $summary "nothing to repair, the routed database is kept unchanged"
     close $summary
-    file copy -force $build/5_2_drt.odb $build/5_3_eco.odb
+
+    # cp and not file copy, which keeps the date of the routed database, so
+    # that make saw the stage older than its stamp and ran it at every call
+    exec cp $build/5_2_drt.odb $build/5_3_eco.odb
     exit 0
 }
 puts "ECO: $violations violations to repair"
