@@ -51,11 +51,10 @@ $(1)-reports: $(1)
 $(1)-selftest-reports: $(1)
 	$$($(2)_MAKE) $$($(2)_REPORT_FILES) selftest-reports
 
-# The sign-off line calls make for the reports, so make -n runs it, sign-off
-# included
+# The reports are made through REPORTS_MAKE, so that make -n runs no sign-off
 signoff-$(1): $(1)-handoff
 	@status=0; signoff run signoff/hse_$(1).toml -j $$(SIGNOFF_CORES) || status=1; \
-	$$(MAKE) --no-print-directory $(1)-reports || status=1; \
+	$$(REPORTS_MAKE) $(1)-reports || status=1; \
 	exit $$$$status
 
 endif

@@ -142,11 +142,17 @@ $(BUILD)/final.png: $(BUILD)/final.def flow/picture.tcl
 SIGNOFF_CONFIG = signoff/hse.toml
 SIGNOFF_CORES  = 8
 
+# GNU make runs a recipe line that names $(MAKE) itself under make -n, and
+# the sign-off command with it where both share the line. The sign-off rules
+# call make for their reports through this name instead, so that make -n
+# prints those lines and runs nothing.
+REPORTS_MAKE = $(MAKE) --no-print-directory
+
 # The project's own reports run after the sign-off command, whatever its
 # verdict, and the target fails if either fails
 signoff-hse: final
 	@status=0; signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) reports || status=1; \
+	$(REPORTS_MAKE) reports || status=1; \
 	exit $$status
 
 signoff-quick: final

@@ -78,7 +78,7 @@ hse125-selftest-reports: hse125
 # that the grade's sign-off can run beside those of 1.0 and 1.1.
 signoff-hse125: hse125-handoff
 	@status=0; signoff run signoff/hse_125.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory hse125-reports || status=1; \
+	$(REPORTS_MAKE) hse125-reports || status=1; \
 	exit $$status
 
 endif

@@ -67,7 +67,7 @@ hselp-selftest-reports: hselp
 # with the ECO layout that make signoff builds first
 signoff-hselp: hselp-handoff
 	@status=0; signoff run signoff/hse_lp.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory hselp-reports || status=1; \
+	$(REPORTS_MAKE) hselp-reports || status=1; \
 	exit $$status
 
 endif

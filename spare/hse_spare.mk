@@ -132,7 +132,7 @@ spare-selftest-reports: spare
 # Like the low-power block, the base keeps the 1.1 abstract
 signoff-spare: spare-handoff
 	@status=0; signoff run signoff/hse_spare.toml -j $(SIGNOFF_CORES) || status=1; \
-	$(MAKE) --no-print-directory spare-reports || status=1; \
+	$(REPORTS_MAKE) spare-reports || status=1; \
 	exit $$status
 
 endif
