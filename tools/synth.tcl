@@ -64,7 +64,7 @@ foreach dir $::env(RTL_INCLUDES) {
     read_rtl -include $dir
 }
 read_rtl -top $::env(DESIGN_TOP) {*}$::env(RTL_FILES)
-read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
+read_sdc -read_dir /opt/signoff -read_dir constraints $::env(SDC_FUNC)
 
 # ---- Synthesis ---------------------------------------------------------------
 
