@@ -158,7 +158,8 @@ foreach inst $macros {
     }
 }
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+source flow/endpoints.tcl
+if {![check_timed_endpoints]} {
     fail "the constraints leave endpoints or registers untimed"
 }
 

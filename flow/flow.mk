@@ -64,7 +64,7 @@ STAGE_COMMON = flow/config.mk flow/common.tcl $(GRADE_CONFIG)
 
 $(BUILD)/2_1_floorplan.sha: $(NETLIST) $(NETLIST_SDC) $(SDC_SOURCES) \
         $(TECH_LEF) $(STDCELL_LEF) $(MACRO_LEFS) $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
-        flow/floorplan.py flow/lefinfo.py flow/pins.py flow/floorplan.tcl $(STAGE_COMMON) FORCE
+        flow/floorplan.py flow/lefinfo.py flow/pins.py flow/floorplan.tcl flow/endpoints.tcl $(STAGE_COMMON) FORCE
 	$(content_stamp)
 
 $(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.sha
@@ -99,7 +99,7 @@ $(BUILD)/2_4_scan.odb: $(BUILD)/2_4_scan.sha
 
 $(BUILD)/3_1_gpl.sha: $(BUILD)/2_4_scan.odb $(REPORTS)/2_2_padding_masters.rpt flow/padding.tcl \
         flow/product_rules.tcl $(NETLIST_SDC) $(SDC_SOURCES) $(LIB_SLOW) $(MACRO_LIBS_SLOW) \
-        flow/gpl.tcl flow/capture_place.tcl $(STAGE_COMMON) FORCE
+        flow/gpl.tcl flow/capture_place.tcl flow/endpoints.tcl $(STAGE_COMMON) FORCE
 	$(content_stamp)
 
 # A constraint that names a missing port, pin or cell is only a warning to the

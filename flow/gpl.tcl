@@ -29,7 +29,8 @@ if {[info exists ::env(CAPTURE_AT_PINS)] && $::env(CAPTURE_AT_PINS)} {
 
 # ---- Checks ------------------------------------------------------------------
 
-if {![check_setup -verbose -unconstrained_endpoints -no_clock]} {
+source flow/endpoints.tcl
+if {![check_timed_endpoints]} {
     fail "the constraints leave endpoints or registers untimed"
 }
 check_supply_pins
