@@ -132,6 +132,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include eco/metal_route.mk
 -include eco/eco2/eco2.mk
 -include eco/eco3/eco3.mk
+-include rev2/hse_rev2.mk
 -include tests/rev2_reset/rev2_reset.mk
 -include scripts/rdc.mk
 -include scripts/reset_timing.mk

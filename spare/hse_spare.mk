@@ -19,8 +19,9 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD=$(SPARE) RTL_FILES="$(LOWPOWER_R
 
 # ---- Spare stage -------------------------------------------------------------
 
-# The stage exists in the spare build and its scratch copies alone
-ifneq ($(filter $(SPARE)%,$(BUILD)),)
+# The stage exists in the spare build and its scratch copies, and in a
+# layout whose settings ask for it with SPARE_STAGE
+ifneq ($(filter $(SPARE)%,$(BUILD))$(SPARE_STAGE),)
 
 $(BUILD)/3_1_spares.sha: $(BUILD)/3_1_gpl.odb $(SPARE_PLAN) $(SPARE_DIR)/spare_plan.py flow/spares.tcl \
         flow/scan_trace.tcl $(STAGE_COMMON) FORCE
@@ -45,7 +46,7 @@ endif
 # The check reads the plan, the stage's list of plan points and a DEF, by
 # default the final one. SPARE_BASE_DEF names a base layout whose spares must
 # stand exactly as they are, as for a metal-only change.
-SPARE_CHECK_BUILD ?= $(if $(filter $(SPARE)%,$(BUILD)),$(BUILD),$(SPARE))
+SPARE_CHECK_BUILD ?= $(if $(filter $(SPARE)%,$(BUILD))$(SPARE_STAGE),$(BUILD),$(SPARE))
 SPARE_CHECK_DEF   ?= $(SPARE_CHECK_BUILD)/final.def
 SPARE_CHECK_CELLS ?= $(SPARE_CHECK_BUILD)/3_1_spares.cells
 SPARE_CHECK_DIR   ?= $(SPARE_CHECK_BUILD)/reports

@@ -1,0 +1,94 @@
+# ------------------------------------------------------------------------------
+# hse_rev2.mk
+# Revision 2.0, a full layout of the 1.5.1 function
+# ------------------------------------------------------------------------------
+
+REV2         := build/rev2
+REV2_SRC     := $(REV2)/src
+REV2_DIR     := rev2
+REV2_CONFIG  := $(REV2_DIR)/hse_rev2_config.mk
+REV2_SIGNOFF := build/signoff/hse_rev2
+
+REV2_SDC_FUNC    := $(REV2_DIR)/hse_rev2_func.sdc
+REV2_SDC_SHIFT   := $(REV2_DIR)/hse_rev2_shift.sdc
+REV2_SDC_SOURCES := $(wildcard constraints/*.sdc) $(REV2_SDC_FUNC) $(REV2_SDC_SHIFT)
+
+# ---- Sources -----------------------------------------------------------------
+
+# The RTL is read as it stands in rev2/rtl, in the order of design.json, and
+# files that design.json does not name come after it in name order
+REV2_RTL_ALL   := $(sort $(wildcard $(REV2_DIR)/rtl/*.sv))
+REV2_RTL_NAMED := $(filter $(REV2_RTL_ALL),$(patsubst rtl/%,$(REV2_DIR)/rtl/%,$(call design_key,files)))
+REV2_RTL       := $(REV2_RTL_NAMED) $(filter-out $(REV2_RTL_NAMED),$(REV2_RTL_ALL))
+
+# The bench is that of release 1.5.1: the locked bench with the bench patches
+# of ECO 1, ECO 2 and ECO 3, as make eco3-src leaves it
+$(REV2_SRC)/design.json: $(ECO3_SRC)/design.json $(REV2_RTL) $(REV2_DIR)/design_json.py $(REV2_DIR)/hse_rev2.mk
+	rm -rf $(REV2_SRC)
+	mkdir -p $(REV2_SRC)
+	cp -r $(ECO3_SRC)/tb $(REV2_SRC)/
+	python3 $(REV2_DIR)/design_json.py $(ECO3_SRC)/design.json --from-dir $(ECO3_SRC) --to-dir $(REV2_SRC) \
+	    --files $(REV2_RTL) --sdc $(REV2_SDC_FUNC) $(REV2_SDC_SHIFT) > $@.new
+	mv -f $@.new $@
+
+rev2-src: $(REV2_SRC)/design.json
+
+# ---- Flow --------------------------------------------------------------------
+
+# The whole flow runs from synthesis with the settings of the spare-cell base,
+# on the outline and pins of release 1.5.1
+REV2_MAKE = $(MAKE) --no-print-directory BUILD=$(REV2) RTL_FILES="$(REV2_RTL)" \
+            NETLIST=$(REV2)/1_synth.v NETLIST_SDC=$(REV2)/1_synth.sdc \
+            SDC_FUNC=$(REV2_SDC_FUNC) SDC_SHIFT=$(REV2_SDC_SHIFT) SDC_SOURCES="$(REV2_SDC_SOURCES)" \
+            GRADE_CONFIG=$(REV2_CONFIG) SIGNOFF_CONFIG=signoff/hse_rev2.toml
+
+# ---- Reports -----------------------------------------------------------------
+
+# The reset-domain and reset timing reports read the revision's own layout
+ifneq ($(filter $(REV2)%,$(BUILD)),)
+RDC_NETLIST        = $(BUILD)/final.v
+RESET_TIMING_BUILD = $(BUILD)
+REPORTS_ALL       += rdc reset-timing
+endif
+
+# ---- Targets -----------------------------------------------------------------
+
+ifeq ($(filter $(REV2)%,$(BUILD)),)
+
+rev2-synth: $(REV2_SRC)/design.json
+	$(REV2_MAKE) synth
+
+rev2-place: $(REV2_SRC)/design.json
+	$(REV2_MAKE) place
+
+rev2: $(REV2_SRC)/design.json
+	$(REV2_MAKE) final
+
+rev2-%: $(REV2_SRC)/design.json
+	$(REV2_MAKE) $*
+
+# ---- Views and reports -------------------------------------------------------
+
+rev2-handoff: rev2
+	$(REV2_MAKE) handoff
+
+rev2-handoff-views: rev2
+	$(REV2_MAKE) HANDOFF_VIEWS_DIR=views/rev2 handoff-views
+
+rev2-reports: rev2
+	$(REV2_MAKE) CLOCK_SPEF_DIR=$(REV2_SIGNOFF)/parasitics reports
+
+rev2-selftest-reports: rev2
+	$(REV2_MAKE) selftest-reports
+
+# ---- Sign-off ----------------------------------------------------------------
+
+signoff-rev2: rev2-handoff
+	@status=0; signoff run signoff/hse_rev2.toml -j $(SIGNOFF_CORES) || status=1; \
+	$(REPORTS_MAKE) rev2-reports || status=1; \
+	exit $$status
+
+endif
+
+.PHONY: rev2-src rev2-synth rev2-place rev2 rev2-handoff rev2-handoff-views rev2-reports \
+        rev2-selftest-reports signoff-rev2
