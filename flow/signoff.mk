@@ -33,6 +33,10 @@ signoff-spare-lane:
 signoff-eco3-lane:
 	@$(SIGNOFF_LANE_MAKE) signoff-eco3
 
+# Revision 2.0, its layout built in the lane itself
+signoff-rev2-lane:
+	@$(SIGNOFF_LANE_MAKE) signoff-rev2
+
 # The timed simulation of the crossing reads the hand-off parasitics of the
 # 1.4 and ECO 3 layouts, since the sign-off of ECO 3 rewrites its own beside
 # it, on two cores
@@ -123,5 +127,5 @@ selftest-release-digests:
 	$(call digest_case,cut,$(DIGEST_SELFTEST)/eco3.txt,hse_eco3=$(DIGEST_SELFTEST)/cut,2,^CANNOT RUN: .*cut/final\.gds); \
 	if [ -n "$$failed" ]; then echo "self-test: FAIL,$$failed"; exit 1; fi
 
-.PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
+.PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane signoff-rev2-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
         signoff-lane-lp signoff-lane-spare release-digests release-digests-check selftest-release-digests
