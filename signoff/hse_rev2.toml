@@ -104,10 +104,11 @@ reason = "NONSEQ and SEQ transfers are served alike, and WINDOW bits 30 to 26 ar
 # ------------------------------------------------------------------------------
 
 # One chain ends on an hclk flop, whose scan output is timed on hist_clk.
-# Scan outputs are read only in shift, where both clocks run in phase.
+# The stitch by location picks that flop, in this layout one of u_ahb. Scan
+# outputs are read only in shift, where both clocks run in phase.
 [[crossing]]
 scheme = "other"
-from   = ["u_cdc.*"]
+from   = ["u_ahb.*"]
 to     = ["scan_out"]
 modes  = ["func"]
 reason = "the last flop of a scan chain drives its scan output, which is read in shift alone"
@@ -140,23 +141,23 @@ reason = "the hist_clk reset, released through the reset synchronizer of the his
 [[crossing]]
 scheme = "synchroniser"
 from   = ["hresetn"]
-to     = ["u_cdc.u_hist_bus_sample.stage"]
+to     = ["u_cdc.u_hist_bus_sample.stage", "u_cdc.u_host_bus_sample.stage"]
 modes  = ["func"]
-reason = "the bus reset, sampled on hist_clk so that the hist half drops a sweep-done flip taken while the bus is in reset"
+reason = "the bus reset, sampled on hist_clk so that the hist half drops a sweep-done flip taken while the bus is in reset, and on hclk so that the host half accepts no request until the sample is released"
 
 [[crossing]]
 scheme = "reset"
 from   = ["hresetn"]
-to     = ["u_cdc.u_hist_link_reset.*"]
+to     = ["u_cdc.u_hist_link_reset.*", "u_cdc.u_host_link_reset.*"]
 modes  = ["func"]
-reason = "the bus reset clears the link reset synchronizer of the hist half while hist_rst_n is asserted too, and its release reaches the hist half through the synchronizer's two flops"
+reason = "the bus reset clears the link reset synchronizer of each half while hist_rst_n is asserted too, and each release reaches its half through the synchronizer's two flops"
 
 # Naming hresetn above makes it asynchronous to the check everywhere
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
 modes  = ["func"]
-reason = "the bus reset clears the AHB unit and the spare hclk flops without a synchronizer, is sampled on hclk by u_host_bus_sample, and clears the host link reset with hist_rst_n; it asserts at any phase and is released synchronously to hclk, as AHB-Lite requires, and its release is timed at those pins as an hclk input with the bus input delay"
+reason = "the bus reset clears the AHB unit and the spare hclk flops without a synchronizer; it asserts at any phase and is released synchronously to hclk, as AHB-Lite requires, and its release is timed at those pins as an hclk input with the bus input delay"
 
 [[crossing]]
 scheme = "qualified"
