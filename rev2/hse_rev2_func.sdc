@@ -11,12 +11,11 @@ set bus_input_delay    9.0
 set reset_sample_bound [expr {$bus_input_delay + $crossing_bound}]
 set reset_sample_pins  [get_pins u_cdc.u_hist_bus_sample.stage*/D]
 
-# The first flop of u_hist_bus_sample samples hresetn at the port, so that the
-# hist half is in reset before a request that the bus reset cuts can reach the
-# register block. The bound counts from the launch edge, so it holds the bus
-# input delay of the common constraints and one hist_clk period after it: the
-# sampler must settle within one cycle of the latest arrival that the bus
-# allows.
+# The first flop of u_hist_bus_sample samples hresetn at the port for the hist
+# half, which drops a sweep-done flip taken while the bus is in reset. The
+# bound counts from the launch edge, so it holds the bus input delay of the
+# common constraints and one hist_clk period after it: the sampler must settle
+# within one cycle of the latest arrival that the bus allows.
 set_max_delay $reset_sample_bound -ignore_clock_latency -from [get_ports hresetn] -to $reset_sample_pins
 
 # The reset asserts at any phase, so there is no edge to hold against
