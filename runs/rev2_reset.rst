@@ -14,7 +14,7 @@ that one reset cuts by a handshake through the reset samplers. Its reset cases
 are the testbench ``tests/rev2_reset/hse_rev2_reset_tb.sv``, which drives the
 block at its ports and checks there, and reads a few nets of the design only
 to time the latencies. ``make rev2-reset`` runs the following tests on a copy
-of ``rev2/rtl`` (``build/rev2/src``), four at a time on one thread each.
+of ``rev2/rtl`` (``build/rev2_reset/src``), four at a time on one thread each.
 
 ==========  ==========================================================================
 Test        What it drives

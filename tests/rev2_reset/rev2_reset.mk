@@ -9,26 +9,26 @@ endif
 
 # ---- Sources -----------------------------------------------------------------
 
-# The 2.0 RTL with the 1.5.1 bench, in the layout of an ECO copy, so that the
-# mutant runner can edit it. The first synchronizer flops resolve late at
+# A copy of the 2.0 RTL with the 1.5.1 bench, in the layout of an ECO copy, so
+# that the mutant runner can edit it. Sign-off reads rev2/rtl itself. The first synchronizer flops resolve late at
 # random only where HSE_SYNC_LATE is defined, which synthesis never is.
-REV2_SRC     = build/rev2/src
+REV2_COPY    = build/rev2_reset/src
 REV2_RTL_DIR = rev2/rtl
 REV2_BENCH   = tests/rev2_reset/hse_rev2_reset_tb.sv
 REV2_VERDICT = tests/rev2_reset/rev2_verdict.py
 REV2_MUTANTS = rev2/mutants.txt
 REV2_WORK    = build/rev2_reset
 
-$(REV2_SRC)/design.json: $(wildcard $(REV2_RTL_DIR)/*.sv) grade/design_json.py tests/rev2_reset/rev2_reset.mk \
+$(REV2_COPY)/design.json: $(wildcard $(REV2_RTL_DIR)/*.sv) grade/design_json.py tests/rev2_reset/rev2_reset.mk \
         | $(ECO3_SRC)/design.json
-	rm -rf $(REV2_SRC)
-	mkdir -p $(REV2_SRC)/rtl $(REV2_SRC)/tb
-	cp $(REV2_RTL_DIR)/*.sv $(REV2_SRC)/rtl/
-	cp $(ECO3_SRC)/tb/hse_tb.sv $(REV2_SRC)/tb/
-	python3 grade/design_json.py $(ECO3_SRC)/design.json --from-dir $(ECO3_SRC) --to-dir $(REV2_SRC) > $@.new
+	rm -rf $(REV2_COPY)
+	mkdir -p $(REV2_COPY)/rtl $(REV2_COPY)/tb
+	cp $(REV2_RTL_DIR)/*.sv $(REV2_COPY)/rtl/
+	cp $(ECO3_SRC)/tb/hse_tb.sv $(REV2_COPY)/tb/
+	python3 grade/design_json.py $(ECO3_SRC)/design.json --from-dir $(ECO3_SRC) --to-dir $(REV2_COPY) > $@.new
 	mv -f $@.new $@
 
-rev2-src: $(REV2_SRC)/design.json
+rev2-copy: $(REV2_COPY)/design.json
 
 # ---- Runs --------------------------------------------------------------------
 
@@ -62,7 +62,7 @@ REV2_RANDOM_START ?= traffic
 rev2_start = $(if $(filter $(REV2_RANDOM_START),$(call rev2_test,$(1))),$(call sim_random_start,$(call rev2_seed,$(1)),hse), \
     $(call sim_seed,$(call rev2_seed,$(1))))
 
-REV2_RUN_SOURCES ?= $(REV2_SRC)
+REV2_RUN_SOURCES ?= $(REV2_COPY)
 REV2_RUN_LOGS    ?= $(REV2_WORK)/runs
 
 $(REV2_RUN_LOGS)/%.log: $(REV2_BENCH) $(REV2_RUN_SOURCES)/design.json
@@ -75,14 +75,14 @@ $(REV2_RUN_LOGS)/%.log: $(REV2_BENCH) $(REV2_RUN_SOURCES)/design.json
 # Every run, REV2_JOBS at a time, and the verdict over all of them
 rev2-reset-runs: $(REV2_RUN_SOURCES)/design.json
 	@test -f $(REV2_RUN_SOURCES)/design.json \
-	    || { echo "CANNOT RUN: $(REV2_RUN_SOURCES)/design.json is missing (make rev2-src)"; exit 2; }
+	    || { echo "CANNOT RUN: $(REV2_RUN_SOURCES)/design.json is missing (make rev2-copy)"; exit 2; }
 	@rm -rf $(REV2_RUN_LOGS)
 	@$(MAKE) --no-print-directory -j $(REV2_JOBS) REV2_RUN_SOURCES=$(REV2_RUN_SOURCES) \
 	    REV2_RUN_LOGS=$(REV2_RUN_LOGS) $(addprefix $(REV2_RUN_LOGS)/,$(addsuffix .log,$(REV2_RUNS)))
 	@python3 $(REV2_VERDICT) $(REV2_RUN_LOGS) $(REV2_RUNS) $(REV2_VERDICT_OPTIONS)
 
 # The runs' own status is judged by the verdict, which the report keeps
-rev2-reset: $(REV2_SRC)/design.json
+rev2-reset: $(REV2_COPY)/design.json
 	@rm -rf $(REV2_WORK)/runs
 	@$(MAKE) --no-print-directory -j $(REV2_JOBS) REV2_RUN_LOGS=$(REV2_WORK)/runs \
 	    $(addprefix $(REV2_WORK)/runs/,$(addsuffix .log,$(REV2_RUNS)))
@@ -111,20 +111,20 @@ rev2-mutant-check:
 	@$(MAKE) --no-print-directory ECO3_BENCH_SOURCES=$(REV2_CHECK_SOURCES) \
 	    ECO3_BENCH_LOGS=$(REV2_CHECK_WORK)/bench ECO3_BENCH_DEFINES= eco3-mutant-bench
 
-rev2-mutants: $(REV2_SRC)/design.json $(REV2_MUTANTS)
-	@scripts/run_report.sh $(REV2_MUTANT_WORK)/rev2_mutants.rpt $(REV2_MUTANT_RUN) $(REV2_MUTANTS) $(REV2_SRC) \
+rev2-mutants: $(REV2_COPY)/design.json $(REV2_MUTANTS)
+	@scripts/run_report.sh $(REV2_MUTANT_WORK)/rev2_mutants.rpt $(REV2_MUTANT_RUN) $(REV2_MUTANTS) $(REV2_COPY) \
 	    $(REV2_MUTANT_WORK)/runs $(REV2_MUTANT_CHECK)
 
 # The self-test lists a survivor without its reason, as if the checks killed
 # it, and the runner must fail it
-rev2-mutants-selftest: $(REV2_SRC)/design.json $(REV2_MUTANTS)
+rev2-mutants-selftest: $(REV2_COPY)/design.json $(REV2_MUTANTS)
 	@mkdir -p $(REV2_MUTANT_WORK)/selftest
 	@grep -m 1 -E '^[A-Z][0-9]+ [|] .* [|] .* [|] .+' $(REV2_MUTANTS) | awk -F' [|] ' '{print $$1 " | " $$2 " | " $$3}' \
 	    > $(REV2_MUTANT_WORK)/selftest/mutants.txt
 	@test -s $(REV2_MUTANT_WORK)/selftest/mutants.txt || { echo "self-test: the list holds no survivor to spoil"; exit 2; }
 	@scripts/run_report.sh --expect 'survives the reset cases' $(REV2_MUTANT_WORK)/selftest/rev2_mutants.rpt \
-	    $(REV2_MUTANT_RUN) $(REV2_MUTANT_WORK)/selftest/mutants.txt $(REV2_SRC) $(REV2_MUTANT_WORK)/selftest/runs \
+	    $(REV2_MUTANT_RUN) $(REV2_MUTANT_WORK)/selftest/mutants.txt $(REV2_COPY) $(REV2_MUTANT_WORK)/selftest/runs \
 	    $(REV2_MUTANT_CHECK)
 
-.PHONY: rev2-src rev2-reset-runs rev2-reset rev2-reset-selftest rev2-mutant-check rev2-mutants \
+.PHONY: rev2-copy rev2-reset-runs rev2-reset rev2-reset-selftest rev2-mutant-check rev2-mutants \
         rev2-mutants-selftest
