@@ -1,31 +1,51 @@
 # ------------------------------------------------------------------------------
 # signoff.mk
-# Sign-off of release 1.5.1 and the check of earlier releases
+# Sign-off of revision 2.0 and the check of the releases
 # ------------------------------------------------------------------------------
 
-# Release 1.5.1 is the spare-cell base with the metal layers of ECO 3, and both
-# are signed off in full with the project's reports. The layouts of releases
-# 1.0 to 1.4 that nothing in 1.5.1 takes are rebuilt and held byte for byte to
-# the final DEF and netlist of their releases by the committed digests, and
-# the two of 1.5.1 to those of the release 1.5 run, GDS included. The 1.0 and
-# 1.1 layouts, the low-power block with the grade, and the base are built in
-# three lanes, then ECO 2 and ECO 3 on the base with their hand-off views, and
-# the two sign-off runs go side by side on seven cores each, beside the timed
-# simulation of the crossing on two. Each lane's output is printed when it
-# ends.
+# Revision 2.0 is signed off in full with the project's reports, its timed
+# simulation of the crossing and its RTL checks. The layouts of releases 1.0 to
+# 1.5.1 are rebuilt and held byte for byte to the digests of their releases.
+# The 1.0 and 1.1 layouts, the low-power block with the grade, the spare-cell
+# base and the 2.0 layout are built in four lanes, then ECO 2 and ECO 3 on the
+# base. The sign-off of 2.0 runs on seven cores beside the digests, the timed
+# simulation on two and the RTL checks on four. Each lane's output is printed
+# when it ends.
 SIGNOFF_LANE_CORES = 7
 SIGNOFF_LANE_MAKE  = $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
 
 signoff:
-	$(MAKE) --no-print-directory eco1-src hse125-src hselp-src eco2-src eco3-src
-	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco1 release-lane-lp spare-handoff
-	$(MAKE) --no-print-directory eco3-handoff eco2-handoff
-	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-digests-check signoff-spare-lane signoff-eco3-lane \
-	    timed-crossing-lane
+	$(MAKE) --no-print-directory eco1-src hse125-src hselp-src eco2-src eco3-src rev2-src
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target eco1 release-lane-lp spare rev2-handoff
+	$(MAKE) --no-print-directory eco3
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target release-digests-check signoff-rev2-lane \
+	    timed-crossing-rev2-lane rev2-rtl-lane
 
 release-lane-lp:
 	@status=0; $(MAKE) --no-print-directory hselp || status=1; \
 	$(MAKE) --no-print-directory hse125 || status=1; exit $$status
+
+# Revision 2.0 with its reports
+signoff-rev2-lane:
+	@$(SIGNOFF_LANE_MAKE) signoff-rev2
+
+# The timed simulation of the 2.0 crossing reads the hand-off parasitics,
+# since the sign-off rewrites its own beside it, on two cores
+timed-crossing-rev2-lane:
+	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing-rev2 selftest-sdf-crossing-rev2
+
+# The reset cases, mutants and equivalence of the 2.0 RTL against release
+# 1.5.1, with their self-tests, on four cores
+rev2-rtl-lane:
+	@$(MAKE) --no-print-directory -k REV2_JOBS=4 rev2-reset rev2-reset-selftest rev2-mutants rev2-mutants-selftest \
+	    rev2-equiv-release rev2-equiv-release-selftest
+
+# Release 1.5.1 signed off in full, as make signoff of release 1.5.1 ran it
+signoff-release151:
+	$(MAKE) --no-print-directory eco1-src hse125-src hselp-src eco2-src eco3-src
+	$(MAKE) --no-print-directory -k -j 3 --output-sync=target eco1 release-lane-lp spare-handoff
+	$(MAKE) --no-print-directory eco3-handoff eco2-handoff
+	$(MAKE) --no-print-directory -k -j 4 --output-sync=target signoff-spare-lane signoff-eco3-lane timed-crossing-lane
 
 signoff-spare-lane:
 	@$(SIGNOFF_LANE_MAKE) signoff-spare
@@ -33,11 +53,7 @@ signoff-spare-lane:
 signoff-eco3-lane:
 	@$(SIGNOFF_LANE_MAKE) signoff-eco3
 
-# Revision 2.0, its layout built in the lane itself
-signoff-rev2-lane:
-	@$(SIGNOFF_LANE_MAKE) signoff-rev2
-
-# The timed simulation of the crossing reads the hand-off parasitics of the
+# The timed simulation of the 1.x crossing reads the hand-off parasitics of the
 # 1.4 and ECO 3 layouts, since the sign-off of ECO 3 rewrites its own beside
 # it, on two cores
 timed-crossing-lane:
@@ -127,5 +143,6 @@ selftest-release-digests:
 	$(call digest_case,cut,$(DIGEST_SELFTEST)/eco3.txt,hse_eco3=$(DIGEST_SELFTEST)/cut,2,^CANNOT RUN: .*cut/final\.gds); \
 	if [ -n "$$failed" ]; then echo "self-test: FAIL,$$failed"; exit 1; fi
 
-.PHONY: signoff release-lane-lp signoff-spare-lane signoff-eco3-lane signoff-rev2-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
+.PHONY: signoff release-lane-lp signoff-rev2-lane timed-crossing-rev2-lane rev2-rtl-lane signoff-release151 \
+        signoff-spare-lane signoff-eco3-lane timed-crossing-lane signoff-earlier signoff-lane-hse \
         signoff-lane-lp signoff-lane-spare release-digests release-digests-check selftest-release-digests
