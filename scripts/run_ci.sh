@@ -35,53 +35,35 @@ signoff_step() {
     signoff run signoff/hse.toml -j 8 --out "$out" "$@"
 }
 
-# ECO 1 applies its patches to a copy of the RTL and testbench
-eco1_step() {
-    make eco1-src && signoff run signoff/hse_eco1.toml -j 8 --out "$1" "${@:2}"
-}
-
-# The 125 MHz grade takes the sources of ECO 1 and its own period
-grade_step() {
-    make hse125-src && signoff run signoff/hse_125.toml -j 8 --out "$1" "${@:2}"
-}
-
-# The low-power block takes the sources of ECO 1 and its clock gating patch
-lowpower_step() {
-    make hselp-src && signoff run signoff/hse_lp.toml -j 8 --out "$1" "${@:2}"
-}
-
-# The spare-cell base has the sources of the low-power block, and ECO 2 its
-# own patches on top
-spare_step() {
-    make hselp-src && signoff run signoff/hse_spare.toml -j 8 --out "$1" "${@:2}"
-}
-eco2_step() {
-    make eco2-src && signoff run signoff/hse_eco2.toml -j 8 --out "$1" "${@:2}"
-}
-
 # ECO 3 patches the sources of ECO 2
 eco3_step() {
     make eco3-src && signoff run signoff/hse_eco3.toml -j 8 --out "$1" "${@:2}"
 }
 
+# Revision 2.0 reads rev2/rtl with the bench of release 1.5.1
+rev2_step() {
+    make rev2-src && signoff run signoff/hse_rev2.toml -j 8 --out "$1" "${@:2}"
+}
+
 # ---- Sources -----------------------------------------------------------------
 
 # The patched copies are made once, before the lanes that read them
-step sources      make eco1-src hse125-src hselp-src eco2-src eco3-src
+step sources      make eco1-src hse125-src hselp-src eco2-src eco3-src rev2-src
 
 # ---- Specification side ------------------------------------------------------
 
+# The bench of release 1.0 on its RTL, and that of release 1.5.1 on its patched
+# RTL. The releases between them are held to their digests by make signoff.
 function_lane() {
     step model        python3 model/test_model.py
     step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
-    step eco1_function eco1_step build/ci/eco1_function --only lock,design,bench,coverage,mutants
-    step grade_function grade_step build/ci/grade_function --only lock,design,bench,coverage,mutants
+    step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
 }
 
 # ---- Layout side -------------------------------------------------------------
 
 # Hit path from the lanes to the counters and its self-test, then the flow
-# through placement of 1.0 and of the grade
+# through placement of 1.0
 layout_lane() {
     step hit_latency  make hit-latency
     step hit_latency_selftest make selftest-hit-latency
@@ -90,13 +72,11 @@ layout_lane() {
     step early        signoff_step build/ci/early --early build/hse/3_2_dpl.def
     step floorplan    make check-floorplan
     step floorplan_selftest make check-floorplan-selftest
-    step grade_flow   make hse125-place
 }
 
-# ---- Low-power block ---------------------------------------------------------
+# ---- Clock gating ------------------------------------------------------------
 
 lowpower_lane() {
-    step lowpower_function lowpower_step build/ci/lowpower_function --only lock,design,bench,coverage,mutants
     step lowpower_gates make gate-activity GATE_NETLIST= REPORT_DIR=build/ci/gates
     step lowpower_gates_selftest make selftest-gate-activity GATE_NETLIST= SELFTEST_DIR=build/ci/gates_selftest
     step lowpower_gate_mutants make gate-mutants REPORT_DIR=build/ci/gates POWER_WORK=build/ci/gates_work
@@ -104,15 +84,6 @@ lowpower_lane() {
                           REPORT_DIR=build/ci/post SELFTEST_DIR=build/ci/post_selftest
     step post_unit_base make post-unit selftest-post-unit POST_SOURCE=rtl/hse_post.sv \
                           REPORT_DIR=build/ci/post_base SELFTEST_DIR=build/ci/post_base_selftest
-    step lowpower_flow make hselp-place
-}
-
-# ---- Spare-cell base and ECO 2 -----------------------------------------------
-spare_lane() {
-    step spare_function spare_step build/ci/spare_function --only lock,design,bench,coverage,mutants
-    step eco2_function eco2_step build/ci/eco2_function --only lock,design,bench,coverage,mutants
-    step spare_flow   make spare-place
-    step spare_check_selftest make selftest-spare-check SPARE_CHECK_DEF=build/spare/3_2_dpl.def
 }
 
 # ---- ECO 3 -------------------------------------------------------------------
@@ -122,10 +93,27 @@ spare_lane() {
 # the change run on the RTL with the bench's check of the crossing's release
 # order, which the sign-off runs leave out.
 eco3_lane() {
-    step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
     step eco3_mutants make eco3-mutants
     step eco3_rdc     make eco3-synth rdc RDC_NETLIST=build/eco3/synth/1_synth.v RDC_REPORT=build/ci/rdc/rdc.rpt
     step eco3_rdc_selftest make selftest-rdc RDC_SELFTEST_DIR=build/ci/rdc_selftest
+}
+
+# ---- Revision 2.0 ------------------------------------------------------------
+
+# The 1.5.1 bench on the 2.0 RTL in sign-off, the 2.0 reset cases, equivalence
+# with release 1.5.1, the reset-domain report on the synthesized netlist, and
+# the flow through placement
+rev2_lane() {
+    step rev2_function rev2_step build/ci/rev2_function --only lock,design,bench,coverage,mutants
+    step rev2_reset   make rev2-reset rev2-reset-selftest
+    step rev2_equiv   make rev2-equiv-release rev2-equiv-release-selftest
+    step rev2_rdc     make rev2-synth rev2-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_REPORT=build/ci/rev2_rdc/rdc.rpt
+    step rev2_rdc_selftest make rev2-selftest-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_SELFTEST_DIR=build/ci/rev2_rdc_selftest
+    step rev2_flow    make rev2-place
+}
+
+rev2_mutant_lane() {
+    step rev2_mutants make rev2-mutants rev2-mutants-selftest
 }
 
 function_lane &
@@ -134,22 +122,24 @@ layout_lane &
 layout_pid=$!
 lowpower_lane &
 lowpower_pid=$!
-spare_lane &
-spare_pid=$!
 eco3_lane &
 eco3_pid=$!
-wait "$function_pid" "$layout_pid" "$lowpower_pid" "$spare_pid" "$eco3_pid"
+rev2_lane &
+rev2_pid=$!
+rev2_mutant_lane &
+rev2_mutant_pid=$!
+wait "$function_pid" "$layout_pid" "$lowpower_pid" "$eco3_pid" "$rev2_pid" "$rev2_mutant_pid"
 
 # ---- Summary -----------------------------------------------------------------
 
 passed=0
 failed=0
 echo
-for name in sources model function eco1_function grade_function hit_latency hit_latency_selftest \
-            flow equiv early floorplan floorplan_selftest grade_flow \
-            lowpower_function lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
-            lowpower_flow spare_function eco2_function spare_flow spare_check_selftest \
-            eco3_function eco3_mutants eco3_rdc eco3_rdc_selftest; do
+for name in sources model function eco3_function hit_latency hit_latency_selftest \
+            flow equiv early floorplan floorplan_selftest \
+            lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
+            eco3_mutants eco3_rdc eco3_rdc_selftest \
+            rev2_function rev2_reset rev2_equiv rev2_rdc rev2_rdc_selftest rev2_flow rev2_mutants; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
