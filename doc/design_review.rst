@@ -1117,7 +1117,8 @@ faults in it, and the plan of section 24 is the result.
        the toggle in every cycle, and the link resets clear the pairs only
        while both ports are low (Specification 24.3).
      - The crossing's assertion no_done_without_swap in every bench run,
-       and the 2.0 reset cases with late first flops
+       and ``make rev2-reset`` (the crossing and swap runs, with first flops
+       early, late and at random)
    * - C2
      - high
      - hist_rst_n in the setup window of the hist_clk edge at which
@@ -1126,7 +1127,8 @@ faults in it, and the plan of section 24 is the result.
        SATURATED or DROPPED bits.
      - done_pending, cleared with the result buffer, delays the flip by a
        hist_clk cycle after the flags are loaded (Specification 24.3, R3).
-     - The 2.0 reset cases, hist_rst_n in each hist_clk cycle of a swap
+     - ``make rev2-reset``, swap runs: hist_rst_n in each hist_clk cycle of
+       a swap at many phases
    * - C3
      - high
      - hist_rst_n in the setup window of the edge at which ack_toggle flips.
@@ -1135,7 +1137,8 @@ faults in it, and the plan of section 24 is the result.
      - u_regs.rdata has no reset, held_rdata is loaded in every busy cycle,
        and busy follows from the toggles, so the flip alone ends a transfer
        (Specification 24.3, R2).
-     - The 2.0 reset cases, hist_rst_n in each cycle of a read
+     - ``make rev2-reset``, crossing runs: each reset in each cycle of a
+       read and a write
    * - C4
      - high
      - hresetn in the setup window of the hclk edge at which host_req
@@ -1147,7 +1150,7 @@ faults in it, and the plan of section 24 is the result.
        decides and the write goes whole or not at all (Specification 24.3,
        R1).
      - The 1.5.1 bench (reset_ahb, hresetn in each step of a hist write) and
-       the 2.0 reset cases
+       ``make rev2-reset``, crossing runs
    * - C5
      - medium
      - A request that hist_rst_n cuts was given up by the host half from its
@@ -1157,7 +1160,7 @@ faults in it, and the plan of section 24 is the result.
        reset through u_hist_half_sync, and link_ready waits for the hist
        half to run again (Specification 24.3, R4 and R5).
      - The crossing's assertions abandon_after_hist_half_reset and
-       host_half_after_hist_half, and the 2.0 reset cases
+       host_half_after_hist_half, and ``make rev2-reset``
    * - C6
      - low
      - The first 2.0 RTL failed its own assertion no_request_in_hist_reset
