@@ -550,9 +550,9 @@ hresetn resolves late, and a later one sets them all.
 Release                             Crossing ready (hclk edges)         Wait states of the first access
 ==================================  ==================================  ===============================
 hresetn, edge E0                    Just after E3 or E4                 7 to 10
-hist_rst_n                          Just after E3 to E6                 5 to 10, from the first cycle in
+hist_rst_n                          Just after E3 to E6                 5 to 9, from the first cycle in
                                                                         which HIST_RESET reads 0
-Both, from the later release        Just after E3 to E6                 5 to 10
+Both, from the later release        Just after E3 to E7                 5 to 11
 ==================================  ==================================  ===============================
 
 In release 1.4 and earlier, the hist_clk half takes hresetn from an hclk

@@ -2699,7 +2699,8 @@ Crossing ready after hresetn          Just after E2 or E3, link_ready one edge  
                                       later                                      first access takes 7 to 10 wait states
 Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, and the
                                       falls                                      first access after HIST_RESET falls
-                                                                                 takes 5 to 10 wait states
+                                                                                 takes 5 to 9 wait states, or 5 to 11
+                                                                                 after both resets
 Swap window after hresetn             None set at the first two hist_clk edges   None set up to the last hist_clk edge
                                       after hresetn rises, none or all at the    before hresetn rises, none or all at the
                                       third                                      first after it, all later

@@ -66,12 +66,15 @@ cycle later at every edge.
 -------------------
 
 A zero-delay simulation never shows a first synchronizer flop resolving late.
-``rev2/rtl/hse_sync.sv``, ``hse_reset_sample.sv`` and ``hse_reset_sync.sv``
-hold a model of it under ``HSE_SYNC_LATE``, which only these runs define: where
-the input changed, or the clear was released, since the last edge, the first
-flop keeps its old value for one more edge, never (``+sync_late=0``), always
-(1) or at random (2). Without the macro the source is that of the synthesized
-logic.
+``tests/rev2_reset/hse_sync_late.sv`` binds a model of it into every instance
+of hse_sync, hse_reset_sample and hse_reset_sync: where the input of the first
+flop changed, or its clear was released, since the last edge, the model holds
+the flop at its old value for that edge by a force, so that it takes the new
+value an edge later, never (``+sync_late=0``), always (1) or at random (2). The
+RTL holds no part of the model. A first version kept it in the RTL under a
+macro, which the design check of sign-off fails for its system tasks, and it
+did not hold a synchronizer late at the release of its clear, which the bound
+model does.
 
 3. Ranges
 ---------
@@ -91,10 +94,10 @@ HIST_RESET fall after hist_rst_n rises         hclk    E2     E3     early / lat
 First ERROR cycle of a pending hist access     hclk    E3     E4     early / late
 link_ready after the hresetn release edge      hclk    E3     E4     early / late
 link_ready after hist_rst_n rises              hclk    E3     E6     early / late
-link_ready after the later of both releases    hclk    E3     E6     early / late
+link_ready after the later of both releases    hclk    E3     E7     early / late
 Wait states, first access after hresetn        hclk    7      10     early / late
-Wait states, first access after HIST_RESET     hclk    5      10     early / random
-Wait states, first access after both           hclk    5      10     random / random
+Wait states, first access after HIST_RESET     hclk    5      9      early / late
+Wait states, first access after both           hclk    5      11     random / random
 IRQ_STATUS set after the swap edge             hclk    E3     E5     early / late
 First swap that sets its bits after hresetn    hist    H1     H2     early / late
 =============================================  ======  =====  =====  ========================
@@ -154,7 +157,11 @@ first, because the random start runs the simulator at its plain pace.
 6. Not Covered
 --------------
 
-No 2.0 case failed, and no fault was found in the 2.0 RTL. The cases do not
-run in scan mode, on a netlist or with delays. The ends of the wait-state
-ranges after HIST_RESET and after both resets are reached only by the seeds
-21 and 22 of the random latency runs, whose draws mix early and late flops.
+No fault was found in the 2.0 RTL. The traffic test of the first version
+could hang at random: a traffic process forked just before a stop read the new
+run number and never ended. The bench now takes the number before the fork. The
+cases do not run in scan mode, on a netlist or with delays. The greatest wait
+states after both resets and the least after HIST_RESET are reached only by
+the random latency runs, whose draws mix early and late flops. The figures of
+sections 3 and 5 come from ``make rev2-reset`` on the commit that holds this
+record, with the bound model.

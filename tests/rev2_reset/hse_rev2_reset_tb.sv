@@ -47,10 +47,10 @@ module hse_rev2_reset_tb;
                                                  4,
                                                  4,
                                                  6,
-                                                 6,
+                                                 7,
                                                  10,
-                                                 10,
-                                                 10,
+                                                 9,
+                                                 11,
                                                  5,
                                                  2 };
 
@@ -907,10 +907,15 @@ module hse_rev2_reset_tb;
     end
   endtask
 
+  // The run number is taken before the fork, since a process that starts
+  // after a later traffic_stop would otherwise read the new number and never
+  // end
   task automatic traffic_start();
+    int run;
     traffic_run++;
+    run = traffic_run;
     fork
-      traffic(traffic_run);
+      traffic(run);
     join_none
   endtask
 

@@ -10,11 +10,13 @@ endif
 # ---- Sources -----------------------------------------------------------------
 
 # A copy of the 2.0 RTL with the 1.5.1 bench, in the layout of an ECO copy, so
-# that the mutant runner can edit it. Sign-off reads rev2/rtl itself. The first synchronizer flops resolve late at
-# random only where HSE_SYNC_LATE is defined, which synthesis never is.
+# that the mutant runner can edit it. Sign-off reads rev2/rtl itself. The runs
+# bind a model into each synchronizer whose first flop may resolve an edge
+# late, which the RTL does not hold.
 REV2_COPY    = build/rev2_reset/src
 REV2_RTL_DIR = rev2/rtl
 REV2_BENCH   = tests/rev2_reset/hse_rev2_reset_tb.sv
+REV2_LATE    = tests/rev2_reset/hse_sync_late.sv
 REV2_VERDICT = tests/rev2_reset/rev2_verdict.py
 REV2_MUTANTS = rev2/mutants.txt
 REV2_WORK    = build/rev2_reset
@@ -65,11 +67,11 @@ rev2_start = $(if $(filter $(REV2_RANDOM_START),$(call rev2_test,$(1))),$(call s
 REV2_RUN_SOURCES ?= $(REV2_COPY)
 REV2_RUN_LOGS    ?= $(REV2_WORK)/runs
 
-$(REV2_RUN_LOGS)/%.log: $(REV2_BENCH) $(REV2_RUN_SOURCES)/design.json
+$(REV2_RUN_LOGS)/%.log: $(REV2_BENCH) $(REV2_LATE) $(REV2_RUN_SOURCES)/design.json
 	@mkdir -p $(@D)
-	@$(call sim_sources,hse_rev2_reset_tb,$(call rev2_files,$(REV2_RUN_SOURCES)) $(REV2_BENCH) \
+	@$(call sim_sources,hse_rev2_reset_tb,$(call rev2_files,$(REV2_RUN_SOURCES)) $(REV2_LATE) $(REV2_BENCH) \
 	    $(call sim_threads,1) $(call rev2_start,$*), \
-	    +test=$(call rev2_test,$*) +sync_late=$(call rev2_mode,$*),FUNCTIONAL HSE_SYNC_LATE) \
+	    +test=$(call rev2_test,$*) +sync_late=$(call rev2_mode,$*),FUNCTIONAL) \
 	    > $@ 2>&1; echo $$? > $(@D)/$*.status
 
 # Every run, REV2_JOBS at a time, and the verdict over all of them
