@@ -606,3 +606,53 @@ The figures of this section come from the sign-off run of
 ``signoff/hse_eco3.toml`` that recorded the figures of the layout, from
 ``make eco3-reports``, ``make reset-timing`` and ``make mask-report``, on the
 layout of the run record ECO 3.
+
+15. Revision 2.0
+----------------
+
+Revision 2.0, hse_rev2, is a full-layer revision with the function of release
+1.5.1 (Specification, section 24). For the chip it changes the following, and
+nothing else.
+
+- Layers. Every layer is new, base layers included, so the chip orders a full
+  mask set and takes the GDS of ``make rev2-handoff``. No spare cell of the
+  release 1.4 base is claimed, and the base of 2.0 holds 3,328 spare cells in
+  150 groups, placed by the plan of the Specification, section 21, from the
+  2.0 netlist.
+- Abstract. Outline, ports, pin positions, pin order, obstructions, reserved
+  tracks and supply pins are those of release 1.5.1, which sign-off's frozen
+  check holds against the final DEF of ECO 3. ``views/rev2/hse.lef`` differs
+  from ``views/eco3/hse.lef`` only in the antenna areas of the pins and their
+  order, so the chip top keeps its floorplan and its route to the block.
+- Timing model. ``views/rev2`` holds the Liberty models of 2.0, which replace
+  those of release 1.5.1. Every arc stays inside the port budgets of section 2.1.
+  The setup of hresetn to hclk grows most, from at most 1.63 ns to 3.03 ns at
+  the slow corner, because the bus reset now reaches the samplers and the link
+  reset of the crossing, and the arcs of hrdata shorten by up to 0.91 ns.
+- Constraints. The hand-off constraints bound the paths from hresetn into
+  the hist_clk sampler u_hist_bus_sample and into the clear of the hist_clk
+  link reset by the bus input delay and one hist_clk period, 17.70 ns from the
+  launch edge, with their hold cut (``rev2/hse_rev2_func.sdc``). hresetn must
+  still release synchronously to hclk within the bus input budget of 9.0 ns,
+  as in release 1.5.1.
+- Resets. The minimum length stays 16 hclk cycles for each reset, alone or
+  together, with both clocks running, and every effect at the ports in the
+  windows of release 1.5.1 is kept. The latencies that move are given in the
+  Interface Specification, sections 8.2 and 9.2: the IRQ_STATUS set of a swap
+  comes one hist_clk cycle later, and the first hist access after a reset
+  takes 7 to 10 wait states after hresetn, 5 to 9 after HIST_RESET falls and 5
+  to 11 after both. Each crossing order holds by whole cycles, so the block
+  needs no timing from the chip's reset route beyond the budgets above.
+- Start state. The toggles of the crossing are cleared only while both resets
+  are asserted. From any other start state they settle within three cycles of
+  each clock, as each reset must anyway be held for its minimum length after
+  power-up with both clocks running.
+- Timing and power. Setup of hist_clk at the slow corner is +0.660 ns and
+  hold at the fast corner +0.020 ns, on a scan input. hist_clk has 1.971 ns of
+  insertion and 0.557 ns of skew, hclk 0.472 ns and 0.068 ns. The trace
+  workload takes 32.98 mW at the typical corner (release 1.5.1: 32.33 mW), and
+  the static IR drop is 0.05% per rail.
+
+The figures of this section come from the sign-off run of
+``signoff/hse_rev2.toml`` and from ``make rev2-reports`` on the layout of the
+run record Revision 2.0.
