@@ -30,6 +30,7 @@
   wire         irq;
   wire  [3:0]  hit_ready;
   wire  [7:0]  scan_out;
+  logic        scan_mode_level = 1'b0;
 
   // First flops of the synchronizers that took a value in place of x, from
   // the first reset on
@@ -47,6 +48,9 @@
   // Nets of the cut, found from their registers by the cut script
   `include "probes.vh"
 
+  // Inputs of the cut, such as the data pins of registers outside it
+  logic [`CUT_WIDTH-1:0] cut_drive = '0;
+
   hse_crossing dut (
     .hclk          (hclk),
     .hist_clk      (hist_clk),
@@ -59,7 +63,7 @@
     .hwrite        (hwrite),
     .irq           (irq),
     .scan_en       (1'b0),
-    .scan_mode     (1'b0),
+    .scan_mode     (scan_mode_level),
     .haddr         (haddr),
     .hit_col       (40'h0),
     .hit_frame_end (4'h0),
@@ -73,7 +77,7 @@
     .hwdata        (hwdata),
     .scan_in       (8'h0),
     .scan_out      (scan_out),
-    .cut_in        ({`CUT_WIDTH{1'b0}})
+    .cut_in        (cut_drive)
   );
 
   // ---------------------------------------------------------------------------

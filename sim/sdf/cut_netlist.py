@@ -25,6 +25,13 @@ CONSTANTS = {"1'b0", "1'b1"}
 RESET_PORTS = {"hresetn", "hist_rst_n"}
 BUFFERS = ("sg13g2_buf_", "sg13g2_dlygate")
 
+# Scan flops of a layout, and the plain flops of a netlist before scan
+FLOPS = ("sg13g2_sdfrbpq_", "sg13g2_dfrbpq_")
+
+
+def is_flop(cell):
+    return cell.startswith(FLOPS)
+
 
 # ---- Cell models -------------------------------------------------------------
 
@@ -118,9 +125,6 @@ def cut_cone(instances, outputs, bits, prefixes, output_ports):
 
     def kept(name):
         return any(name.startswith(prefix) for prefix in prefixes)
-
-    def is_flop(cell):
-        return cell.startswith("sg13g2_sdfrbpq_")
 
     taken = {}
     cut_nets = set()
@@ -217,20 +221,31 @@ def write_netlist(path, module, ports, instances, taken, cut_nets, renamed):
 
 def find_flop(instances, taken, register):
     for name in sorted(taken):
-        if name.startswith(register + "$") and instances[name][0].startswith("sg13g2_sdfrbpq_"):
+        if name.startswith(register + "$") and is_flop(instances[name][0]):
             return name
     sys.exit("CANNOT RUN: register %s is not in the cut" % register)
 
 
-def sweep_done_net(instances, outputs, taken):
-    """sweep_done_hclk, the output of the gate that both flops of the pair drive."""
+def sweep_done_net(instances, outputs, taken, last=False):
+    """sweep_done_hclk, the output of the gate that both flops of the pair drive.
+
+    Where the exclusive or is built of two such gates, the last one gives
+    sweep_done_hclk and the first its complement.
+    """
     pair = {instances[find_flop(instances, taken, register)][1]["Q"]
             for register in ("u_cdc.u_done_sync.q", "u_cdc.done_seen")}
+    gates = {}
     for name in sorted(taken):
         cell, connections = instances[name]
-        if not cell.startswith("sg13g2_sdfrbpq_") and pair <= set(connections.values()):
-            return next(net for pin, net in connections.items() if pin in outputs[cell])
-    sys.exit("CANNOT RUN: no gate of the cut takes both done_synced and done_seen")
+        if not is_flop(cell) and pair <= set(connections.values()):
+            gates[name] = next(net for pin, net in connections.items() if pin in outputs[cell])
+    if not gates:
+        sys.exit("CANNOT RUN: no gate of the cut takes both done_synced and done_seen")
+    if last:
+        for name, net in gates.items():
+            if not any(net in instances[other][1].values() for other in gates if other != name):
+                return net
+    return next(iter(gates.values()))
 
 
 def is_tied(instances, drivers, net):
@@ -238,7 +253,28 @@ def is_tied(instances, drivers, net):
     return driver is not None and instances[driver][0] in ("sg13g2_tiehi", "sg13g2_tielo")
 
 
-def write_probes(path, instances, outputs, drivers, taken, cut_nets, watch):
+# Flops of the 2.0 crossing that the bench checks after each reset
+PAIRS_2 = {
+    "req_sent": "u_cdc.req_sent",
+    "req_synced": "u_cdc.u_req_sync.q",
+    "req_seen": "u_cdc.req_seen",
+    "req_taken": "u_cdc.req_taken",
+    "ack_toggle": "u_cdc.ack_toggle",
+    "ack_synced": "u_cdc.u_ack_sync.q",
+    "ack_seen": "u_cdc.ack_seen",
+    "outstanding": "u_cdc.outstanding",
+    "link_ready": "u_cdc.link_ready",
+    "done_pending": "u_cdc.done_pending",
+    "hist_half_hclk": "u_cdc.u_hist_half_sync.q",
+}
+
+# Sources of a swap in the result buffer, whose data pins the bench drives
+SWAP_SOURCES = (("CUT_SWEEP_DONE", "u_result_buf.sweep_done"),
+                ("CUT_SWEEP_SATURATED", "u_result_buf.sweep_saturated"),
+                ("CUT_SWEEP_DROPPED", "u_result_buf.sweep_dropped"))
+
+
+def write_probes(path, instances, outputs, drivers, taken, cut_nets, watch, revision="1", deciding=()):
     """Testbench names of the nets that it drives and watches.
 
     Registers keep their names through the flow, but the nets on their
@@ -253,29 +289,44 @@ def write_probes(path, instances, outputs, drivers, taken, cut_nets, watch):
         net = flop_pin(register, "D")
         return flop_pin(register, "RESET_B") if is_tied(instances, drivers, net) else net
 
+    def mux_output(instance):
+        if instance not in taken:
+            sys.exit("CANNOT RUN: %s is not in the cut" % instance)
+        return instances[instance][1]["X"]
+
     probes = {
         "probe_done_stage": flop_pin("u_cdc.u_done_sync.stage", "Q"),
         "probe_done_synced": flop_pin("u_cdc.u_done_sync.q", "Q"),
         "probe_done_seen": flop_pin("u_cdc.done_seen", "Q"),
         "probe_done_toggle": flop_pin("u_cdc.done_toggle", "Q"),
         "probe_hclk_leaf": flop_pin("u_cdc.done_seen", "CLK"),
-        "probe_hist_running": flop_pin("u_cdc.u_hist_running.released", "Q"),
         "probe_running_entry": entry("u_cdc.u_hist_running.stage"),
-        "probe_host_reset_entry": entry("u_cdc.u_host_side_reset.stage"),
         "probe_req_toggle": flop_pin("u_cdc.req_toggle", "Q"),
     }
+    if revision == "1":
+        probes["probe_hist_running"] = flop_pin("u_cdc.u_hist_running.released", "Q")
+        probes["probe_host_reset_entry"] = entry("u_cdc.u_host_side_reset.stage")
+    else:
+        # The multiplexer outputs, which scan mode sets to the ports
+        probes["probe_hist_running"] = mux_output("u_cdc.u_hist_running.u_bypass")
+        probes["probe_hist_half_run"] = mux_output("u_cdc.u_hist_run_sample.u_bypass")
+        probes["probe_host_link"] = mux_output("u_cdc.u_host_link_reset.u_bypass")
+        probes["probe_hist_link"] = mux_output("u_cdc.u_hist_link_reset.u_bypass")
+        probes["probe_half_entry"] = entry("u_cdc.u_hist_run_sample.stage")
+        for name, register in PAIRS_2.items():
+            probes["probe_" + name] = flop_pin(register, "Q")
     for status in ("irq", "saturated", "dropped"):
         probes["probe_%s_status" % status] = flop_pin("u_ahb.%s_status" % status, "Q")
         probes["probe_%s_set" % status] = flop_pin("u_ahb.%s_status" % status, "D")
     if watch:
         probes["probe_request_valid"] = flop_pin("u_regs.request_valid", "Q")
 
-    probes["probe_sweep_done"] = sweep_done_net(instances, outputs, taken)
+    probes["probe_sweep_done"] = sweep_done_net(instances, outputs, taken, revision != "1")
 
     # Registers that the bench compares before and after a cut transfer
     watched = []
     for name in sorted(taken):
-        if instances[name][0].startswith("sg13g2_sdfrbpq_") and any(name.startswith(prefix) for prefix in watch):
+        if is_flop(instances[name][0]) and any(name.startswith(prefix) for prefix in watch):
             watched.append((name.split("$")[0], instances[name][1]["Q"]))
     if watch and not watched:
         sys.exit("CANNOT RUN: no flop of the cut starts with %s" % " or ".join(watch))
@@ -286,10 +337,18 @@ def write_probes(path, instances, outputs, drivers, taken, cut_nets, watch):
                                  ("HELD_SATURATED_NET", "u_cdc.held_saturated"),
                                  ("HELD_DROPPED_NET", "u_cdc.held_dropped")):
             out.write("`define %s dut.%s\n" % (define, verilog_name(flop_pin(register, "Q"))))
+        if revision != "1":
+            for define, register in SWAP_SOURCES:
+                net = flop_pin(register, "D")
+                if net not in cut_nets:
+                    sys.exit("CANNOT RUN: the data pin of %s is no input of the cut" % register)
+                out.write("`define %s %d\n" % (define, cut_nets.index(net)))
         for probe, net in sorted(probes.items()):
             out.write("wire %s = dut.%s;\n" % (probe, verilog_name(net)))
             print("probe: %s = %s" % (probe, net))
         write_first_flops(out, instances, drivers, taken)
+        if deciding:
+            write_deciding_flops(out, instances, taken, deciding)
         if watched:
             out.write("\n`define WATCH_WIDTH %d\n" % len(watched))
             out.write("wire [`WATCH_WIDTH-1:0] watch = {\n")
@@ -327,7 +386,7 @@ def write_first_flops(out, instances, drivers, taken):
     flops = []
     for name in sorted(taken):
         cell, connections = instances[name]
-        if not cell.startswith("sg13g2_sdfrbpq_"):
+        if not is_flop(cell):
             continue
         if name.split("$")[0].endswith(".stage") or from_reset_port(connections["D"]):
             flops.append((name.split("$")[0], connections))
@@ -356,6 +415,44 @@ def write_first_flops(out, instances, drivers, taken):
         print("first flop: %s" % register)
 
 
+def write_deciding_flops(out, instances, taken, registers):
+    """Flops that alone decide whether a cut transfer goes through.
+
+    Each samples logic that a reset of the other side changes at any phase.
+    Where the model gives x, the flop takes the value that its input had
+    before the last change, or the new one, as the first flops do.
+    """
+    out.write("\n// Flops that decide a cut transfer\n")
+    for index, register in enumerate(registers):
+        connections = instances[find_flop(instances, taken, register)][1]
+        q, d, clock = (verilog_name(connections[pin]) for pin in ("Q", "D", "CLK"))
+        value = "decide_%d" % index
+        before = "decide_before_%d" % index
+        now = "decide_now_%d" % index
+        out.write("logic %s;\n" % value)
+        out.write("logic %s;\n" % before)
+        out.write("logic %s;\n" % now)
+        out.write("initial forever begin\n")
+        out.write("  @(dut.%s);\n" % d)
+        out.write("  if (dut.%s !== 1'bx) begin\n" % d)
+        out.write("    %s = %s;\n" % (before, now))
+        out.write("    %s = dut.%s;\n" % (now, d))
+        out.write("  end\n")
+        out.write("end\n")
+        out.write("initial forever begin\n")
+        out.write("  @(dut.%s);\n" % q)
+        out.write("  if (dut.%s === 1'bx && resolving && dut.%s !== 1'bx) begin\n" % (q, d))
+        out.write("    %s = keep_old_value ? %s : dut.%s;\n" % (value, before, d))
+        out.write("    note_first_flop(\"%s\");\n" % register)
+        out.write("    force dut.%s = %s;\n" % (q, value))
+        out.write("    @(posedge dut.%s);\n" % clock)
+        out.write("    #(1.0);\n")
+        out.write("    release dut.%s;\n" % q)
+        out.write("  end\n")
+        out.write("end\n")
+        print("deciding flop: %s" % register)
+
+
 # ---- Mutants -----------------------------------------------------------------
 
 def mutate_e19(instances, outputs, taken):
@@ -378,6 +475,53 @@ def mutate_e19(instances, outputs, taken):
     connections[pin] = "1'b1"
     print("mutant E19: pin %s of %s (%s) tied to 1, was %s" % (pin, gates[0], cell, running_net))
     return "%s/%s" % (gates[0], pin)
+
+
+def mutate_pending(instances, taken):
+    """Bypasses done_pending: every load of its output takes its input."""
+    flop = find_flop(instances, taken, "u_cdc.done_pending")
+    q = instances[flop][1]["Q"]
+    d = instances[flop][1]["D"]
+    moved = []
+    for name in sorted(taken):
+        cell, connections = instances[name]
+        for pin, net in connections.items():
+            if net == q and name != flop:
+                connections[pin] = d
+                moved.append("%s/%s" % (name, pin))
+    if not moved:
+        sys.exit("CANNOT RUN: mutant PENDING finds no load of u_cdc.done_pending")
+    print("mutant PENDING: %s moved from %s to %s" % (" ".join(moved), q, d))
+    return moved
+
+
+def mutate_held(instances, taken):
+    """Loads the held request fields only on host_req.
+
+    host_req is rebuilt as the difference of the input and output of
+    req_toggle, and each held flop of the request keeps its value unless it
+    is set. The added cells carry the models' own delays.
+    """
+    toggle = instances[find_flop(instances, taken, "u_cdc.req_toggle")][1]
+    instances["mutant_host_req"] = ("sg13g2_xor2_1", {"A": toggle["D"], "B": toggle["Q"], "X": "mutant_host_req"})
+    taken["mutant_host_req"] = True
+    moved = []
+    for name in sorted(taken):
+        cell, connections = instances[name]
+        register = name.split("$")[0]
+        if not is_flop(cell) or not re.match(r"u_cdc\.held_(write|addr|wdata)\b", register):
+            continue
+        mux = "mutant_held_%d" % len(moved)
+        net = mux + "_d"
+        instances[mux] = ("sg13g2_mux2_1", {"A0": connections["Q"], "A1": connections["D"],
+                                            "S": "mutant_host_req", "X": net})
+        taken[mux] = True
+        connections["D"] = net
+        moved.append("%s/D" % name)
+    if not moved:
+        sys.exit("CANNOT RUN: mutant HELD finds no held request flop")
+    print("mutant HELD: %d held flops load only on host_req" % len(moved))
+    return moved
 
 
 def sdf_name(name):
@@ -458,14 +602,16 @@ def main():
     parser.add_argument("--inputs", help="list of the cut's inputs, by index")
     parser.add_argument("--probes", help="testbench include with the probed nets")
     parser.add_argument("--watch", nargs="*", default=[], help="name prefixes of the flops that the bench compares")
-    parser.add_argument("--mutant", choices=["E19"], help="single change of the cut, named as in eco/eco3/mutants.txt")
+    parser.add_argument("--mutant", choices=["E19", "PENDING", "HELD"],
+                        help="single change of the cut, E19 as named in eco/eco3/mutants.txt")
+    parser.add_argument("--revision", choices=["1", "2.0"], default="1", help="register crossing of 1.x or of 2.0")
+    parser.add_argument("--deciding", nargs="*", default=[], help="registers that resolve as first flops do")
     options = parser.parse_args()
 
     outputs = read_outputs(options.models)
     ports, instances = read_netlist(options.netlist, options.top)
     bits = port_bits(ports)
     taken, cut_nets = cut_cone(instances, outputs, bits, options.keep, options.outputs)
-    renamed = plain_instances(taken)
     drivers = {net: name for name, (cell, connections) in instances.items()
                for pin, net in connections.items() if pin in outputs.get(cell, ())}
 
@@ -475,15 +621,20 @@ def main():
     tied = set()
     for name in taken:
         cell, connections = instances[name]
-        if cell.startswith("sg13g2_sdfrbpq_") and "SCD" in connections:
+        if is_flop(cell) and "SCD" in connections:
             connections["SCD"] = "1'b0"
             tied.add("%s/SCD" % name)
     if options.mutant == "E19":
         tied.add(mutate_e19(instances, outputs, taken))
+    elif options.mutant == "PENDING":
+        tied.update(mutate_pending(instances, taken))
+    elif options.mutant == "HELD":
+        tied.update(mutate_held(instances, taken))
+    renamed = plain_instances(taken)
     write_netlist(options.out, options.module, ports, instances, taken, cut_nets, renamed)
 
-    flops = sum(1 for name in taken if instances[name][0].startswith("sg13g2_sdfrbpq_"))
-    kept_flops = sum(1 for name, full in taken.items() if full and instances[name][0].startswith("sg13g2_sdfrbpq_"))
+    flops = sum(1 for name in taken if is_flop(instances[name][0]))
+    kept_flops = sum(1 for name, full in taken.items() if full and is_flop(instances[name][0]))
     print("cut: %d cells of %d, %d flops (%d kept whole), %d inputs"
           % (len(taken), len(instances), flops, kept_flops, len(cut_nets)))
     if options.inputs:
@@ -492,12 +643,14 @@ def main():
                 out.write("%d %s\n" % (index, net))
 
     if options.probes:
-        write_probes(options.probes, instances, outputs, drivers, taken, cut_nets, options.watch)
+        write_probes(options.probes, instances, outputs, drivers, taken, cut_nets, options.watch,
+                     options.revision, options.deciding)
 
     if options.sdf:
         cells, wires, dropped, seen = filter_sdf(options.sdf, options.sdf_out, taken, bits, renamed,
                                                options.top, options.module, tied)
-        timed = [name for name in taken if instances[name][0] not in ("sg13g2_tiehi", "sg13g2_tielo")]
+        timed = [name for name in taken if instances[name][0] not in ("sg13g2_tiehi", "sg13g2_tielo")
+                 and not name.startswith("mutant_")]
         missing = sorted(set(timed) - seen)
         print("sdf: %d cells, %d wires kept, %d entries of other cells dropped" % (cells, wires, dropped))
         if missing:
