@@ -498,6 +498,10 @@ its bits.
 A hist access whose address phase comes after hist_rst_n asserts and before
 HIST_RESET reads 1 waits, and ends with the two-cycle ERROR, whose first cycle
 starts by E4. A hist write cut by hresetn takes effect whole or not at all.
+In revision 2.0 this holds where HWDATA keeps its value up to the hclk edge
+that follows the assertion of hresetn, as a bus master that leaves its write
+data unreset does. A master whose reset changes HWDATA less than about 0.6 ns
+before that edge can leave bits of the written register unknown.
 
 In release 1.4 and earlier, HIST_RESET rises at the assertion of hist_rst_n,
 and a pending hist transfer ends with ERROR. The bits of a swap in flight are

@@ -2575,9 +2575,11 @@ uncertainty and the skew of each domain.
 Order  Events                                          Whole cycles               What makes it
 =====  ==============================================  =========================  ===========================================
 R1     Request fields at u_regs before the request     2 hist_clk                 The host half loads the fields at every
-       that u_req_sync passes on                                                  hclk edge while idle, from registers that
-                                                                                  no reset clears, and freezes them from the
-                                                                                  flip of req_toggle until the acknowledge
+       that u_req_sync passes on                                                  hclk edge while idle, address and write
+                                                                                  from registers that no reset clears and
+                                                                                  the data from HWDATA, and freezes them from
+                                                                                  the flip of req_toggle until the
+                                                                                  acknowledge
 R2     held_rdata at u_ahb.read_data before            2 hclk                     u_regs sets rdata, which has no reset,
        host_done                                                                  with ack, and held_rdata is loaded in
                                                                                   every busy cycle. busy follows from the two
@@ -2609,7 +2611,9 @@ clear of the register block or the result buffer caused, and such a flip is
 now decided by one flop with its data loaded before (R2, R3). M3 raced the
 hist half's reset against a request that the bus reset tore, and such a
 request is now sent whole or not at all (R1) and served, since hresetn alone
-resets no part of the hist half. The gate of F5 stays in u_ahb, so a swap
+resets no part of the hist half. R1 takes the write data from HWDATA at the
+edge of the flip, so it holds where the bus master keeps HWDATA up to that edge
+(Design Review, finding C8). The gate of F5 stays in u_ahb, so a swap
 that reaches the host half while HIST_RESET is 1 still sets none of its bits.
 The reset timing report checks each of these premises in the netlist.
 

@@ -32,7 +32,7 @@ signoff-rev2-lane:
 # The timed simulation of the 2.0 crossing reads the hand-off parasitics,
 # since the sign-off rewrites its own beside it, on two cores
 timed-crossing-rev2-lane:
-	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing-rev2 selftest-sdf-crossing-rev2
+	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing-rev2 sdf-phases-rev2 selftest-sdf-crossing-rev2
 
 # The reset cases, mutants and equivalence of the 2.0 RTL against release
 # 1.5.1, with their self-tests, on four cores
