@@ -35,10 +35,15 @@ timed-crossing-rev2-lane:
 	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing-rev2 sdf-phases-rev2 selftest-sdf-crossing-rev2
 
 # The reset cases, mutants and equivalence of the 2.0 RTL against release
-# 1.5.1, with their self-tests, on four cores
+# 1.5.1, on four cores. Each self-test reads what its check left, so they run
+# one after another and not in the lanes' job slots.
+REV2_RTL_CHECKS = rev2-reset rev2-reset-selftest rev2-mutants rev2-mutants-selftest \
+                  rev2-equiv-release rev2-equiv-release-selftest
+
 rev2-rtl-lane:
-	@$(MAKE) --no-print-directory -k REV2_JOBS=4 rev2-reset rev2-reset-selftest rev2-mutants rev2-mutants-selftest \
-	    rev2-equiv-release rev2-equiv-release-selftest
+	@status=0; for check in $(REV2_RTL_CHECKS); do \
+	    $(MAKE) --no-print-directory -j 1 REV2_JOBS=4 $$check || status=1; \
+	done; exit $$status
 
 # Release 1.5.1 signed off in full, as make signoff of release 1.5.1 ran it
 signoff-release151:
