@@ -364,4 +364,11 @@ Register Crossing at Both Corners records the sweeps of hist_rst_n and of
 hresetn on the 1.4 and ECO 3 layouts at the slow and fast corners, the faults
 of the earlier bench and the timed kill of mutant E19. Release 1.5.1 records
 the release runs from a clean checkout with hse_eco3 signed off, and the four
-rows of ``signoff.csv`` that the bound of hresetn changed.
+rows of ``signoff.csv`` that the bound of hresetn changed. Revision 2.0
+records the 2.0 layout from its RTL, the faults met on the way and its first
+sign-off run, and ``signoff.csv`` holds its figures. Revision 2.0, Resets of
+the Register Crossing records the 2.0 reset cases with their latency ranges and
+mutants, Revision 2.0 against Release 1.5.1 the equivalence run of the two
+RTLs, Timed Simulation of the 2.0 Crossing the timed runs on the 2.0 layout
+with the listed miss C8, and Release 2.0 the release runs from a clean
+checkout.
