@@ -1199,4 +1199,4 @@ faults in it, and the plan of section 24 is the result.
        Interface Specification, section 9.1, states the condition on HWDATA.
      - ``make sdf-crossing-rev2`` and ``sdf-phases-rev2``, which hold the
        miss as it stands (writes left unknown and nothing else), run record
-       Timed Simulation of the 2.0 Crossing
+       Timed Simulation of the 2.0 Register Crossing

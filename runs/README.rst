@@ -368,7 +368,7 @@ rows of ``signoff.csv`` that the bound of hresetn changed. Revision 2.0
 records the 2.0 layout from its RTL, the faults met on the way and its first
 sign-off run, and ``signoff.csv`` holds its figures. Revision 2.0, Resets of
 the Register Crossing records the 2.0 reset cases with their latency ranges and
-mutants, Revision 2.0 against Release 1.5.1 the equivalence run of the two
-RTLs, Timed Simulation of the 2.0 Crossing the timed runs on the 2.0 layout
+mutants, Equivalence of the 2.0 RTL with Release 1.5.1 the equivalence run of the two
+RTLs, Timed Simulation of the 2.0 Register Crossing the timed runs on the 2.0 layout
 with the listed miss C8, and Release 2.0 the release runs from a clean
 checkout.
