@@ -2742,3 +2742,21 @@ The layout is a new implementation from the 2.0 netlist on the 1.5.1 outline:
 the floorplan, grid, scan chains and spare cells of sections 12 to 15 and 21,
 with the spare cells placed by the plan from the 2.0 netlist and none excluded
 by hand, and the pins of 1.5.1 in their places and order.
+
+24.8 Runs
+^^^^^^^^^
+
+The 1.5.1 bench passes all twelve of its runs on the 2.0 RTL, in the
+project's runs and in sign-off, and the assertions of hse_cdc hold in each.
+The 2.0 reset cases pass with every latency in its range and both ends of
+each range reached, and 28 of 32 mutants of the new logic are killed, the
+other four listed with what would kill them (run record Revision 2.0, Resets
+of the Register Crossing). The equivalence run finds 158 differing points of
+31,347, all in the crossing's reset logic, its handshake and done staging and
+the read data register without reset (run record Equivalence of the 2.0 RTL
+with Release 1.5.1). The timed simulation of the 2.0 layout is clean at both
+corners under hist_rst_n, both resets and scan mode, and holds the write data
+that a bus master clears at its reset as the listed miss of Design Review
+finding C8 (run record Timed Simulation of the 2.0 Register Crossing). The
+layout and its sign-off are recorded in the run record Revision 2.0, and the
+release runs in the run record Release 2.0.
