@@ -1097,10 +1097,6 @@ first plan cleared each half's toggles from a sampled copy of its own reset,
 with a third hist_clk flop to delay the clear. The review found the following
 faults in it, and the plan of section 24 is the result.
 
-C1 to C5 are closed by the 2.0 RTL and the runs named in the table, C6 and C7
-by corrected properties, and C8 stays open with its three plans. The runs of
-the 2.0 RTL and layout are given in the Specification, section 24.8.
-
 .. list-table::
    :header-rows: 1
    :widths: 5 8 37 32 18
@@ -1204,3 +1200,7 @@ the 2.0 RTL and layout are given in the Specification, section 24.8.
      - ``make sdf-crossing-rev2`` and ``sdf-phases-rev2``, which hold the
        miss as it stands (writes left unknown and nothing else), run record
        Timed Simulation of the 2.0 Register Crossing
+
+C1 to C5 are closed by the 2.0 RTL and the runs named in the table, C6 and C7
+by corrected properties, and C8 stays open with its three plans. The runs of
+the 2.0 RTL and layout are given in the Specification, section 24.8.
