@@ -8,9 +8,11 @@ Release 2.0
 1. Run
 ------
 
-Revision 2.0 was built from a clean clone of commit e09faaf in a new folder
+Revision 2.0 was built from a clean clone of commit c3601e8 in a new folder
 beside the specification's lock, with an empty build folder and an empty
-home. The commands were given from the root of the clone as follows, the
+home. The clone was made while the commit stood under the name e09faaf,
+before one earlier commit was split in two, and its tree is the same
+(f6d75d5). The commands were given from the root of the clone as follows, the
 second as soon as the layouts of 2.0 and of ECO 3 were built.
 
 .. code-block:: text
@@ -68,7 +70,7 @@ rows of ``runs/signoff.csv``, which the record check holds.
 3. CI
 -----
 
-CI ran ``.ci/run`` on a fresh clone of commit e09faaf with an empty home, beside
+CI ran ``.ci/run`` on a fresh clone of commit c3601e8 (then e09faaf) with an empty home, beside
 the release runs: 26 steps passed and none failed in 11 minutes 0 seconds.
 
 4. Not Run
