@@ -16,7 +16,8 @@ as read by synthesis, in word-level cells, and the 2.0 RTL was synthesized
 with the project's script. A register that has no namesake in the other
 design is cut into a free input of both before the check, because a paired
 check treats every register output as a free value anyway. ``tools/README.rst``
-gives the details. The run was made from commit 620d1ee with six threads:
+gives the details. The run was first made on the content of commit 1b153ed with six threads, and
+make signoff repeats it with the same counts (run record Release 2.0):
 
 .. code-block:: sh
 
