@@ -85,14 +85,36 @@ module hse_ahb (
   logic        data_write;
   logic [11:2] data_addr;
   logic        launch_pending;
+  logic        data_taken;
+  logic [31:0] write_data;
   logic [31:0] read_data;
   logic        phase_done;
+  logic        write_done;
 
   // A new address phase is sampled wherever the current data phase ends
+  // A hist write ends in the cycle that its acknowledge is seen, since it
+  // returns no data and its request left a cycle later than a read's
+  assign write_done = (state == WAIT) & data_write & host_done & ~hist_reset_seen;
+
   assign phase_done = (state == IDLE)
                     | (state == LOCAL)
                     | (state == RESPOND)
-                    | (state == ERROR_SECOND);
+                    | (state == ERROR_SECOND)
+                    | write_done;
+
+  state_t next_state;
+
+  always_comb begin
+    if (!start) begin
+      next_state = IDLE;
+    end else if (is_error) begin
+      next_state = ERROR_FIRST;
+    end else if (is_local) begin
+      next_state = LOCAL;
+    end else begin
+      next_state = WAIT;
+    end
+  end
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -102,6 +124,8 @@ module hse_ahb (
         WAIT: begin
           if (hist_reset_seen) begin
             state <= ERROR_FIRST;
+          end else if (write_done) begin
+            state <= next_state;
           end else if (host_done) begin
             state <= RESPOND;
           end
@@ -110,15 +134,7 @@ module hse_ahb (
           state <= ERROR_SECOND;
         end
         default: begin
-          if (!start) begin
-            state <= IDLE;
-          end else if (is_error) begin
-            state <= ERROR_FIRST;
-          end else if (is_local) begin
-            state <= LOCAL;
-          end else begin
-            state <= WAIT;
-          end
+          state <= next_state;
         end
       endcase
     end
@@ -139,11 +155,31 @@ module hse_ahb (
   // ---------------------------------------------------------------------------
 
   // The request waits for the crossing, which is ready a few cycles after
-  // either reset while this logic serves the first transfer at once
-  assign host_req   = (state == WAIT) & launch_pending & link_ready & ~hist_reset_seen;
+  // either reset while this logic serves the first transfer at once. A write
+  // leaves only after its data have been taken into write_data at an earlier
+  // edge. A bus reset near the edge that takes HWDATA has then cleared the
+  // state before the request can leave, so the crossing never holds data
+  // that a master clearing HWDATA at its reset changed at that edge.
+  assign host_req   = (state == WAIT) & launch_pending & (data_taken | ~data_write)
+                    & link_ready & ~hist_reset_seen;
   assign host_write = data_write;
   assign host_addr  = data_addr;
-  assign host_wdata = hwdata;
+  assign host_wdata = write_data;
+
+  always_ff @(posedge hclk or negedge hresetn) begin
+    if (!hresetn) begin
+      data_taken <= 1'b0;
+    end else begin
+      data_taken <= (state == WAIT) & ~write_done;
+    end
+  end
+
+  // No reset, like the address above
+  always_ff @(posedge hclk) begin
+    if (state == WAIT) begin
+      write_data <= hwdata;
+    end
+  end
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -158,8 +194,8 @@ module hse_ahb (
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       read_data <= '0;
-    end else if (state == WAIT && host_done) begin
-      read_data <= data_write ? 32'h0 : host_rdata;
+    end else if (state == WAIT && host_done && !data_write) begin
+      read_data <= host_rdata;
     end
   end
 
@@ -269,7 +305,7 @@ module hse_ahb (
     end
   end
 
-  assign hreadyout = (state != WAIT) & (state != ERROR_FIRST);
+  assign hreadyout = ((state != WAIT) | write_done) & (state != ERROR_FIRST);
   assign hresp     = (state == ERROR_FIRST) | (state == ERROR_SECOND);
 
   // ---------------------------------------------------------------------------

@@ -37,7 +37,7 @@ module hse_rev2_reset_tb;
                                                  3,     // hresetn release edge, hclk
                                                  3,     // hist_rst_n rises, hclk
                                                  3,     // later release, hclk
-                                                 7,     // wait states, first cycle after hresetn
+                                                 6,     // wait states, first cycle after hresetn
                                                  5,     // wait states, first cycle after HIST_RESET falls
                                                  5,     // wait states, after both
                                                  3,     // swap edge, hclk
@@ -48,9 +48,9 @@ module hse_rev2_reset_tb;
                                                  4,
                                                  6,
                                                  7,
-                                                 10,
                                                  9,
-                                                 11,
+                                                 8,
+                                                 10,
                                                  5,
                                                  2 };
 
