@@ -21,7 +21,8 @@ module hse_lane_in
   output logic [ROW_W-1:0] out_row,
   output logic             out_wave_end,
   output logic             out_frame_end,
-  input  logic             out_ready
+  input  logic             out_ready,
+  output logic             not_empty
 );
 
   localparam int DEPTH  = 4;
@@ -54,6 +55,7 @@ module hse_lane_in
 
   assign push      = in_valid & in_ready;
   assign out_valid = front_valid & ~stop;
+  assign not_empty = front_valid;
   assign pop       = out_valid & out_ready;
 
   // Heads fill from the registered state alone, never from this cycle's pop.

@@ -93,6 +93,7 @@ module hse
   logic [LANES-1:0]             fifo_wave_end;
   logic [LANES-1:0]             fifo_frame_end;
   logic [LANES-1:0]             fifo_ready;
+  logic [LANES-1:0]             fifo_not_empty;
 
   logic [LANES-1:0]             head_valid;
   logic [LANES-1:0]             head_hit;
@@ -122,7 +123,8 @@ module hse
       .out_row       (fifo_row[lane]),
       .out_wave_end  (fifo_wave_end[lane]),
       .out_frame_end (fifo_frame_end[lane]),
-      .out_ready     (fifo_ready[lane])
+      .out_ready     (fifo_ready[lane]),
+      .not_empty     (fifo_not_empty[lane])
     );
 
     hse_slot_map u_slot_map (
@@ -270,6 +272,7 @@ module hse
     .fraction       (fraction),
     .clear_req      (clear_req),
     .beat_accept    (|(hit_valid & hit_ready)),
+    .beat_waiting   (|fifo_not_empty),
     .accept_en      (accept_en),
     .lane_stop      (lane_stop),
     .lane_release   (lane_release),

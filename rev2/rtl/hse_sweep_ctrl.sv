@@ -17,6 +17,7 @@ module hse_sweep_ctrl
   input  logic [3:0][15:0]          fraction,
   input  logic                      clear_req,
   input  logic                      beat_accept,
+  input  logic                      beat_waiting,
   output logic                      accept_en,
   output logic [LANES-1:0]          lane_stop,
   output logic                      lane_release,
@@ -263,7 +264,11 @@ module hse_sweep_ctrl
       if (frame_start || !frame_seen) begin
         count_enable <= ctrl_enable;
       end
-      frame_seen <= beat_accept | (frame_seen & ~frame_start);
+      // Beats taken behind the frame-end beats wait in the lane FIFOs until
+      // the release and belong to the frame that it starts, so they fix the
+      // frame enable as a beat accepted in that frame does. No FIFO pops in
+      // the cycle of the release, because every lane is still stopped.
+      frame_seen <= beat_accept | (frame_start & beat_waiting) | (frame_seen & ~frame_start);
     end
   end
 
