@@ -68,4 +68,27 @@ frame-enable:
 	    $(addprefix $(FRAME_ENABLE_WORK)/,$(addsuffix .status,$(call frame_enable_runs,runs)))
 	$(call frame_enable_verdict,runs,frame-enable)
 
-.PHONY: frame-enable
+# ---- Self-test ---------------------------------------------------------------
+
+# Each RTL is copied with the frame_seen line as it stood before the FIFOs'
+# waiting beats set it, and every case must then fail with a split frame
+FRAME_ENABLE_FAULT := frame_seen <= beat_accept | (frame_seen & ~frame_start);
+FRAME_ENABLE_SPOIL := s/^\( *frame_seen <= beat_accept\) | (frame_start \& beat_waiting)/\1/
+
+frame-enable-selftest:
+	@rm -rf $(FRAME_ENABLE_WORK)/copies $(FRAME_ENABLE_WORK)/selftest
+	@for pair in $(foreach label,$(FRAME_ENABLE_LABELS),$(label):$(FRAME_ENABLE_DIR_$(label))); do \
+	    copy=$(FRAME_ENABLE_WORK)/copies/$${pair%%:*}; \
+	    mkdir -p $$copy; \
+	    cp $${pair#*:}/*.sv $$copy/; \
+	    sed -i '$(FRAME_ENABLE_SPOIL)' $$copy/hse_sweep_ctrl.sv; \
+	    if cmp -s $${pair#*:}/hse_sweep_ctrl.sv $$copy/hse_sweep_ctrl.sv \
+	        || [ $$(grep -c -F '$(FRAME_ENABLE_FAULT)' $$copy/hse_sweep_ctrl.sv) -ne 1 ]; then \
+	        echo "CANNOT RUN: the old frame_seen line could not be put back in $$copy"; exit 2; \
+	    fi; \
+	done
+	@$(MAKE) --no-print-directory -j $(FRAME_ENABLE_JOBS) \
+	    $(addprefix $(FRAME_ENABLE_WORK)/,$(addsuffix .status,$(call frame_enable_runs,selftest)))
+	$(call frame_enable_verdict,selftest,frame-enable-selftest)
+
+.PHONY: frame-enable frame-enable-selftest
