@@ -146,7 +146,9 @@ following table. The bench runs are those of the self-checking testbench.
      - The rasterizer restarts all lanes at a frame start after hist_rst_n.
        Markers are tracked while counting is disabled, and CTRL.ENABLE takes
        effect only at a frame boundary.
-     - Bench runs reset_hist and enable
+     - Bench runs reset_hist and enable, and ``make frame-enable`` (writes of
+       CTRL.ENABLE around the release while hits wait behind the frame-end
+       beats, on the 1.0 and the 2.0 RTL)
    * - R14
      - medium
      - A software clear had no order against hits and sweeps. A hit in a bank

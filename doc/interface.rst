@@ -159,11 +159,14 @@ the counters, including hits to a counter that is already at 65,535.
 
 CTRL.ENABLE is sampled into the frame enable (STATUS.FRAME_ENABLE) at each frame
 start, which is the release after a sweep or the end of the init pass. Until a
-beat has been accepted on any lane after the frame start, the frame enable also
-follows CTRL.ENABLE directly. After that it holds until the next frame start. While the
-frame enable is 0, hits are accepted and discarded, and they are counted in
-neither HIT_COUNT nor DROP_COUNT. Markers are still tracked, frames still end and
-sweeps still run.
+beat of the frame has been accepted on any lane, the frame enable also follows
+CTRL.ENABLE directly. After that it holds until the next frame start. Beats
+accepted behind the frame-end beats of the previous frame wait in the lane FIFOs
+until the release (section 3.3), and they are accepted beats of the frame that
+the release starts. A frame that starts with such beats therefore keeps the
+value sampled at its start. While the frame enable is 0, hits are accepted and
+discarded, and they are counted in neither HIT_COUNT nor DROP_COUNT. Markers are
+still tracked, frames still end and sweeps still run.
 
 5. Sweep and Result Buffers
 ---------------------------
