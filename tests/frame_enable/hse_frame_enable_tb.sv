@@ -30,8 +30,8 @@ module hse_frame_enable_tb;
   localparam int  LATER_HITS     = 10;
   localparam int  SWAP_DELAY     = 200;
 
-  // Write sweep: hist_clk cycles from the predicted release, each offset once
-  // in either direction
+  // Write sweep: hist_clk cycles from the predicted first beat after the
+  // release, each offset once in either direction
   localparam int  FRAME_HITS     = 30;
   localparam int  OFFSET_LEAST   = -24;
   localparam int  OFFSET_MOST    = 8;
@@ -341,7 +341,7 @@ module hse_frame_enable_tb;
   task automatic run_directed(input bit enable_before);
     int outcome;
 
-    reg_write(REG_CTRL, CTRL_CLEAR | 32'(enable_before));
+    reg_write(REG_CTRL, CTRL_CLEAR | (enable_before ? CTRL_ENABLE : 32'h0));
     for (int lane = 0; lane < LANES; lane++) begin
       push_frame_end(lane);
       push_hits(lane, WAITING_HITS, FIRST_ROW, WAITING_HITS);
@@ -350,7 +350,7 @@ module hse_frame_enable_tb;
     check_waiting("first frame");
 
     repeat (SWAP_DELAY) @(posedge hist_clk);
-    reg_write(REG_CTRL, CTRL_CLEAR | 32'(!enable_before));
+    reg_write(REG_CTRL, CTRL_CLEAR | (enable_before ? 32'h0 : CTRL_ENABLE));
     for (int lane = 0; lane < LANES; lane++) begin
       push_hits(lane, LATER_HITS, FIRST_ROW, LATER_HITS);
       push_frame_end(lane);
@@ -413,7 +413,7 @@ module hse_frame_enable_tb;
         wait_cycle(releases[frame - 1] + period + offset);
         written.push_back(hist_cycle);
         enable = !enable;
-        reg_write(REG_CTRL, CTRL_CLEAR | 32'(enable));
+        reg_write(REG_CTRL, CTRL_CLEAR | (enable ? CTRL_ENABLE : 32'h0));
         trial_of[frame + 1] = trial;
         trial++;
       end
