@@ -1183,26 +1183,23 @@ faults in it, and the plan of section 24 is the result.
      - The property compares with hist_half_run two hclk edges earlier.
      - The reset_hist run of the 1.5.1 bench
    * - C8
-     - medium, open
+     - medium
      - The timed simulation of the 2.0 layout, hresetn across a write of
        WINDOW[31] with a bus master that clears HWDATA at its reset: where
        hresetn reaches the port 0.21 to 0.54 ns (slow) or 0.07 to 0.17 ns
        (fast) before the edge that flips req_toggle, the flip still goes and
        held_wdata samples HWDATA as it changes, leaving 1 to 21 bits of the
-       register unknown. With HWDATA held, every write is whole or none. In
-       1.5.1 the hist half's reset from hresetn dropped such a request by the
-       margin M3.
-     - Three plans were worked and none is taken. A flip one hclk cycle after
-       the data is loaded adds a wait state to every hist access, outside the
-       five to seven of the locked 1.5.1 bench. Dropping requests while
-       u_hist_bus_sample reads 0 races the request through two flops of the
-       same clock, as M3 did. A confirm bit sampled at the next edge changes
-       after the request has left and needs the same extra cycle. The
-       Interface Specification, section 9.1, states the condition on HWDATA.
-     - ``make sdf-crossing-rev2`` and ``sdf-phases-rev2``, which hold the
-       miss as it stands (writes left unknown and nothing else), run record
-       Timed Simulation of the 2.0 Register Crossing
+       register unknown. In 1.5.1 the hist half's reset from hresetn dropped
+       such a request by the margin M3.
+     - u_ahb takes HWDATA into write_data, which has no reset, and sends a
+       write one hclk cycle after the data phase's first edge, so a reset
+       near the edge that takes HWDATA has cleared the state before the
+       flip. The write's OKAY comes in the cycle that host_done is seen, so
+       a write keeps its wait states (Specification 24.3, R1).
+     - ``make sdf-crossing-rev2`` and ``sdf-phases-rev2``, the hresetn
+       sweeps of a write with HWDATA cleared by the master; the 1.5.1 bench
+       for the wait states
 
-C1 to C5 are closed by the 2.0 RTL and the runs named in the table, C6 and C7
-by corrected properties, and C8 stays open with its three plans. The runs of
+C1 to C5 and C8 are closed by the 2.0 RTL and the runs named in the table, C6
+and C7 by corrected properties. The runs of
 the 2.0 RTL and layout are given in the Specification, section 24.8.

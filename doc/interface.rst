@@ -500,11 +500,8 @@ its bits.
 
 A hist access whose address phase comes after hist_rst_n asserts and before
 HIST_RESET reads 1 waits, and ends with the two-cycle ERROR, whose first cycle
-starts by E4. A hist write cut by hresetn takes effect whole or not at all.
-In revision 2.0 this holds where HWDATA keeps its value up to the hclk edge
-that follows the assertion of hresetn, as a bus master that leaves its write
-data unreset does. A master whose reset changes HWDATA less than about 0.6 ns
-before that edge can leave bits of the written register unknown.
+starts by E4. A hist write cut by hresetn takes effect whole or not at all,
+also where the bus master clears HWDATA at its reset.
 
 In release 1.4 and earlier, HIST_RESET rises at the assertion of hist_rst_n,
 and a pending hist transfer ends with ERROR. The bits of a swap in flight are
@@ -547,8 +544,9 @@ still clears the drop record, so the drops before it are never reported.
 In revision 2.0 the register crossing leaves no reset of one domain behind
 a toggle, so its readiness after each release is given by the table below,
 over all phases of the two clocks and both outcomes of each first
-synchronizer flop. The wait states count the first hist access whose address
-phase comes as early as the release allows. A swap taken at or before the
+synchronizer flop. The wait states count the first hist write whose address
+phase comes as early as the release allows, and a read in its place takes one
+more. A swap taken at or before the
 last hist_clk edge before hresetn rises at the block sets none of its bits,
 one taken at the first edge after it sets them unless the synchronizer of
 hresetn resolves late, and a later one sets them all.
@@ -556,10 +554,10 @@ hresetn resolves late, and a later one sets them all.
 ==================================  ==================================  ===============================
 Release                             Crossing ready (hclk edges)         Wait states of the first access
 ==================================  ==================================  ===============================
-hresetn, edge E0                    Just after E3 or E4                 7 to 10
-hist_rst_n                          Just after E3 to E6                 5 to 9, from the first cycle in
+hresetn, edge E0                    Just after E3 or E4                 6 to 9
+hist_rst_n                          Just after E3 to E6                 5 to 8, from the first cycle in
                                                                         which HIST_RESET reads 0
-Both, from the later release        Just after E3 to E7                 5 to 11
+Both, from the later release        Just after E3 to E7                 5 to 10
 ==================================  ==================================  ===============================
 
 In release 1.4 and earlier, the hist_clk half takes hresetn from an hclk

@@ -2574,12 +2574,12 @@ uncertainty and the skew of each domain.
 =====  ==============================================  =========================  ===========================================
 Order  Events                                          Whole cycles               What makes it
 =====  ==============================================  =========================  ===========================================
-R1     Request fields at u_regs before the request     2 hist_clk                 The host half loads the fields at every
-       that u_req_sync passes on                                                  hclk edge while idle, address and write
-                                                                                  from registers that no reset clears and
-                                                                                  the data from HWDATA, and freezes them from
-                                                                                  the flip of req_toggle until the
-                                                                                  acknowledge
+R1     Request fields at u_regs before the request     2 hist_clk, and 1 hclk     The host half loads the fields at every
+       that u_req_sync passes on, and write data in    from HWDATA to the flip    hclk edge while idle, from registers that
+       u_ahb before a bus reset can tear them                                     no reset clears, and freezes them from the
+                                                                                  flip of req_toggle until the acknowledge.
+                                                                                  A write leaves one hclk edge after
+                                                                                  write_data takes HWDATA
 R2     held_rdata at u_ahb.read_data before            2 hclk                     u_regs sets rdata, which has no reset,
        host_done                                                                  with ack, and held_rdata is loaded in
                                                                                   every busy cycle. busy follows from the two
@@ -2606,16 +2606,19 @@ R7     A request cut by hresetn is answered before     16 hclk of the minimum   
 
 The orders M2, M2c and M3 of release 1.5.1 are no longer there. M2 raced
 HIST_RESET against the flip of a toggle that the hist reset cleared, and no
-toggle is cleared by that reset now. M2c raced it against a flip that the
-clear of the register block or the result buffer caused, and such a flip is
-now decided by one flop with its data loaded before (R2, R3). M3 raced the
-hist half's reset against a request that the bus reset tore, and such a
-request is now sent whole or not at all (R1) and served, since hresetn alone
-resets no part of the hist half. R1 takes the write data from HWDATA at the
-edge of the flip, so it holds where the bus master keeps HWDATA up to that edge
-(Design Review, finding C8). The gate of F5 stays in u_ahb, so a swap
-that reaches the host half while HIST_RESET is 1 still sets none of its bits.
-The reset timing report checks each of these premises in the netlist.
+toggle is cleared by that reset now. M2c raced it against a flip that the clear
+of the register block or the result buffer caused, and such a flip is now
+decided by one flop with its data loaded before (R2, R3). M3 raced the hist
+half's reset against a request that the bus reset tore, and such a request is
+now sent whole or not at all (R1) and served, since hresetn alone resets no
+part of the hist half. A bus reset near the edge at which write_data takes
+HWDATA has cleared u_ahb's state a whole hclk cycle before the flip, so a
+master that clears HWDATA at its reset can't tear a write (Design Review,
+finding C8). A write then ends in the cycle that host_done is seen, with no
+RESPOND cycle, so it keeps the wait states of a read. The gate of F5 stays in
+u_ahb, so a swap that reaches the host half while HIST_RESET is 1 still sets
+none of its bits. The reset timing report checks each of these premises in the
+netlist.
 
 24.4 Crossings
 ^^^^^^^^^^^^^^
@@ -2700,11 +2703,11 @@ Swap to IRQ_STATUS                    Third or fourth hclk edge after the       
                                       fifth
 Hist write cut by hresetn             Taken whole or not at all                  The same, by R1
 Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3 or E4, and the
-                                      later                                      first access takes 7 to 10 wait states
+                                      later                                      first write takes 6 to 9 wait states
 Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, and the
-                                      falls                                      first access after HIST_RESET falls
-                                                                                 takes 5 to 9 wait states, or 5 to 11
-                                                                                 after both resets
+                                      falls                                      first write after HIST_RESET falls
+                                                                                 takes 5 to 8 wait states, or 5 to 10
+                                                                                 after both resets, a read one more
 Swap window after hresetn             None set at the first two hist_clk edges   None set up to the last hist_clk edge
                                       after hresetn rises, none or all at the    before hresetn rises, none or all at the
                                       third                                      first after it, all later

@@ -358,28 +358,13 @@ $(SDF_WORK)/rev2/$(1)/$(2)/$(3).log: $(SDF_WORK)/rev2/$(1)/cut_$(4)/cut.v $(SDF_
 	@mv -f $$@.new $$@
 endef
 
-# A case with a listed miss passes only where every run shows that miss and
-# nothing else: the writes that hresetn cuts while the master clears HWDATA
-# leave x in WINDOW[31] (Design Review, finding C8), and none is torn,
-# replayed or taken in part otherwise
-sdf_rev2_miss_write := unknown
-$(foreach part,$(SDF_REV2_PHASE_PARTS),$(eval sdf_rev2_miss_phases$(part) := unknown))
-
 # $(call sdf_rev2_verdict,CORNER,CASE,RUNS)
 define sdf_rev2_verdict
 sdf-$(2)-rev2-$(1): $(foreach run,$(3),$(SDF_WORK)/rev2/$(1)/$(2)/$(run).log)
 	@status=0; for log in $$^; do \
-	    if [ -n "$(sdf_rev2_miss_$(2))" ]; then \
-	        grep -q '^SDF SWEEP FAIL: writes torn' $$$$log \
-	        && grep -E '^writes cut by' $$$$log | grep -q -E ', [1-9][0-9]* $(sdf_rev2_miss_$(2))' \
-	        && ! grep -E '^writes cut by' $$$$log | grep -q -E ', [0-9]+ (partial|replayed|torn|untaken)' || status=1; \
-	    else \
-	        grep -q '^SDF SWEEP PASS' $$$$log && ! grep -q '^SDF SWEEP FAIL' $$$$log || status=1; \
-	    fi; \
+	    grep -q '^SDF SWEEP PASS' $$$$log && ! grep -q '^SDF SWEEP FAIL' $$$$log || status=1; \
 	done; \
-	if [ $$$$status -eq 0 ] && [ -n "$(sdf_rev2_miss_$(2))" ]; then \
-	    echo "sdf-$(2)-rev2-$(1): listed miss C8 in each of $(words $(3)) runs, writes left $(sdf_rev2_miss_$(2)) and nothing else"; \
-	elif [ $$$$status -eq 0 ]; then echo "sdf-$(2)-rev2-$(1): passed in $(words $(3)) runs"; \
+	if [ $$$$status -eq 0 ]; then echo "sdf-$(2)-rev2-$(1): passed in $(words $(3)) runs"; \
 	else echo "sdf-$(2)-rev2-$(1): FAIL, a run did not give its expected outcome"; fi; \
 	exit $$$$status
 

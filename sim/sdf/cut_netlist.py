@@ -371,6 +371,10 @@ def write_first_flops(out, instances, drivers, taken):
     takes the new value of its input, or keeps its old one where the bench
     asks, until its next clock edge. Other flops keep the model's x, which is
     how a runt shows.
+
+    The second flop of a synchronizer (released) is resolved the same way.
+    A release that misses its recovery time gives x there too, although its
+    input still holds the reset value, so both values are that one.
     """
     # A reset port through buffers alone
     def from_reset_port(net):
@@ -388,7 +392,8 @@ def write_first_flops(out, instances, drivers, taken):
         cell, connections = instances[name]
         if not is_flop(cell):
             continue
-        if name.split("$")[0].endswith(".stage") or from_reset_port(connections["D"]):
+        register = name.split("$")[0]
+        if register.endswith((".stage", ".released")) or from_reset_port(connections["D"]):
             flops.append((name.split("$")[0], connections))
     if not flops:
         sys.exit("CANNOT RUN: the cut holds no synchronizer")
