@@ -83,7 +83,7 @@ rev2-selftest-reports: rev2
 
 # ---- Sign-off ----------------------------------------------------------------
 
-signoff-rev2: rev2-handoff
+signoff-rev2: rev2-handoff release151-layout
 	@status=0; signoff run signoff/hse_rev2.toml -j $(SIGNOFF_CORES) || status=1; \
 	$(REPORTS_MAKE) rev2-reports || status=1; \
 	exit $$status

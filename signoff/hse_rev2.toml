@@ -200,7 +200,7 @@ built     = "$layout/handoff/hse_func_*.lib"
 # A new layout of every layer, whose ports, pin shapes, pin order and outline
 # must stay those of release 1.5.1
 [frozen]
-start  = "build/eco3/final.def"
+start  = "build/release151/tree/build/eco3/final.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
 reason = "the chip top keeps its abstract of release 1.5.1, so the revision keeps its ports, pins and outline"
 
