@@ -2649,8 +2649,8 @@ Y8    Register block, result buffer,   hist alone  u_regs.rdata                 
 Y9    Result buffer                    hist alone  held_saturated, held_dropped    Part of a load with sweep_done             c
 Y10   u_ahb: state, launch_pending     hresetn     req_toggle                      host_req falling at any phase              e
                                        alone
-Y11   u_ahb.state                      hresetn     data_addr, data_write           Part of an address phase load              c
-                                       alone
+Y11   u_ahb.state                      hresetn     data_addr, data_write,          Part of an address phase or data load      c
+                                       alone       write_data
 Y12   u_hist_running                   hist_rst_n  u_ahb, req_toggle               HIST_RESET just after an hclk edge         a
                                        on hclk
 Y13   u_hist_run_sample                hist_rst_n  req_taken, ack_toggle,          hist_half_run just after a hist_clk edge   a
@@ -2663,6 +2663,8 @@ Y15   u_hist_half_sync, link_ready     hist_rst_n  outstanding, link_ready,     
                                        on hclk     req_toggle, u_ahb
 Y16   u_host_bus_sample,               hresetn on  u_ahb, req_toggle, done_toggle  A change just after an edge of the clock   a
       u_hist_bus_sample, link_ready    each clock                                  of the loads
+Y17   Host half: ack_seen, u_ack_sync  Both        data_addr, data_write           Part of an address phase load after a      c
+                                                                                   write that ends in WAIT
 ====  ===============================  ==========  ==============================  =========================================  ======
 
 In Y6 and Y7 one flop decides a transfer that the reset cuts. A flip carries
