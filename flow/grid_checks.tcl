@@ -36,7 +36,7 @@ proc supply_and_pin_shapes {} {
         foreach swire [$net getSWires] {
             foreach sbox [$swire getWires] {
                 if {[$sbox isVia]} {
-                    set shapes [concat $shapes [via_shapes $sbox]]
+                    lappend shapes {*}[via_shapes $sbox]
                 } else {
                     lappend shapes [list [[$sbox getTechLayer] getName] \
                         [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
