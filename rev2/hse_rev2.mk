@@ -67,6 +67,31 @@ rev2: $(REV2_SRC)/design.json
 rev2-%: $(REV2_SRC)/design.json
 	$(REV2_MAKE) $*
 
+# ---- Checks of the placement -------------------------------------------------
+
+# CI holds the 2.0 placement as it holds that of 1.0. The floorplan check runs
+# in the revision's own build, so it reads the 2.0 settings and plan, and the
+# spare check holds the placed spares to their plan.
+REV2_PLACED_DEF := $(REV2)/3_2_dpl.def
+REV2_PLACED_DIR := $(REV2)/placed
+REV2_EARLY_DIR  ?= $(REV2_SIGNOFF).early
+REV2_SPARE_ARGS  = SPARE_CHECK_DEF=$(REV2_PLACED_DEF) SPARE_CHECK_DIR=$(REV2_PLACED_DIR) \
+                   SPARE_SELFTEST=$(REV2_PLACED_DIR)/selftest
+
+rev2-equiv: $(REV2_SRC)/design.json
+	$(REV2_MAKE) equiv
+
+rev2-early: rev2-place
+	signoff run signoff/hse_rev2.toml -j $(SIGNOFF_CORES) --out $(REV2_EARLY_DIR) --early $(REV2_PLACED_DEF)
+
+rev2-check-floorplan: $(REV2_SRC)/design.json
+	$(REV2_MAKE) check-floorplan
+	$(REV2_MAKE) $(REV2_SPARE_ARGS) spare-check
+
+rev2-check-floorplan-selftest: $(REV2_SRC)/design.json
+	$(REV2_MAKE) check-floorplan-selftest
+	$(REV2_MAKE) $(REV2_SPARE_ARGS) selftest-spare-check
+
 # ---- Views and reports -------------------------------------------------------
 
 rev2-handoff: rev2
@@ -90,5 +115,6 @@ signoff-rev2: rev2-handoff release151-layout
 
 endif
 
-.PHONY: rev2-src rev2-synth rev2-place rev2 rev2-handoff rev2-handoff-views rev2-reports \
-        rev2-selftest-reports signoff-rev2
+.PHONY: rev2-src rev2-synth rev2-place rev2 rev2-equiv rev2-early rev2-check-floorplan \
+        rev2-check-floorplan-selftest rev2-handoff rev2-handoff-views rev2-reports rev2-selftest-reports \
+        signoff-rev2

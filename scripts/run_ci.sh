@@ -102,7 +102,9 @@ eco3_lane() {
 
 # The 1.5.1 bench on the 2.0 RTL in sign-off, the 2.0 reset cases, equivalence
 # with release 1.5.1, the reset-domain report on the synthesized netlist, and
-# the flow through placement
+# the flow through placement. The placement is then held as that of 1.0 is:
+# equivalence of its netlist with the 2.0 RTL, early sign-off, and the
+# floorplan and spare checks with their self-test.
 rev2_lane() {
     step rev2_function rev2_step build/ci/rev2_function --only lock,design,bench,coverage,mutants
     step rev2_reset   make rev2-reset rev2-reset-selftest
@@ -110,6 +112,10 @@ rev2_lane() {
     step rev2_rdc     make rev2-synth rev2-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_REPORT=build/ci/rev2_rdc/rdc.rpt
     step rev2_rdc_selftest make rev2-selftest-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_SELFTEST_DIR=build/ci/rev2_rdc_selftest
     step rev2_flow    make rev2-place
+    step rev2_placed_equiv make rev2-equiv
+    step rev2_early   make rev2-early REV2_EARLY_DIR=build/ci/rev2_early
+    step rev2_floorplan make rev2-check-floorplan
+    step rev2_floorplan_selftest make rev2-check-floorplan-selftest
 }
 
 rev2_mutant_lane() {
@@ -139,7 +145,8 @@ for name in sources model function eco3_function hit_latency hit_latency_selftes
             flow equiv early floorplan floorplan_selftest \
             lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
             eco3_mutants eco3_rdc eco3_rdc_selftest \
-            rev2_function rev2_reset rev2_equiv rev2_rdc rev2_rdc_selftest rev2_flow rev2_mutants; do
+            rev2_function rev2_reset rev2_equiv rev2_rdc rev2_rdc_selftest rev2_flow \
+            rev2_placed_equiv rev2_early rev2_floorplan rev2_floorplan_selftest rev2_mutants; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
         failed=$((failed + 1))
