@@ -152,10 +152,13 @@ to     = ["u_cdc.u_hist_link_reset.*", "u_cdc.u_host_link_reset.*"]
 modes  = ["func"]
 reason = "the bus reset clears the link reset synchronizer of each half while hist_rst_n is asserted too, and each release reaches its half through the synchronizer's two flops"
 
-# Naming hresetn above makes it asynchronous to the check everywhere
+# Naming hresetn above makes it asynchronous to the check everywhere. This row
+# takes only its direct loads in the hclk domain, so that a load anywhere else
+# has no row and fails the check.
 [[crossing]]
 scheme = "other"
 from   = ["hresetn"]
+to     = ["u_ahb.*", "spare_g*_hclk_flop_*"]
 modes  = ["func"]
 reason = "the bus reset clears the AHB unit and the spare hclk flops without a synchronizer; it asserts at any phase and is released synchronously to hclk, as AHB-Lite requires, and its release is timed at those pins as an hclk input with the bus input delay"
 
