@@ -371,4 +371,6 @@ the Register Crossing records the 2.0 reset cases with their latency ranges and
 mutants, Equivalence of the 2.0 RTL with Release 1.5.1 the equivalence run of the two
 RTLs, Timed Simulation of the 2.0 Register Crossing the timed runs on the 2.0 layout
 with the listed miss C8, and Release 2.0 the release runs from a clean
-checkout.
+checkout. Revision 2.0, Placement Checks in CI records the steps that hold the
+2.0 placement in CI, with their times and figures and the faster floorplan
+check.
