@@ -373,4 +373,5 @@ RTLs, Timed Simulation of the 2.0 Register Crossing the timed runs on the 2.0 la
 with the listed miss C8, and Release 2.0 the release runs from a clean
 checkout. Revision 2.0, Placement Checks in CI records the steps that hold the
 2.0 placement in CI, with their times and figures and the faster floorplan
-check.
+check, and Revision 2.0, Crossing Row of the Bus Reset the crossings check
+before and after the row of hresetn was limited to its destinations.
