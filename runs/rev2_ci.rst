@@ -96,8 +96,8 @@ The eight chains hold 9,392 flops, which are the 9,364 registers of synthesis
 and the 28 spare flops. The starting utilization is stated and not held to
 52%, because 2.0 keeps the outline of release 1.5.1. The farthest spare lies
 13.92 um from its plan point. The early sign-off timed 43,973 endpoints with
-18 exceptions covering 5,332 of them, and the equivalence check ended with
-the verdict EQUIVALENT.
+18 exceptions covering 5,332 of them, and the equivalence check proved the
+placed netlist equal to the 2.0 RTL.
 
 4. Failures Seen
 ----------------
@@ -113,8 +113,8 @@ Two further inputs were spoiled once by hand and not kept. With
 ``SCAN_CHAINS = 4`` added to the 2.0 settings, the flow stitched four chains
 and ``make rev2-check-floorplan`` failed with six failures, the first being
 ``SCAN_CHAINS is 4, not 8``. A copy of the placed netlist with one NAND2 made a
-NOR2 failed ``make rev2-equiv`` with the verdict NOT-EQUIVALENT (exit 1) in
-78 s.
+NOR2 failed ``make rev2-equiv`` in 78 s, with a difference at a data input
+of a result macro.
 
 5. Not Checked
 --------------
