@@ -55,9 +55,10 @@ rev2_test = $(word 1,$(subst -, ,$(1)))
 rev2_mode = $(call rev2_late,$(word 2,$(subst -, ,$(1))))
 rev2_seed = $(word 3,$(subst -, ,$(1)))
 
-# RTL files of a source copy, from its design.json
-rev2_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
+# RTL files of a source copy, from its design.json, read once for all its runs
+rev2_read_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' \
     $(1)/design.json 2> /dev/null)
+rev2_files = $(or $(rev2_files_$(1)),$(eval rev2_files_$(1) := $(call rev2_read_files,$(1)))$(rev2_files_$(1)))
 
 REV2_RANDOM_START ?= traffic
 
