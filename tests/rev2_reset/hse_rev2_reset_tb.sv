@@ -883,6 +883,61 @@ module hse_rev2_reset_tb;
     end
   endtask
 
+  // A hist reset synchronizer that starts asserted resets the hist domain
+  // at once, so only the other start states let it run until hist_rst_n
+  bit hist_start_reset;
+
+  initial begin
+    #(0.05);
+    hist_start_reset = dut.hist_rst_sync_n !== 1'b1;
+    while (hist_resets == 0) begin
+      @(posedge hist_clk);
+      #(0.01);
+      if (hist_resets == 0 && dut.hist_rst_sync_n !== 1'b1)
+        hist_start_reset = 1'b1;
+    end
+  end
+
+  // hresetn alone and then hist_rst_n alone (bus first), or the reverse, each
+  // held for the minimum and released a random gap before the other is
+  // asserted. The port checks start with hresetn, which clears the bus side,
+  // and the design's own assertions with the second release, because a half
+  // of the crossing keeps its start state until the other reset comes. The
+  // self-test leaves hresetn out (+bus_reset=0).
+  task automatic resets_in_turn(input bit hist_first);
+    bit bus_reset;
+    bus_reset = 1'b1;
+    void'($value$plusargs("bus_reset=%d", bus_reset));
+
+    if (hist_first) begin
+      hist_reset_assert();
+      wait_until(hist_fall_ns + RESET_MIN_NS + 0.01);
+      hist_reset_release();
+      wait_until($realtime + $urandom_range(1, 200000) / 1000.0);
+    end
+    if (bus_reset) begin
+      ahb_reset_assert();
+      bench_started = 1'b1;
+      ahb_release_after(0.0);
+    end
+    if (!hist_first) begin
+      wait_until($realtime + $urandom_range(1, 200000) / 1000.0);
+      hist_reset_assert();
+      wait_until(hist_fall_ns + RESET_MIN_NS + 0.01);
+      hist_reset_release();
+    end
+
+    $asserton(0, dut);
+    if (hist_first)
+      note("hist_rst_n alone, then hresetn alone");
+    else if (hist_start_reset)
+      note("hresetn alone, then hist_rst_n alone, the hist domain reset at the start by its synchronizer");
+    else
+      note("hresetn alone, then hist_rst_n alone, the hist domain running from the start state until then");
+    if (!bus_reset)
+      note("hresetn left out");
+  endtask
+
   // ===========================================================================
   // Test: traffic
   // ===========================================================================
@@ -983,13 +1038,32 @@ module hse_rev2_reset_tb;
     traffic_start();
   endtask
 
+  // The runs of the two reset orders take one round of each kind, since
+  // what they add is their start
   task automatic test_traffic();
-    int rounds;
-    rounds = 24;
+    int          rounds;
+    int          swaps_before;
+    int          rises;
+    logic [31:0] status;
+    rounds = test_name == "traffic" ? 24 : 6;
     void'($value$plusargs("rounds=%d", rounds));
 
     wait_link_up("start");
     wait_init_done("start");
+
+    // A swap counted here can come only from the start state of a hist
+    // domain that runs before its reset
+    reg_read(REG_IRQ_STATUS, status);
+    check(status[2:0] === 3'b000 || swaps != 0,
+          $sformatf("start: IRQ_STATUS %b without a swap", status[2:0]));
+    if (swaps != 0)
+      note($sformatf("start: %0d swaps before hist_rst_n, IRQ_STATUS %b", swaps, status[2:0]));
+    reg_write(REG_IRQ_STATUS, 32'h7);
+    reg_read(REG_IRQ_ENABLE, status);
+    check(status[2:0] === 3'b000, $sformatf("start: IRQ_ENABLE %b after hresetn", status[2:0]));
+    swaps_before = swaps;
+    rises        = irq_rises;
+
     setup_registers();
     check_windows("start");
 
@@ -1002,6 +1076,12 @@ module hse_rev2_reset_tb;
     traffic_stop();
     ahb_idle();
     check_windows("end");
+
+    // No frame ends, so neither swaps nor interrupts
+    reg_read(REG_IRQ_STATUS, status);
+    check(status[2:0] === 3'b000 || swaps != swaps_before,
+          $sformatf("end: IRQ_STATUS %b without a swap", status[2:0]));
+    check(irq_rises == rises || swaps != swaps_before, "end: irq rose without a swap");
     note($sformatf("%0d hist resets, %0d bus resets, %0d responses, %0d hits accepted",
                    hist_resets, ahb_resets, responses, hits_accepted));
   endtask
@@ -1434,10 +1514,10 @@ module hse_rev2_reset_tb;
     // A run that waits for an event that never comes ends at about four
     // times its own length
     case (test_name)
-      "traffic":  limit_ns = 1_000_000;
-      "latency":  limit_ns = 1_000_000;
-      "crossing": limit_ns = 4_000_000;
-      default:    limit_ns = 16_000_000;
+      "traffic", "busfirst", "histfirst": limit_ns = 1_000_000;
+      "latency":                          limit_ns = 1_000_000;
+      "crossing":                         limit_ns = 4_000_000;
+      default:                            limit_ns = 16_000_000;
     endcase
     fork
       begin
@@ -1448,26 +1528,31 @@ module hse_rev2_reset_tb;
       end
     join_none
 
-    // Both resets at the start, from the start state, which is random where
-    // the simulator is given one. A random reset net that starts low gives no
-    // edge, so its flops are cleared only at their first clock edge, and the
-    // design's own assertions are held off until both clocks have had three.
+    // Both resets at the start, or one at a time, from the start state, which
+    // is random where the simulator is given one. A random reset net that
+    // starts low gives no edge, so its flops are cleared only at their first
+    // clock edge, and the design's own assertions are held off until both
+    // clocks have had three.
     $assertoff(0, dut);
     #(0.1);
-    fork
-      begin
-        #(30.0);
-        $asserton(0, dut);
-      end
-    join_none
-    both_resets($urandom_range(3), 0.0);
+    if (test_name inside {"busfirst", "histfirst"}) begin
+      resets_in_turn(test_name == "histfirst");
+    end else begin
+      fork
+        begin
+          #(30.0);
+          $asserton(0, dut);
+        end
+      join_none
+      both_resets($urandom_range(3), 0.0);
+    end
     bench_started = 1'b1;
     case (test_name)
-      "traffic":  test_traffic();
-      "crossing": test_crossing();
-      "latency":  test_latency();
-      "swap":     test_swap();
-      default:    fail({"unknown test ", test_name});
+      "traffic", "busfirst", "histfirst": test_traffic();
+      "crossing":                         test_crossing();
+      "latency":                          test_latency();
+      "swap":                             test_swap();
+      default:                            fail({"unknown test ", test_name});
     endcase
     ahb_idle();
     report_figures();

@@ -36,13 +36,19 @@ rev2-copy: $(REV2_COPY)/design.json
 
 # A run is named TEST-LATE-SEED. LATE sets how the first synchronizer flops
 # resolve a changed input: early (at once), late (an edge later) or random.
-# Every run asserts both resets for their minimum length from its start
-# state and then runs its test. The traffic runs start the block from a
-# random state drawn from their seed, the others from unknown values.
+# Most runs assert both resets together for their minimum length from their
+# start state. The busfirst runs assert hresetn alone and then hist_rst_n
+# alone, the histfirst runs the reverse, and both then run the traffic test.
+# The traffic, busfirst and histfirst runs start the block from a random
+# state drawn from their seed, the others from unknown values.
+REV2_ORDER_RUNS = $(foreach seed,$(shell seq 31 54),busfirst-random-$(seed)) \
+                  $(foreach seed,$(shell seq 61 84),histfirst-random-$(seed))
+
 REV2_RUNS = traffic-random-1 traffic-random-2 traffic-random-3 traffic-random-4 \
             latency-early-5 latency-late-6 latency-random-21 latency-random-22 \
             crossing-early-8 crossing-late-9 crossing-random-10 \
-            swap-early-11 swap-late-12 swap-random-13
+            swap-early-11 swap-late-12 swap-random-13 \
+            $(REV2_ORDER_RUNS)
 
 # The mutants run one of each test with random late flops, all from unknown
 # values, which take a third of the time of a random start
@@ -60,7 +66,7 @@ rev2_read_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load
     $(1)/design.json 2> /dev/null)
 rev2_files = $(or $(rev2_files_$(1)),$(eval rev2_files_$(1) := $(call rev2_read_files,$(1)))$(rev2_files_$(1)))
 
-REV2_RANDOM_START ?= traffic
+REV2_RANDOM_START ?= traffic busfirst histfirst
 
 rev2_start = $(if $(filter $(REV2_RANDOM_START),$(call rev2_test,$(1))),$(call sim_random_start,$(call rev2_seed,$(1)),hse), \
     $(call sim_seed,$(call rev2_seed,$(1))))
@@ -72,7 +78,7 @@ $(REV2_RUN_LOGS)/%.log: $(REV2_BENCH) $(REV2_LATE) $(REV2_RUN_SOURCES)/design.js
 	@mkdir -p $(@D)
 	@$(call sim_sources,hse_rev2_reset_tb,$(call rev2_files,$(REV2_RUN_SOURCES)) $(REV2_LATE) $(REV2_BENCH) \
 	    $(call sim_threads,1) $(call rev2_start,$*), \
-	    +test=$(call rev2_test,$*) +sync_late=$(call rev2_mode,$*),FUNCTIONAL) \
+	    +test=$(call rev2_test,$*) +sync_late=$(call rev2_mode,$*) $(REV2_RUN_PLUSARGS),FUNCTIONAL) \
 	    > $@ 2>&1; echo $$? > $(@D)/$*.status
 
 # Every run, REV2_JOBS at a time, and the verdict over all of them
@@ -92,12 +98,22 @@ rev2-reset: $(REV2_COPY)/design.json
 	@scripts/run_report.sh $(REV2_WORK)/rev2_reset.rpt python3 $(REV2_VERDICT) $(REV2_WORK)/runs $(REV2_RUNS)
 
 # The verdict must fail the runs that leave every first flop early, which
-# reach no greatest figure that a late flop gives
+# reach no greatest figure that a late flop gives. The first run of each
+# reset order is then run again with hresetn left out, so that the bus side
+# keeps its random start state, and both must fail.
+REV2_SELFTEST_RUNS = busfirst-random-31 histfirst-random-61
+REV2_SELFTEST_LOGS = $(REV2_WORK)/selftest/runs
+
 rev2-reset-selftest:
 	@test -f $(REV2_WORK)/runs/latency-early-5.status \
 	    || { echo "CANNOT RUN: no runs to judge (make rev2-reset)"; exit 2; }
 	@scripts/run_report.sh --expect 'no run reaches its greatest' $(REV2_WORK)/selftest/rev2_reset.rpt \
 	    python3 $(REV2_VERDICT) $(REV2_WORK)/runs $(filter %-early-5 %-early-8 %-early-11,$(REV2_RUNS))
+	@rm -rf $(REV2_SELFTEST_LOGS)
+	@$(MAKE) --no-print-directory -j $(REV2_JOBS) REV2_RUN_LOGS=$(REV2_SELFTEST_LOGS) \
+	    REV2_RUN_PLUSARGS="+bus_reset=0 +rounds=0" $(addprefix $(REV2_SELFTEST_LOGS)/,$(addsuffix .log,$(REV2_SELFTEST_RUNS)))
+	@scripts/run_report.sh --expect 'FAIL, 2 misses' $(REV2_WORK)/selftest/rev2_order.rpt \
+	    python3 $(REV2_VERDICT) --no-ranges $(REV2_SELFTEST_LOGS) $(REV2_SELFTEST_RUNS)
 
 # ---- Mutants -----------------------------------------------------------------
 
