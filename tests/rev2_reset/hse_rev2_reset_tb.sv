@@ -1487,6 +1487,35 @@ module hse_rev2_reset_tb;
   endtask
 
   // ===========================================================================
+  // Test: access before the second reset
+  // ===========================================================================
+
+  // A hist write in the first cycle after hresetn alone, before hist_rst_n has
+  // ever been asserted, which the reset rules do not allow. From some start
+  // states the write waits until hist_rst_n, which comes 100 hclk cycles after
+  // its address phase. The run notes which way it went and is not judged on it.
+  task automatic test_outside();
+    int id;
+    bit held;
+    ahb_reset_assert();
+    bench_started = 1'b1;
+    ahb_release_after(0.0);
+    id = issue(word(1'b1, REG_WINDOW + 12'(4 * TEST_WINDOW), $urandom()));
+    while (txn_state[id] inside {QUEUED, ADDRESS})
+      @(posedge hclk);
+    wait_hclk(100);
+    held = txn_state[id] == DATA;
+
+    hist_reset_assert();
+    wait_until(hist_fall_ns + RESET_MIN_NS + 0.01);
+    hist_reset_release();
+    $asserton(0, dut);
+    ahb_wait(id);
+    note($sformatf("write %s after %0d wait states, %s", txn_state[id].name(), txn_waits[id],
+                   held ? "held until hist_rst_n" : "answered before hist_rst_n"));
+  endtask
+
+  // ===========================================================================
   // Run
   // ===========================================================================
 
@@ -1515,7 +1544,7 @@ module hse_rev2_reset_tb;
     // times its own length
     case (test_name)
       "traffic", "busfirst", "histfirst": limit_ns = 1_000_000;
-      "latency":                          limit_ns = 1_000_000;
+      "latency", "outside":               limit_ns = 1_000_000;
       "crossing":                         limit_ns = 4_000_000;
       default:                            limit_ns = 16_000_000;
     endcase
@@ -1532,12 +1561,12 @@ module hse_rev2_reset_tb;
     // is random where the simulator is given one. A random reset net that
     // starts low gives no edge, so its flops are cleared only at their first
     // clock edge, and the design's own assertions are held off until both
-    // clocks have had three.
+    // clocks have had three. The outside test gives its own resets.
     $assertoff(0, dut);
     #(0.1);
     if (test_name inside {"busfirst", "histfirst"}) begin
       resets_in_turn(test_name == "histfirst");
-    end else begin
+    end else if (test_name != "outside") begin
       fork
         begin
           #(30.0);
@@ -1552,6 +1581,7 @@ module hse_rev2_reset_tb;
       "crossing":                         test_crossing();
       "latency":                          test_latency();
       "swap":                             test_swap();
+      "outside":                          test_outside();
       default:                            fail({"unknown test ", test_name});
     endcase
     ahb_idle();

@@ -66,7 +66,7 @@ rev2_read_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load
     $(1)/design.json 2> /dev/null)
 rev2_files = $(or $(rev2_files_$(1)),$(eval rev2_files_$(1) := $(call rev2_read_files,$(1)))$(rev2_files_$(1)))
 
-REV2_RANDOM_START ?= traffic busfirst histfirst
+REV2_RANDOM_START ?= traffic busfirst histfirst outside
 
 rev2_start = $(if $(filter $(REV2_RANDOM_START),$(call rev2_test,$(1))),$(call sim_random_start,$(call rev2_seed,$(1)),hse), \
     $(call sim_seed,$(call rev2_seed,$(1))))
@@ -115,6 +115,24 @@ rev2-reset-selftest:
 	@scripts/run_report.sh --expect 'FAIL, 2 misses' $(REV2_WORK)/selftest/rev2_order.rpt \
 	    python3 $(REV2_VERDICT) --no-ranges $(REV2_SELFTEST_LOGS) $(REV2_SELFTEST_RUNS)
 
+# ---- Outside the reset order -------------------------------------------------
+
+# A hist write after hresetn alone and before the first hist_rst_n, which the
+# reset rules do not allow, from 300 random start states. The report counts
+# the writes held until hist_rst_n and judges the runs only by the other
+# checks of the bench. It is not part of rev2-reset, make signoff or CI.
+REV2_OUTSIDE_RUNS = $(foreach seed,$(shell seq 101 400),outside-random-$(seed))
+REV2_OUTSIDE_LOGS = $(REV2_WORK)/outside
+
+rev2-reset-outside: $(REV2_COPY)/design.json
+	@rm -rf $(REV2_OUTSIDE_LOGS)
+	@$(MAKE) --no-print-directory -j $(REV2_JOBS) REV2_RUN_LOGS=$(REV2_OUTSIDE_LOGS) \
+	    $(addprefix $(REV2_OUTSIDE_LOGS)/,$(addsuffix .log,$(REV2_OUTSIDE_RUNS)))
+	@status=0; python3 $(REV2_VERDICT) --no-ranges --label "rev2 reset outside the order" \
+	    --tally "held until hist_rst_n" $(REV2_OUTSIDE_LOGS) $(REV2_OUTSIDE_RUNS) \
+	    > $(REV2_WORK)/rev2_reset_outside.rpt || status=$$?; \
+	grep -v '^pass ' $(REV2_WORK)/rev2_reset_outside.rpt; exit $$status
+
 # ---- Mutants -----------------------------------------------------------------
 
 # Each mutant is one edit of a copy of the 2.0 RTL. The 2.0 runs go first, and
@@ -145,5 +163,5 @@ rev2-mutants-selftest: $(REV2_COPY)/design.json $(REV2_MUTANTS)
 	    $(REV2_MUTANT_RUN) $(REV2_MUTANT_WORK)/selftest/mutants.txt $(REV2_COPY) $(REV2_MUTANT_WORK)/selftest/runs \
 	    $(REV2_MUTANT_CHECK)
 
-.PHONY: rev2-copy rev2-reset-runs rev2-reset rev2-reset-selftest rev2-mutant-check rev2-mutants \
-        rev2-mutants-selftest
+.PHONY: rev2-copy rev2-reset-runs rev2-reset rev2-reset-selftest rev2-reset-outside rev2-mutant-check \
+        rev2-mutants rev2-mutants-selftest

@@ -15,6 +15,8 @@ parser.add_argument("runs", nargs="+", help="names of the runs")
 parser.add_argument("--label", default="rev2 reset")
 parser.add_argument("--no-ranges", action="store_true",
                     help="judge the runs alone, without the ends of the ranges")
+parser.add_argument("--tally", metavar="TEXT",
+                    help="count the passing runs whose log holds TEXT, without judging them on it")
 args = parser.parse_args()
 
 logs = pathlib.Path(args.logs)
@@ -24,6 +26,7 @@ ranges = {}
 least_reached = {}
 most_reached = {}
 measured = {}
+tallied = 0
 
 # ---- Runs --------------------------------------------------------------------
 
@@ -41,6 +44,8 @@ for name in args.runs:
         continue
     if status == "0" and lines and lines[-1] == "BENCH PASS" and "BENCH FAIL" not in text:
         print(f"pass {name}")
+        if args.tally and args.tally in text:
+            tallied += 1
     else:
         cause = next((line for line in lines if re.search(r"BENCH FAIL|[Aa]ssert|ERROR", line)),
                      lines[-1] if lines else "empty log")
@@ -83,5 +88,10 @@ if not args.no_ranges:
 if failed:
     print(f"RESULT {args.label}: FAIL, {failed} misses")
     sys.exit(1)
+
+# A tally is shown, not judged, so its result is not a pass
+if args.tally:
+    print(f"RESULT {args.label}: {tallied} of {len(args.runs)} runs {args.tally}, not judged")
+    sys.exit(0)
 print(f"RESULT {args.label}: passed, {len(args.runs)} runs"
       + ("" if args.no_ranges else f", both ends of {len(ranges)} ranges reached"))
