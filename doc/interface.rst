@@ -572,6 +572,10 @@ Each reset must be held for at least 16 hclk cycles (320 ns), with both clocks
 running. The same minimum applies when both are asserted, together or
 overlapping.
 
+After power-up, each reset must have been asserted at least once, together or
+one after the other, before the first hist access, because a hist access after
+hresetn alone can otherwise wait until hist_rst_n is asserted.
+
 10. Concurrent Requests
 -----------------------
 
