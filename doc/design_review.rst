@@ -1200,6 +1200,20 @@ faults in it, and the plan of section 24 is the result.
        sweeps of a write with HWDATA cleared by the master; the 1.5.1 bench
        for the wait states
 
-C1 to C5 and C8 are closed by the 2.0 RTL and the runs named in the table, C6
-and C7 by corrected properties. The runs of
+   * - C9
+     - low
+     - hist_rst_n asserted 0 to 59 ns after the release of hresetn alone,
+       with a write in the first cycle after that release:
+       host_half_after_hist_half failed in 18 of 60 gaps, although every
+       write ended OKAY or ERROR and the windows read back as written.
+       link_ready rises one edge after u_hist_half_sync shows the hist half,
+       which sampled hist_half_run three hclk edges before the rise is seen,
+       and the property looked two edges back.
+     - The property compares with hist_half_run three hclk edges earlier,
+       or four where the first flop of u_hist_half_sync resolves late.
+     - ``make rev2-reset``, runs gap-early-14, gap-late-15 and
+       gap-random-16
+
+C1 to C5 and C8 are closed by the 2.0 RTL and the runs named in the table, C6,
+C7 and C9 by corrected properties. The runs of
 the 2.0 RTL and layout are given in the Specification, section 24.8.

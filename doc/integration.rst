@@ -645,8 +645,9 @@ nothing else.
   needs no timing from the chip's reset route beyond the budgets above.
 - Start state. The toggles of the crossing are cleared only while both resets
   are asserted. From any other start state they settle within three cycles of
-  each clock, as each reset must anyway be held for its minimum length after
-  power-up with both clocks running.
+  each clock once each reset has been asserted, which each must be after
+  power-up before the first hist access (Interface Specification, section
+  9.3).
 - Timing and power. Setup of hist_clk at the slow corner is +0.660 ns and
   hold at the fast corner +0.020 ns, on a scan input. hist_clk has 1.971 ns of
   insertion and 0.557 ns of skew, hclk 0.472 ns and 0.068 ns. The trace

@@ -2543,7 +2543,8 @@ u_hist_link_reset    hist_clk                       state of both halves. Assert
 
 No toggle of the crossing is cleared by a reset of one domain. Each
 receiving half compares the toggle with its own copy in every cycle, so the
-pairs stay equal through such a reset and from any start state. The hist
+pairs stay equal through such a reset and, once each reset has come, from any
+start state. The hist
 units keep hist_rst_sync_n, which clears them without a clock as in 1.5.1,
 and u_ahb keeps hresetn, as AHB-Lite requires.
 
@@ -2714,7 +2715,7 @@ Swap window after hresetn             None set at the first two hist_clk edges  
                                       after hresetn rises, none or all at the    before hresetn rises, none or all at the
                                       third                                      first after it, all later
 Start state                           Either reset clears both halves            The pairs settle within three cycles of
-                                                                                 each clock from any start state, and
+                                                                                 each clock once each reset has come, and
                                                                                  both resets together clear them
 ====================================  =========================================  =========================================
 

@@ -376,9 +376,12 @@ module hse_cdc (
     $changed(done_toggle) |-> $past(done_pending && hist_bus_run)
   );
 
+  // link_ready rose at the last edge from the sample that u_hist_half_sync
+  // took two edges before it, or an edge earlier where its first flop
+  // resolved late
   host_half_after_hist_half : assert property (
     @(posedge hclk) disable iff (scan_mode)
-    $rose(link_ready) |-> $past(hist_half_run, 2)
+    $rose(link_ready) |-> $past(hist_half_run, 3) || $past(hist_half_run, 4)
   );
 
   abandon_after_hist_half_reset : assert property (

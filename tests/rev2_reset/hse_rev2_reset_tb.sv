@@ -1487,6 +1487,34 @@ module hse_rev2_reset_tb;
   endtask
 
   // ===========================================================================
+  // Test: hist_rst_n just after hresetn
+  // ===========================================================================
+
+  // hresetn alone, with a write of WINDOW[31] in the first cycle after its
+  // release, and hist_rst_n asserted 0 to 59 ns after that release, while
+  // the crossing is opening to the host again. The write ends OKAY or ERROR
+  // as check_response judges it, and the windows read back after each round.
+  task automatic test_gap();
+    for (int step = 0; step < 60; step++) begin
+      int id;
+      string what;
+      what = $sformatf("hist_rst_n %0d ns after hresetn", step);
+      ahb_reset_assert();
+      ahb_release_after(0.0);
+      id = issue(word(1'b1, REG_WINDOW + 12'(4 * TEST_WINDOW), $urandom()));
+      wait_until(ahb_rise_ns + real'(step) + 0.01);
+      hist_reset_assert();
+      wait_until(hist_fall_ns + RESET_MIN_NS + 0.01);
+      hist_reset_release();
+      ahb_wait(id);
+      check(txn_state[id] inside {OKAY, ERROR}, {what, ": write neither OKAY nor ERROR"});
+      wait_link_up(what);
+      wait_init_done(what);
+      check_windows(what);
+    end
+  endtask
+
+  // ===========================================================================
   // Test: access before the second reset
   // ===========================================================================
 
@@ -1545,6 +1573,7 @@ module hse_rev2_reset_tb;
     case (test_name)
       "traffic", "busfirst", "histfirst": limit_ns = 1_000_000;
       "latency", "outside":               limit_ns = 1_000_000;
+      "gap":                              limit_ns = 2_000_000;
       "crossing":                         limit_ns = 4_000_000;
       default:                            limit_ns = 16_000_000;
     endcase
@@ -1581,6 +1610,7 @@ module hse_rev2_reset_tb;
       "crossing":                         test_crossing();
       "latency":                          test_latency();
       "swap":                             test_swap();
+      "gap":                              test_gap();
       "outside":                          test_outside();
       default:                            fail({"unknown test ", test_name});
     endcase

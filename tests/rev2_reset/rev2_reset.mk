@@ -48,6 +48,7 @@ REV2_RUNS = traffic-random-1 traffic-random-2 traffic-random-3 traffic-random-4 
             latency-early-5 latency-late-6 latency-random-21 latency-random-22 \
             crossing-early-8 crossing-late-9 crossing-random-10 \
             swap-early-11 swap-late-12 swap-random-13 \
+            gap-early-14 gap-late-15 gap-random-16 \
             $(REV2_ORDER_RUNS)
 
 # The mutants run one of each test with random late flops, all from unknown
