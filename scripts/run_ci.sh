@@ -52,12 +52,13 @@ step sources      make eco1-src hse125-src hselp-src eco2-src eco3-src rev2-src
 
 # ---- Specification side ------------------------------------------------------
 
-# The bench of release 1.0 on its RTL, and that of release 1.5.1 on its patched
-# RTL. The releases between them are held to their digests by make signoff.
+# The bench of release 1.0 on rtl/, that of release 1.5.1 on rtl/ with the
+# patches of 1.5.1, and the frame-enable cases on rtl/ and on the 2.0 RTL
 function_lane() {
     step model        python3 model/test_model.py
     step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
     step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
+    step frame_enable make frame-enable frame-enable-selftest
 }
 
 # ---- Layout side -------------------------------------------------------------
@@ -141,7 +142,7 @@ wait "$function_pid" "$layout_pid" "$lowpower_pid" "$eco3_pid" "$rev2_pid" "$rev
 passed=0
 failed=0
 echo
-for name in sources model function eco3_function hit_latency hit_latency_selftest \
+for name in sources model function eco3_function frame_enable hit_latency hit_latency_selftest \
             flow equiv early floorplan floorplan_selftest \
             lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
             eco3_mutants eco3_rdc eco3_rdc_selftest \
