@@ -104,14 +104,14 @@ reason = "NONSEQ and SEQ transfers are served alike, and WINDOW bits 30 to 26 ar
 # ------------------------------------------------------------------------------
 
 # One chain ends on an hclk flop, whose scan output is timed on hist_clk.
-# The stitch by location picks that flop, in this layout one of u_ahb. Scan
-# outputs are read only in shift, where both clocks run in phase.
+# The stitch by location picks that flop, in this layout u_hist_running of
+# u_cdc. Scan outputs are read only in shift, where both clocks run in phase.
 [[crossing]]
 scheme = "other"
-from   = ["u_ahb.*"]
+from   = ["u_ahb.*", "u_cdc.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the last flop of a scan chain drives its scan output, which is read in shift alone"
+reason = "the last flop of a scan chain, an hclk flop of the AHB unit or the crossing as the stitch by location ends it, drives its scan output, which is read in shift alone"
 
 [[crossing]]
 scheme = "synchroniser"
