@@ -135,6 +135,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include rev2/hse_rev2.mk
 -include tests/rev2_reset/rev2_reset.mk
 -include tests/frame_enable/frame_enable.mk
+-include tests/crossing_1x/crossing_1x.mk
 -include scripts/rdc.mk
 -include scripts/reset_timing.mk
 -include scripts/sdf.mk
