@@ -83,53 +83,71 @@ module hse_ahb (
   state_t      state;
   logic        data_write;
   logic [11:2] data_addr;
+  logic [31:0] write_data;
+  logic        write_ready;
+  logic        write_done;
   logic        launch_pending;
   logic [31:0] read_data;
   logic        phase_done;
+
+  // A hist write ends OKAY in the cycle in which host_done is seen, so that
+  // the extra cycle before its request costs no wait state
+  assign write_done = (state == WAIT) & data_write & host_done;
 
   // A new address phase is sampled wherever the current data phase ends
   assign phase_done = (state == IDLE)
                     | (state == LOCAL)
                     | (state == RESPOND)
-                    | (state == ERROR_SECOND);
+                    | (state == ERROR_SECOND)
+                    | write_done;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       state <= IDLE;
-    end else begin
-      case (state)
-        WAIT: begin
-          if (hist_reset_seen) begin
-            state <= ERROR_FIRST;
-          end else if (host_done) begin
-            state <= RESPOND;
-          end
-        end
-        ERROR_FIRST: begin
-          state <= ERROR_SECOND;
-        end
-        default: begin
-          if (!start) begin
-            state <= IDLE;
-          end else if (is_error) begin
-            state <= ERROR_FIRST;
-          end else if (is_local) begin
-            state <= LOCAL;
-          end else begin
-            state <= WAIT;
-          end
-        end
-      endcase
+    end else if (phase_done) begin
+      if (!start) begin
+        state <= IDLE;
+      end else if (is_error) begin
+        state <= ERROR_FIRST;
+      end else if (is_local) begin
+        state <= LOCAL;
+      end else begin
+        state <= WAIT;
+      end
+    end else if (state == ERROR_FIRST) begin
+      state <= ERROR_SECOND;
+    end else if (hist_reset_seen) begin
+      state <= ERROR_FIRST;
+    end else if (host_done) begin
+      state <= RESPOND;
+    end
+  end
+
+  // No reset, so that the fields of a hist request stay put while hresetn
+  // clears the state around them. Every use waits for a state that the reset
+  // leaves.
+  always_ff @(posedge hclk) begin
+    if (phase_done && start) begin
+      data_write <= hwrite;
+      data_addr  <= haddr[11:2];
+    end
+  end
+
+  // HWDATA is taken at the first edge of the data phase, and a write's
+  // request goes out a cycle later from this register. A master that clears
+  // HWDATA at its reset then tears no request, because a reset before that
+  // edge has already cleared the state that would send it.
+  always_ff @(posedge hclk) begin
+    if (state == WAIT) begin
+      write_data <= hwdata;
     end
   end
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
-      data_write <= 1'b0;
-      data_addr  <= '0;
-    end else if (phase_done && start) begin
-      data_write <= hwrite;
-      data_addr  <= haddr[11:2];
+      write_ready <= 1'b0;
+    end else begin
+      write_ready <= (state == WAIT) & ~phase_done;
     end
   end
 
@@ -139,10 +157,11 @@ module hse_ahb (
 
   // The request waits for the host half of the crossing, which leaves reset a
   // few cycles after hresetn while this logic serves the first transfer at once
-  assign host_req   = (state == WAIT) & launch_pending & link_ready & ~hist_reset_seen;
+  assign host_req   = (state == WAIT) & launch_pending & (~data_write | write_ready) & link_ready
+                    & ~hist_reset_seen;
   assign host_write = data_write;
   assign host_addr  = data_addr;
-  assign host_wdata = hwdata;
+  assign host_wdata = write_data;
 
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
@@ -170,13 +189,19 @@ module hse_ahb (
   logic irq_enable;
   logic local_write;
 
+  logic sweep_set;
+
   assign local_write = (state == LOCAL) & data_write;
+
+  // A sweep done that reaches this side while HIST_RESET is 1 sets nothing.
+  // It can only be the change of done_toggle that the hist reset made.
+  assign sweep_set = sweep_done_hclk & ~hist_reset_seen;
 
   // A sweep done in the cycle of a clearing write wins
   always_ff @(posedge hclk or negedge hresetn) begin
     if (!hresetn) begin
       irq_status <= 1'b0;
-    end else if (sweep_done_hclk) begin
+    end else if (sweep_set) begin
       irq_status <= 1'b1;
     end else if (local_write && data_addr == ADDR_IRQ_STATUS[11:2] && hwdata[0]) begin
       irq_status <= 1'b0;
@@ -204,13 +229,21 @@ module hse_ahb (
   // ---------------------------------------------------------------------------
 
   logic [31:0] local_data;
+  logic        link_status;
+
+  // HIST_RESET rises without a clock, so a read takes it from this register,
+  // loaded at the edge that starts the data phase. A late resolution of the
+  // register settles long before the output budget of hrdata.
+  always_ff @(posedge hclk) begin
+    link_status <= hist_reset_seen;
+  end
 
   always_comb begin
     local_data = '0;
     case (data_addr)
       ADDR_IRQ_STATUS[11:2]:  local_data[0] = irq_status;
       ADDR_IRQ_ENABLE[11:2]:  local_data[0] = irq_enable;
-      ADDR_LINK_STATUS[11:2]: local_data[0] = hist_reset_seen;
+      ADDR_LINK_STATUS[11:2]: local_data[0] = link_status;
       default:                local_data    = '0;
     endcase
   end
@@ -225,7 +258,7 @@ module hse_ahb (
     end
   end
 
-  assign hreadyout = (state != WAIT) & (state != ERROR_FIRST);
+  assign hreadyout = ((state != WAIT) | write_done) & (state != ERROR_FIRST);
   assign hresp     = (state == ERROR_FIRST) | (state == ERROR_SECOND);
 
   // ---------------------------------------------------------------------------
@@ -240,6 +273,11 @@ module hse_ahb (
   local_without_wait : assert property (
     @(posedge hclk) disable iff (!hresetn)
     (state == LOCAL) |-> hreadyout && !hresp
+  );
+
+  write_request_after_data : assert property (
+    @(posedge hclk) disable iff (!hresetn)
+    host_req && data_write |-> write_ready
   );
 
 endmodule

@@ -35,39 +35,68 @@ module hse_cdc (
   // ---------------------------------------------------------------------------
 
   logic host_side_rst_n;
+  logic host_receive_rst_n;
   logic hist_side_rst_n;
   logic hist_running;
 
-  // Either reset clears both halves, so the toggles of a pair always restart equal
+  // hresetn reaches the crossing through hclk registers rather than from the
+  // port, whose 9 ns input delay leaves no room in the bound of a crossing.
+  // The hist_clk half samples the first copy, and the request pair clears
+  // only at the third, when the hist_clk half has been held in reset for at
+  // least a hist_clk cycle. So the clear of req_toggle is never taken as a
+  // request, and no held field moves under a request in flight.
+  logic host_reset_q;
+  logic host_reset_mid;
+  logic host_reset_late;
+  logic host_reset_n;
+  logic host_clear_n;
+
+  always_ff @(posedge hclk) begin
+    host_reset_q    <= hresetn;
+    host_reset_mid  <= host_reset_q;
+    host_reset_late <= host_reset_mid;
+  end
+
+  // In scan mode these registers are scan flops, so the port itself resets
+  // the crossing and shifting can't reset the flops behind them
+  assign host_reset_n = scan_mode ? hresetn : host_reset_q;
+  assign host_clear_n = scan_mode ? hresetn : (hresetn | host_reset_late);
+
+  // Request pair and link: either reset clears it, so the toggles of the pair
+  // restart equal
   hse_reset_sync u_host_side_reset (
     .clk        (hclk),
-    .rst_n      (hresetn & hist_rst_n),
+    .rst_n      (host_clear_n & hist_rst_n),
     .scan_mode  (scan_mode),
     .rst_sync_n (host_side_rst_n)
   );
 
-  // The hist_clk half takes hresetn from an hclk register rather than from the
-  // port, so that the crossing starts at a clock edge and not after the 9 ns
-  // input delay of the bus. Its reset then asserts up to one hclk cycle late.
-  logic host_reset_q;
-  logic host_reset_n;
-
-  always_ff @(posedge hclk) begin
-    host_reset_q <= hresetn;
-  end
-
-  // In scan mode that register is a scan flop, so the port itself resets
-  // this half and shifting can't reset the flops behind it
-  assign host_reset_n = scan_mode ? hresetn : host_reset_q;
-
-  // Chained behind the hist_clk reset synchronizer so that this half never
-  // leaves reset before the registers it serves
-  hse_reset_sync u_hist_side_reset (
-    .clk        (hist_clk),
-    .rst_n      (host_reset_n & hist_rst_sync_n),
+  // Acknowledge and sweep-done receivers: hresetn alone, at the first copy,
+  // ahead of the clear of their toggles in the hist_clk half. hist_rst_n
+  // clears their toggles alone, and the change reaches u_ahb two hclk edges
+  // later, while HIST_RESET holds it off, so no clear can pulse host_done or
+  // sweep_done_hclk.
+  hse_reset_sync u_host_receive_reset (
+    .clk        (hclk),
+    .rst_n      (host_reset_n),
     .scan_mode  (scan_mode),
-    .rst_sync_n (hist_side_rst_n)
+    .rst_sync_n (host_receive_rst_n)
   );
+
+  // hresetn takes effect in the hist_clk half just after a hist_clk edge, so
+  // a request at the register block is never cut between edges. The hist_clk
+  // reset clears the synchronizer without a clock, so that this half never
+  // leaves reset before the registers it serves.
+  logic hist_host_run;
+
+  hse_sync u_hist_side_reset (
+    .clk   (hist_clk),
+    .rst_n (hist_rst_sync_n),
+    .d     (host_reset_q),
+    .q     (hist_host_run)
+  );
+
+  assign hist_side_rst_n = scan_mode ? (hresetn & hist_rst_sync_n) : hist_host_run;
 
   hse_reset_sync u_hist_running (
     .clk        (hclk),
@@ -83,6 +112,8 @@ module hse_cdc (
   // ---------------------------------------------------------------------------
 
   logic        req_toggle;
+  logic        req_sent;
+  logic        req_new;
   logic        ack_synced;
   logic        ack_seen;
   logic        outstanding;
@@ -106,11 +137,23 @@ module hse_cdc (
   always_ff @(posedge hclk or negedge host_side_rst_n) begin
     if (!host_side_rst_n) begin
       req_toggle <= 1'b0;
-      held_write <= 1'b0;
-      held_addr  <= '0;
-      held_wdata <= '0;
-    end else if (host_req) begin
-      req_toggle <= ~req_toggle;
+      req_sent   <= 1'b0;
+    end else begin
+      if (host_req) begin
+        req_toggle <= ~req_toggle;
+      end
+      req_sent <= req_toggle;
+    end
+  end
+
+  assign req_new = req_toggle ^ req_sent;
+
+  // hresetn can end host_req at any phase, so req_toggle alone decides
+  // whether a request goes out. The fields are loaded at every edge while the
+  // crossing is idle, from u_ahb registers that no reset clears, and the edge
+  // that flips the toggle loads them with it.
+  always_ff @(posedge hclk) begin
+    if (!outstanding && !req_new) begin
       held_write <= host_write;
       held_addr  <= host_addr;
       held_wdata <= host_wdata;
@@ -119,15 +162,15 @@ module hse_cdc (
 
   hse_sync u_ack_sync (
     .clk   (hclk),
-    .rst_n (host_side_rst_n),
+    .rst_n (host_receive_rst_n),
     .d     (ack_toggle),
     .q     (ack_synced)
   );
 
   assign host_done = ack_synced ^ ack_seen;
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  always_ff @(posedge hclk or negedge host_receive_rst_n) begin
+    if (!host_receive_rst_n) begin
       ack_seen <= 1'b0;
     end else begin
       ack_seen <= ack_synced;
@@ -137,10 +180,10 @@ module hse_cdc (
   always_ff @(posedge hclk or negedge host_side_rst_n) begin
     if (!host_side_rst_n) begin
       outstanding <= 1'b0;
-    end else if (host_req) begin
-      outstanding <= 1'b1;
     end else if (host_done) begin
       outstanding <= 1'b0;
+    end else if (req_new) begin
+      outstanding <= 1'b1;
     end
   end
 
@@ -150,15 +193,15 @@ module hse_cdc (
   // Sweep done
   hse_sync u_done_sync (
     .clk   (hclk),
-    .rst_n (host_side_rst_n),
+    .rst_n (host_receive_rst_n),
     .d     (done_toggle),
     .q     (done_synced)
   );
 
   assign sweep_done_hclk = done_synced ^ done_seen;
 
-  always_ff @(posedge hclk or negedge host_side_rst_n) begin
-    if (!host_side_rst_n) begin
+  always_ff @(posedge hclk or negedge host_receive_rst_n) begin
+    if (!host_receive_rst_n) begin
       done_seen <= 1'b0;
     end else begin
       done_seen <= done_synced;
@@ -222,12 +265,12 @@ module hse_cdc (
 
   one_request_outstanding : assert property (
     @(posedge hclk) disable iff (!host_side_rst_n)
-    host_req |-> !outstanding
+    host_req |-> !outstanding && !req_new
   );
 
   held_request_stable : assert property (
     @(posedge hclk) disable iff (!host_side_rst_n)
-    outstanding |=> $stable({held_write, held_addr, held_wdata})
+    (outstanding || req_new) |=> $stable({held_write, held_addr, held_wdata})
   );
 
   held_request_stable_at_hist : assert property (
@@ -236,7 +279,7 @@ module hse_cdc (
   );
 
   held_rdata_stable_at_done : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n || !hist_side_rst_n)
+    @(posedge hclk) disable iff (!host_receive_rst_n || !hist_side_rst_n)
     host_done |-> $stable(held_rdata)
   );
 
@@ -246,8 +289,14 @@ module hse_cdc (
   );
 
   done_only_when_outstanding : assert property (
-    @(posedge hclk) disable iff (!host_side_rst_n)
+    @(posedge hclk) disable iff (!host_side_rst_n || !host_receive_rst_n)
     host_done |-> outstanding
+  );
+
+  // Order of the hresetn clears
+  hist_half_reset_first : assert property (
+    @(posedge hclk) disable iff (scan_mode || !hist_rst_n)
+    $fell(host_side_rst_n) |-> !hist_side_rst_n
   );
 
 endmodule

@@ -31,3 +31,26 @@ crossing-1x: $(RTL_INPUTS) $(CROSSING_BENCH)
 	exit $$status
 
 .PHONY: crossing-1x
+
+# ---- Self-test ---------------------------------------------------------------
+
+# Each test runs on a copy of the RTL into which its patch in faults/ puts
+# back the fault that it was written for, and must fail there
+CROSSING_FAULTS = tests/crossing_1x/faults
+
+crossing-1x-selftest: $(RTL_INPUTS) $(CROSSING_BENCH) $(wildcard $(CROSSING_FAULTS)/*.patch)
+	@status=0; \
+	for test in $(CROSSING_TESTS); do \
+	    copy=$(CROSSING_WORK)/selftest/$$test; \
+	    rm -rf $$copy; \
+	    mkdir -p $$copy; \
+	    cp -r rtl $$copy/; \
+	    patch -s -d $$copy -p1 --no-backup-if-mismatch < $(CROSSING_FAULTS)/$$test.patch \
+	        || { echo "CANNOT RUN: $(CROSSING_FAULTS)/$$test.patch does not apply"; status=2; continue; }; \
+	    scripts/run_report.sh --expect "RESULT crossing $$test: FAIL" $$copy/$$test.log \
+	        $(call crossing_sim,$$test,$$copy/rtl) \
+	        || { result=$$?; [ $$status -eq 2 ] || status=$$result; }; \
+	done; \
+	exit $$status
+
+.PHONY: crossing-1x-selftest
