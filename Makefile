@@ -132,6 +132,7 @@ $(BUILD)/synth.sha: $(SYNTH_INPUTS) FORCE
 -include eco/metal_route.mk
 -include eco/eco2/eco2.mk
 -include eco/eco3/eco3.mk
+-include eco/bench_151.mk
 -include rev2/hse_rev2.mk
 -include tests/rev2_reset/rev2_reset.mk
 -include tests/frame_enable/frame_enable.mk

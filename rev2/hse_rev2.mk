@@ -22,12 +22,12 @@ REV2_RTL_NAMED := $(filter $(REV2_RTL_ALL),$(patsubst rtl/%,$(REV2_DIR)/rtl/%,$(
 REV2_RTL       := $(REV2_RTL_NAMED) $(filter-out $(REV2_RTL_NAMED),$(REV2_RTL_ALL))
 
 # The bench is that of release 1.5.1: the locked bench with the bench patches
-# of ECO 1, ECO 2 and ECO 3, as make eco3-src leaves it
-$(REV2_SRC)/design.json: $(ECO3_SRC)/design.json $(REV2_RTL) $(REV2_DIR)/design_json.py $(REV2_DIR)/hse_rev2.mk
+# of ECO 1, ECO 2 and ECO 3, as make bench-151-src leaves it
+$(REV2_SRC)/design.json: $(BENCH_151_SRC)/design.json $(REV2_RTL) $(REV2_DIR)/design_json.py $(REV2_DIR)/hse_rev2.mk
 	rm -rf $(REV2_SRC)
 	mkdir -p $(REV2_SRC)
-	cp -r $(ECO3_SRC)/tb $(REV2_SRC)/
-	python3 $(REV2_DIR)/design_json.py $(ECO3_SRC)/design.json --from-dir $(ECO3_SRC) --to-dir $(REV2_SRC) \
+	cp -r $(BENCH_151_SRC)/tb $(REV2_SRC)/
+	python3 $(REV2_DIR)/design_json.py $(BENCH_151_SRC)/design.json --from-dir $(BENCH_151_SRC) --to-dir $(REV2_SRC) \
 	    --files $(REV2_RTL) --sdc $(REV2_SDC_FUNC) $(REV2_SDC_SHIFT) > $@.new
 	mv -f $@.new $@
 

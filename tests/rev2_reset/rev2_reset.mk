@@ -22,12 +22,12 @@ REV2_MUTANTS = rev2/mutants.txt
 REV2_WORK    = build/rev2_reset
 
 $(REV2_COPY)/design.json: $(wildcard $(REV2_RTL_DIR)/*.sv) grade/design_json.py tests/rev2_reset/rev2_reset.mk \
-        | $(ECO3_SRC)/design.json
+        | $(BENCH_151_SRC)/design.json
 	rm -rf $(REV2_COPY)
 	mkdir -p $(REV2_COPY)/rtl $(REV2_COPY)/tb
 	cp $(REV2_RTL_DIR)/*.sv $(REV2_COPY)/rtl/
-	cp $(ECO3_SRC)/tb/hse_tb.sv $(REV2_COPY)/tb/
-	python3 grade/design_json.py $(ECO3_SRC)/design.json --from-dir $(ECO3_SRC) --to-dir $(REV2_COPY) > $@.new
+	cp $(BENCH_151_SRC)/tb/hse_tb.sv $(REV2_COPY)/tb/
+	python3 grade/design_json.py $(BENCH_151_SRC)/design.json --from-dir $(BENCH_151_SRC) --to-dir $(REV2_COPY) > $@.new
 	mv -f $@.new $@
 
 rev2-copy: $(REV2_COPY)/design.json
