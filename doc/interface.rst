@@ -506,12 +506,22 @@ also where the bus master clears HWDATA at its reset.
 In release 1.4 and earlier, HIST_RESET rises at the assertion of hist_rst_n,
 and a pending hist transfer ends with ERROR. The bits of a swap in flight are
 lost there, and a hist_rst_n that asserts in the setting cycle may leave each
-of the three bits set or not. A hist_rst_n asserted alone can there, rarely,
-set a status bit or leave irq unsettled for one hclk cycle, also when no swap
-is in flight, because the reset clears both flops of the sweep-done
-synchronizer without a clock, and a pending hist read can end OKAY with
-cleared data. A hist write cut by hresetn can there take effect with part of
-its address and data cleared.
+of the three bits set or not. A pending hist read can there end OKAY with
+cleared data where hist_rst_n asserts within the routed delays of an hclk
+edge at which its acknowledge is seen.
+
+The layouts of releases 1.0 to 1.4 also show the following effects, which the
+1.x RTL no longer has since its register crossing was mended. A layout built
+again from that RTL is free of them.
+
+* A hist_rst_n asserted alone can, rarely, set a status bit or leave irq
+  unsettled for one hclk cycle, also when no swap is in flight, because the
+  reset clears both flops of the sweep-done synchronizer without a clock.
+* hrdata of a LINK_STATUS read changes at the assertion of hist_rst_n, inside
+  the last cycle of the read.
+* A hist write cut by hresetn can take effect with part of its address and
+  data cleared, and the clear of the request toggle can reach the register
+  block as a second request.
 
 9.2 Release
 ^^^^^^^^^^^

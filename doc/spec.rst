@@ -310,14 +310,31 @@ acknowledge returns.
 A hist register access takes 5 to 7 hclk wait states at the nominal clocks. The request leaves at
 the end of the address phase, takes 2 to 3 hist_clk cycles to pass the
 synchronizer, one cycle in the register block and 2 to 3 hclk cycles to return.
-Word accesses are the only size supported, and any other size receives an
-ERROR response.
+A write's request leaves one cycle later, with the write data taken into a
+register at the first edge of the data phase, and the write ends OKAY in the
+cycle in which the acknowledge is seen, so reads and writes take the same wait
+states. Word accesses are the only size supported, and any other size receives
+an ERROR response.
 
-Both halves of each toggle crossing are reset by either reset. Each half enters
-reset asynchronously and is released through a synchronizer in its clock domain.
-When the hist_clk logic enters reset, a pending transfer ends with ERROR. No new
-transfer to it is accepted until the hclk side has seen its release, and such a
-transfer receives an immediate ERROR instead of wait states.
+Both halves of each toggle crossing are reset by hresetn, and the request pair
+by either reset. hist_rst_n clears the hist_clk half and the request pair
+without a clock. hresetn reaches the crossing through an hclk register, because
+its input delay leaves no room in the bound of a crossing. The hist_clk half
+samples that register through a two-flop synchronizer, so it enters reset just
+after a hist_clk edge, and the request pair is cleared two hclk edges later,
+when the hist_clk half is already in reset. The clear of req_toggle is then
+never taken as a request, and the held address and data, which load at every
+edge while the crossing is idle from registers that no reset clears, stay put
+under a request in flight. The receivers of the acknowledge and sweep-done
+toggles are cleared by hresetn alone. When hist_rst_n clears those toggles, the
+change reaches the AHB side two hclk edges later, while HIST_RESET holds it off.
+Each half is released through a synchronizer in its clock domain.
+
+When the hist_clk logic enters reset, a pending transfer ends with ERROR,
+except a write whose acknowledge has reached the AHB side, which ends OKAY. No
+new transfer to it is accepted until the hclk side has seen its release, and
+such a transfer receives an immediate ERROR instead of wait states.
+LINK_STATUS is read from a register loaded at the first edge of the data phase.
 
 10. Resets
 ----------
@@ -2507,7 +2524,8 @@ at BINS 8: the 1.0 function, the clock gating of the low-power block
 ports of ECO 3 (section 23.5). The ports, the outline and the pins with their
 order are those of release 1.5.1, so the chip top keeps its abstract. The
 releases 1.0 to 1.5.1 stay buildable from ``rtl`` and the patches in
-``lowpower`` and ``eco``, and make signoff holds them to their digests.
+``lowpower`` and ``eco`` at the commit that the README names, from before the
+mend of the 1.x register crossing (section 9).
 
 The one change of function is in the resets of the register crossing. In
 release 1.5.1 the orders of section 23.4 rest on routed delays (M2, M2c and

@@ -374,4 +374,7 @@ with the listed miss C8, and Release 2.0 the release runs from a clean
 checkout. Revision 2.0, Placement Checks in CI records the steps that hold the
 2.0 placement in CI, with their times and figures and the faster floorplan
 check, and Revision 2.0, Crossing Row of the Bus Reset the crossings check
-before and after the row of hresetn was limited to its destinations.
+before and after the row of hresetn was limited to its destinations. Register
+Crossing of the 1.x RTL under One Reset records the three faults of the 1.x
+crossing under a reset of one domain, their tests before and after the mend,
+and the 1.0 bench, flow and early sign-off on the mended RTL.

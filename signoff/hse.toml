@@ -123,10 +123,10 @@ modes  = ["func"]
 reason = "the hist_clk reset, released through a reset synchronizer in each domain"
 
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from   = ["u_cdc.host_reset_q"]
 modes  = ["func"]
-reason = "the bus reset, registered in hclk, released through the hist_clk synchronizer of the crossing"
+reason = "the bus reset, registered in hclk, sampled by a two-flop synchronizer that resets the hist_clk half of the crossing"
 
 [[crossing]]
 scheme = "qualified"

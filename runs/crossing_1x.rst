@@ -1,0 +1,205 @@
+=====================================================
+Lisieux-HSE Waveform Histogram Statistics Engine
+=====================================================
+
+Register Crossing of the 1.x RTL under One Reset
+================================================
+
+1. Faults
+---------
+
+The Interface Specification, section 9.1, listed three effects of a reset of
+one domain on the register crossing of release 1.4 and earlier. Each breaks a
+rule of the same document, so they were taken as faults of ``rtl/`` and
+mended there.
+
+======  ==========================================  ==================================================
+Fault   Rule                                        Cause in the 1.0 RTL
+======  ==========================================  ==================================================
+2a      A hist transfer cut by hresetn gets no      u_host_side_reset cleared req_toggle and the held
+        response and takes effect whole or not at  fields at the assertion, while the hist_clk half
+        all, and no other request reaches the       took hresetn from host_reset_q up to one hclk cycle
+        register block (sections 9.1 and 10)        later, so u_req_sync passed the toggle's return to
+                                                    0 as a new request with the cleared fields
+2b      hrdata is valid in the last cycle of an     LINK_STATUS was read live from u_hist_running,
+        OKAY read (section 8.1)                     which asserts without a clock
+2c      No status bit is set without a swap         hist_rst_n cleared done_synced and done_seen
+        (section 9.1, finding D1 of release 1.4)    without a clock, so their XOR could pulse into
+                                                    IRQ_STATUS where the two clears arrive apart
+======  ==========================================  ==================================================
+
+2. Tests
+--------
+
+``make crossing-1x`` runs the testbench ``tests/crossing_1x/hse_crossing_tb.sv``
+on ``rtl/`` in four states, one test a run, and ``make crossing-1x-selftest``
+runs each test on a copy of ``rtl/`` into which the patch of the test in
+``tests/crossing_1x/faults`` puts back its fault. The three runs take about
+12 seconds together. The tests are given in the following table.
+
+===========  ====================================================================
+Test         What it drives and checks
+===========  ====================================================================
+hresetn_cut  A write of WINDOW[k], then a read, with hresetn asserted at every
+             moment of the first eight hclk cycles of the data phase in 0.1 ns
+             steps (1,601 moments each), held 17 hclk cycles and released 0.5 ns
+             after an hclk edge. The master clears HWDATA at its reset. The
+             parity of the request pair alternates from one moment to the next.
+             Every request at the register block must carry the fields of the
+             transfer that made it, once, no request may meet a busy hist half,
+             and the register must read the old value or the whole new one
+link_status  Back-to-back zero-wait reads of LINK_STATUS through 30 assertions of
+             hist_rst_n at random moments of the hclk cycle. hrdata may change
+             only at an hclk edge, and LINK_STATUS must read 1 in each reset
+done_skew    One swap before each assertion of hist_rst_n, SWEEP_DONE cleared,
+             then the assertion at 21 moments from 0.40 ns after to 0.60 ns
+             before an hclk edge. SWEEP_DONE must read 0 after the release, and
+             irq must stay low
+===========  ====================================================================
+
+The RTL clears every flop of one reset net at the same instant, so done_skew
+adds the delays of a layout with forces. done_seen keeps its old value for
+0.3 ns after the clear of u_done_sync starts, and HIST_RESET reaches u_ahb
+0.5 ns after hist_rst_n. In the layout the two flops hang on different
+branches of one buffered reset net and differ in their clear-to-output delay,
+and HIST_RESET passes the clear arc of u_hist_running and an inverter before
+it reaches the decisions of u_ahb. Both figures are within the skew that the
+clock trees are allowed (0.6 ns), which no reset net is balanced to. A timed
+simulation with the SDF of a routed 1.x layout would be the closer model, but
+no layout of the mended RTL was routed (section 6).
+
+3. Mend
+-------
+
+hresetn still reaches the crossing through hclk registers, because its 9 ns
+input delay leaves no room in the 8.70 ns bound of a crossing. The first copy
+(host_reset_q) now enters the hist_clk half through a two-flop synchronizer,
+so that half enters reset just after a hist_clk edge and never cuts a request
+at the register block between edges. The request pair is cleared only at the
+third copy, two hclk edges later, when the hist_clk half has been in reset for
+at least one hist_clk cycle, so the clear of req_toggle is never taken as a
+request. The held address, direction and data load at every edge while the
+crossing is idle, from u_ahb registers that no reset clears, and freeze from
+the flip of req_toggle, so no reset moves them under a request in flight. As
+in the mend of revision 2.0, a write takes HWDATA into a register at the first
+edge of its data phase and sends its request one cycle later, and it ends OKAY
+in the cycle in which host_done is seen, so the wait states stay as before.
+
+LINK_STATUS is read from a register loaded at every hclk edge, so hrdata moves
+only after an edge, and a read in the first data-phase cycle after hist_rst_n
+still returns 1, as the locked bench requires.
+
+hist_rst_n no longer clears the receivers of the acknowledge and sweep-done
+toggles, which hresetn alone clears at the first copy. The clear of
+done_toggle by hist_rst_n reaches u_ahb two hclk edges after the assertion,
+when HIST_RESET has held off the set of IRQ_STATUS since the assertion. The
+assertion hist_half_reset_first in hse_cdc checks the order of the hresetn
+clears in every simulation.
+
+4. Results
+----------
+
+The tests before the mend ran at commit 0034ce2 and after it at commit 7a1efd8.
+Their results are given in the following table.
+
+===========  =============================================  ============================
+Test         Commit 0034ce2 (1.0 RTL)                       Commit 7a1efd8 (mended)
+===========  =============================================  ============================
+hresetn_cut  FAIL, 256 requests with cleared fields         passed, 0 stray requests,
+             (write 0, address 0x000, data 0) after the     0 while busy
+             cut, none while busy in this bench's phases
+link_status  FAIL, hrdata moved off an edge at all 30       passed, 0 moves off an edge
+             assertions, inside an OKAY read
+done_skew    FAIL, SWEEP_DONE set without a swap at 5 of    passed, 0 of 21
+             21 moments (0.05 to 0.25 ns before the edge)
+===========  =============================================  ============================
+
+The first lines of each failing report before the mend were the following.
+
+.. code-block:: text
+
+   FAIL 1030.95 ns: request with other fields: write 0 addr 0x000 data 00000000, transfer write 1 addr 0x084 data 833f0037
+   RESULT crossing hresetn_cut: FAIL, 256 faults
+   FAIL 757.19 ns: hrdata changed to 00000001 4.09 ns after an hclk edge, inside an OKAY read
+   RESULT crossing link_status: FAIL, 30 faults
+   FAIL 147093.30 ns: hist_rst_n 0.05 ns before an hclk edge: SWEEP_DONE set without a swap (IRQ_STATUS 00000001, irq rose 1 times)
+   RESULT crossing done_skew: FAIL, 5 faults
+
+The self-test passes for all three tests at commit 7a1efd8. Each fault patch
+gives the following result.
+
+===========  ==========================================  ==============================
+Test         Fault put back                              Result
+===========  ==========================================  ==============================
+hresetn_cut  Request pair cleared at the assertion of    FAIL, 1,044 stray requests and
+             hresetn                                     129 taken while busy
+link_status  LINK_STATUS read live                       FAIL, 30 moves inside a read
+done_skew    Sweep-done receivers cleared by hist_rst_n  FAIL, 5 of 21 moments
+             and the HIST_RESET gate of IRQ_STATUS
+             removed
+===========  ==========================================  ==============================
+
+Each half of the done_skew fault was also put back alone by hand. The clear
+by hist_rst_n alone failed 5 of 21 moments and the missing gate alone 21 of
+21, so each half of that mend is needed. The hresetn_cut test also kills the
+bench's surviving mutant of busy stuck at 1, with 7,403 requests taken while
+busy.
+
+5. Release 1.0 Checks on the Mended RTL
+---------------------------------------
+
+The locked bench, its coverage and its mutants, the 1.0 flow through detailed
+placement, the equivalence of the placed netlist and the early sign-off ran at
+commit 7a1efd8. Their results are given in the following table against those
+of the 1.0 RTL where that run was made. The bench run of the 1.0 RTL was made
+at commit cf32e49 and its synthesis at commit 0034ce2, whose ``rtl/`` and
+``tb/`` are the same.
+
+===================================  ======================  ==========================
+Check                                1.0 RTL                 Commit 7a1efd8
+===================================  ======================  ==========================
+Bench (``--only`` with lock,         16 of 16                16 of 16
+design, bench, coverage, mutants)
+Coverage, lines and branches         99.802%, 99.497%        99.804%, 99.507%
+Mutants, all and control             29 of 30, 19 of 20      29 of 30, 19 of 20
+Trace workload                       3,136 hits/kcycle       3,139 hits/kcycle
+Write wait states, reset_both run    6                       5
+Synthesis, cells and registers       40,999, 9,344           41,435, 9,379
+Synthesis worst slack (ideal)        -2.009 ns               -1.624 ns
+Detailed placement, worst setup      not run                 +0.74 ns
+Equivalence, placed netlist          not run                 EQUIVALENT
+Early sign-off                       not run                 PARTIAL, exceptions,
+                                                             constrained and sdc passed
+Floorplan check                      not run                 passed, final 53.36%
+Hit latency and its self-test        not run                 6 cycles, self-test passed
+Four-state reset sim, placed         not run                 passed
+===================================  ======================  ==========================
+
+No check of the locked bench moved out of its window. The surviving mutants
+are those of the run before the mend, busy stuck at 1 in hse_cdc and
+swap_pending never reset in hse_result_buf. The constraints are unchanged.
+The new path from host_reset_q into the hist_clk synchronizer is bounded by
+the 8.70 ns crossing bound, and the path from hresetn into the clear of the
+request pair is timed as before, as an AHB-Lite input. The crossing entry of
+host_reset_q in ``signoff/hse.toml`` now names a synchronizer.
+
+Synthesis warns of scan_mode reaching the clears of ack_seen and done_seen by
+two ways (SV-265), as it already did for the flops of the hist_clk half. Both
+come from the scan bypass of a reset synchronizer whose input is itself
+switched by scan_mode, and scan_mode is constant in each mode.
+
+6. Not Run and Open
+-------------------
+
+* No layout of the mended RTL was routed or signed off in full, so the
+  crossings, slack and timed simulation checks of sign-off did not run on it,
+  and the 1.0 layout of ``rtl/`` no longer equals its release digest.
+* ``make check-floorplan-selftest`` was cut off by a time-out after 5 minutes
+  and gave no verdict.
+* A pending hist read can still end OKAY with cleared data where hist_rst_n
+  asserts within the routed delays of the hclk edge at which its acknowledge
+  is seen, because HIST_RESET still rises without a clock in the 1.x RTL, as
+  the locked bench requires.
+* The ECO patches no longer apply to ``rtl/``. Revision 2.0 takes the 1.5.1
+  bench from ``make bench-151-src``, whose bench files and design description
+  equal, byte for byte, those that the ECO chain gave at commit 0034ce2.
