@@ -193,8 +193,9 @@ module hse_ahb (
 
   assign local_write = (state == LOCAL) & data_write;
 
-  // A sweep done that reaches this side while HIST_RESET is 1 sets nothing.
-  // It can only be the change of done_toggle that the hist reset made.
+  // A sweep done that reaches this side while HIST_RESET is 1 sets nothing,
+  // so the change of done_toggle that the hist reset makes is never taken for
+  // a swap. A swap still crossing at the assertion is lost with it.
   assign sweep_set = sweep_done_hclk & ~hist_reset_seen;
 
   // A sweep done in the cycle of a clearing write wins

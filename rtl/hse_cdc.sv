@@ -73,9 +73,9 @@ module hse_cdc (
 
   // Acknowledge and sweep-done receivers: hresetn alone, at the first copy,
   // ahead of the clear of their toggles in the hist_clk half. hist_rst_n
-  // clears their toggles alone, and the change reaches u_ahb two hclk edges
-  // later, while HIST_RESET holds it off, so no clear can pulse host_done or
-  // sweep_done_hclk.
+  // clears only the toggles, so no clear pulses host_done or sweep_done_hclk
+  // between edges. The change of a toggle reaches u_ahb two hclk edges after
+  // the assertion, while HIST_RESET holds it off.
   hse_reset_sync u_host_receive_reset (
     .clk        (hclk),
     .rst_n      (host_reset_n),
