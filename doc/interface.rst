@@ -510,9 +510,10 @@ of the three bits set or not. A pending hist read can there end OKAY with
 cleared data where hist_rst_n asserts within the routed delays of an hclk
 edge at which its acknowledge is seen.
 
-The layouts of releases 1.0 to 1.4 also show the following effects, which the
-1.x RTL no longer has since its register crossing was mended. A layout built
-again from that RTL is free of them.
+The layouts of releases 1.0 to 1.4 also show the following effects. The 1.x
+RTL has since been mended against them, as its simulations show (run record
+Register Crossing of the 1.x RTL under One Reset), and no layout of the
+mended RTL has been routed yet.
 
 * A hist_rst_n asserted alone can, rarely, set a status bit or leave irq
   unsettled for one hclk cycle, also when no swap is in flight, because the
