@@ -170,12 +170,15 @@ Detailed placement, worst setup      not run                 +0.74 ns
 Equivalence, placed netlist          not run                 EQUIVALENT
 Early sign-off                       not run                 PARTIAL, exceptions,
                                                              constrained and sdc passed
-Floorplan check                      not run                 passed, final 53.36%
+Floorplan check and its self-test    not run                 passed, final 53.36%;
+                                                             self-test passed
 Hit latency and its self-test        not run                 6 cycles, self-test passed
 Four-state reset sim, placed         not run                 passed
 ===================================  ======================  ==========================
 
-No check of the locked bench moved out of its window. The surviving mutants
+The bench, coverage and mutants ran again at commit 2d39c6d, whose RTL
+differs from that of 7a1efd8 only in comments, with the same results. No check
+of the locked bench moved out of its window. The surviving mutants
 are those of the run before the mend, busy stuck at 1 in hse_cdc and
 swap_pending never reset in hse_result_buf. The constraints are unchanged.
 The new path from host_reset_q into the hist_clk synchronizer is bounded by
@@ -194,8 +197,6 @@ switched by scan_mode, and scan_mode is constant in each mode.
 * No layout of the mended RTL was routed or signed off in full, so the
   crossings, slack and timed simulation checks of sign-off did not run on it,
   and the 1.0 layout of ``rtl/`` no longer equals its release digest.
-* ``make check-floorplan-selftest`` was cut off by a time-out after 5 minutes
-  and gave no verdict.
 * A pending hist read can still end OKAY with cleared data where hist_rst_n
   asserts within the routed delays of the hclk edge at which its acknowledge
   is seen, because HIST_RESET still rises without a clock in the 1.x RTL, as
