@@ -203,4 +203,12 @@ switched by scan_mode, and scan_mode is constant in each mode.
   the locked bench requires.
 * The ECO patches no longer apply to ``rtl/``. Revision 2.0 takes the 1.5.1
   bench from ``make bench-151-src``, whose bench files and design description
-  equal, byte for byte, those that the ECO chain gave at commit 0034ce2.
+  equal, byte for byte, those that the ECO chain gave at commit 0034ce2. On
+  them at commit 292b15b the 2.0 reset cases passed (14 runs, both ends of 11
+  ranges) with their self-test, and the 1.5.1 bench passed its 16 runs on the
+  2.0 RTL in sign-off (lock, design and bench only). The targets that read the
+  RTL of releases 1.1 to 1.5.1 stop working, among them the CI steps of the
+  ECO sources, the ECO 3 function, mutants and reset-domain report, the
+  low-power gate checks, the equivalence of 2.0 with release 1.5.1, the release
+  lanes and digest check of make signoff, and the frozen abstract of the 2.0
+  sign-off, which reads the ECO 3 layout.
