@@ -99,11 +99,11 @@ clears in every simulation.
 4. Results
 ----------
 
-The tests before the mend ran at commit 0034ce2 and after it at commit 7a1efd8.
+The tests before the mend ran at commit 6a66b16 and after it at commit 4d1ff47.
 Their results are given in the following table.
 
 ===========  =============================================  ============================
-Test         Commit 0034ce2 (1.0 RTL)                       Commit 7a1efd8 (mended)
+Test         Commit 6a66b16 (1.0 RTL)                       Commit 4d1ff47 (mended)
 ===========  =============================================  ============================
 hresetn_cut  FAIL, 256 requests with cleared fields         passed, 0 stray requests,
              (write 0, address 0x000, data 0) after the     0 while busy
@@ -125,7 +125,7 @@ The first lines of each failing report before the mend were the following.
    FAIL 147093.30 ns: hist_rst_n 0.05 ns before an hclk edge: SWEEP_DONE set without a swap (IRQ_STATUS 00000001, irq rose 1 times)
    RESULT crossing done_skew: FAIL, 5 faults
 
-The self-test passes for all three tests at commit 7a1efd8. Each fault patch
+The self-test passes for all three tests at commit 4d1ff47. Each fault patch
 gives the following result.
 
 ===========  ==========================================  ==============================
@@ -150,13 +150,13 @@ busy.
 
 The locked bench, its coverage and its mutants, the 1.0 flow through detailed
 placement, the equivalence of the placed netlist and the early sign-off ran at
-commit 7a1efd8. Their results are given in the following table against those
+commit 4d1ff47. Their results are given in the following table against those
 of the 1.0 RTL where that run was made. The bench run of the 1.0 RTL was made
-at commit cf32e49 and its synthesis at commit 0034ce2, whose ``rtl/`` and
+at commit cf32e49 and its synthesis at commit 6a66b16, whose ``rtl/`` and
 ``tb/`` are the same.
 
 ===================================  ======================  ==========================
-Check                                1.0 RTL                 Commit 7a1efd8
+Check                                1.0 RTL                 Commit 4d1ff47
 ===================================  ======================  ==========================
 Bench (``--only`` with lock,         16 of 16                16 of 16
 design, bench, coverage, mutants)
@@ -176,8 +176,8 @@ Hit latency and its self-test        not run                 6 cycles, self-test
 Four-state reset sim, placed         not run                 passed
 ===================================  ======================  ==========================
 
-The bench, coverage and mutants ran again at commit 2d39c6d, whose RTL
-differs from that of 7a1efd8 only in comments, with the same results. No check
+The bench, coverage and mutants ran again at commit fd19627, whose RTL
+differs from that of 4d1ff47 only in comments, with the same results. No check
 of the locked bench moved out of its window. The surviving mutants
 are those of the run before the mend, busy stuck at 1 in hse_cdc and
 swap_pending never reset in hse_result_buf. The constraints are unchanged.
@@ -203,7 +203,7 @@ switched by scan_mode, and scan_mode is constant in each mode.
   the locked bench requires.
 * The ECO patches no longer apply to ``rtl/``. Revision 2.0 takes the 1.5.1
   bench from ``make bench-151-src``, whose bench files and design description
-  equal, byte for byte, those that the ECO chain gave at commit 0034ce2. On
+  equal, byte for byte, those that the ECO chain gave at commit 6a66b16. On
   them at commit 292b15b the 2.0 reset cases passed (14 runs, both ends of 11
   ranges) with their self-test, and the 1.5.1 bench passed its 16 runs on the
   2.0 RTL in sign-off (lock, design and bench only). The targets that read the
