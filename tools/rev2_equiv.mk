@@ -5,9 +5,10 @@
 
 # ---- Designs -----------------------------------------------------------------
 
-# The reference is the 1.5.1 source (the RTL of ECO 3) as read, in word-level
-# cells with its flops under the netlist's names, so that registers pair by
-# name. The 2.0 RTL is synthesized with the project's script.
+# The reference is the RTL of release 1.5.1 (that of ECO 3) as its own commit
+# builds it (make release151-src), read in word-level cells with its flops
+# under the netlist's names, so that registers pair by name. The 2.0 RTL is
+# synthesized with the project's script.
 REV2          := build/rev2
 REV2_RTL_DIR  ?= rev2/rtl
 REV2_RTL       = $(patsubst rtl/%,$(REV2_RTL_DIR)/%,$(RTL_FILES)) $(REV2_RTL_DIR)/hse_reset_sample.sv
@@ -16,9 +17,13 @@ REV2_EQ       ?= $(REV2)/eqcheck_release
 REV2_WORDS    := $(REV2)/release/1_synth_words.v
 REV2_NETLIST  ?= $(REV2)/synth/1_synth.v
 
+REV2_REFERENCE_RTL = $(addprefix $(RELEASE151_TREE)/,$(shell python3 -c 'import json, sys; \
+    print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(RELEASE151_SRC)/design.json 2> /dev/null))
+
 ifeq ($(filter $(REV2)/%,$(BUILD)),)
-$(REV2_WORDS): $(ECO3_SRC)/design.json FORCE
-	@$(MAKE) --no-print-directory BUILD=$(REV2)/release RTL_FILES="$(ECO3_RTL)" SYNTH_WORDS=1 $(REV2)/release/1_synth.v
+$(REV2_WORDS): $(RELEASE151_SRC)/design.json FORCE
+	@test -n "$(REV2_REFERENCE_RTL)" || { echo "CANNOT RUN: $(RELEASE151_SRC)/design.json names no RTL"; exit 2; }
+	@$(MAKE) --no-print-directory BUILD=$(REV2)/release RTL_FILES="$(REV2_REFERENCE_RTL)" SYNTH_WORDS=1 $(REV2)/release/1_synth.v
 	@test -s $@ || { echo "CANNOT RUN: synthesis wrote no $@"; exit 2; }
 
 $(REV2_NETLIST): FORCE
