@@ -13,7 +13,7 @@ SIGNOFF_LANE_CORES = 7
 SIGNOFF_LANE_MAKE  = $(MAKE) --no-print-directory SIGNOFF_CORES=$(SIGNOFF_LANE_CORES)
 
 signoff:
-	$(MAKE) --no-print-directory eco3-src rev2-src
+	$(MAKE) --no-print-directory rev2-src release151-src
 	$(MAKE) --no-print-directory -k -j 2 --output-sync=target rev2-handoff release151-layout
 	$(MAKE) --no-print-directory -k -j 3 --output-sync=target signoff-rev2-lane timed-crossing-rev2-lane \
 	    rev2-rtl-lane
@@ -55,10 +55,18 @@ $(RELEASE151_TREE)/Makefile:
 	mkdir -p $(RELEASE151_TREE)
 	git archive $(RELEASE151_COMMIT) | tar -x -C $(RELEASE151_TREE)
 
+# The RTL of release 1.5.1, the reference of the 2.0 equivalence run
+RELEASE151_SRC = $(RELEASE151_TREE)/build/eco3/src
+
+$(RELEASE151_SRC)/design.json: $(RELEASE151_TREE)/Makefile
+	$(MAKE) --no-print-directory -C $(RELEASE151_TREE) eco3-src
+
+release151-src: $(RELEASE151_SRC)/design.json
+
 release151-layout: $(RELEASE151_TREE)/Makefile
 	$(MAKE) --no-print-directory -C $(RELEASE151_TREE) THREADS=4 eco3
 	@grep -E '^1\.5 +hse_eco3 ' signoff/release_digests.txt > $(RELEASE151)/digests.txt
 	@scripts/run_report.sh $(RELEASE151)/digests.rpt python3 scripts/release_digests.py --check \
 	    $(RELEASE151)/digests.txt hse_eco3=$(RELEASE151_TREE)/build/eco3
 
-.PHONY: signoff signoff-rev2-lane timed-crossing-rev2-lane rev2-rtl-lane release151-layout
+.PHONY: signoff signoff-rev2-lane timed-crossing-rev2-lane rev2-rtl-lane release151-src release151-layout
