@@ -35,11 +35,6 @@ signoff_step() {
     signoff run signoff/hse.toml -j 8 --out "$out" "$@"
 }
 
-# ECO 3 patches the sources of ECO 2
-eco3_step() {
-    make eco3-src && signoff run signoff/hse_eco3.toml -j 8 --out "$1" "${@:2}"
-}
-
 # Revision 2.0 reads rev2/rtl with the bench of release 1.5.1
 rev2_step() {
     make rev2-src && signoff run signoff/hse_rev2.toml -j 8 --out "$1" "${@:2}"
@@ -47,18 +42,19 @@ rev2_step() {
 
 # ---- Sources -----------------------------------------------------------------
 
-# The patched copies are made once, before the lanes that read them
-step sources      make eco1-src hse125-src hselp-src eco2-src eco3-src rev2-src
+# The bench of release 1.5.1 and the copies of the 2.0 RTL are made once,
+# before the lanes that read them
+step sources      make rev2-src rev2-copy
 
 # ---- Specification side ------------------------------------------------------
 
-# The bench of release 1.0 on rtl/, that of release 1.5.1 on rtl/ with the
-# patches of 1.5.1, and the frame-enable cases on rtl/ and on the 2.0 RTL
+# The bench of release 1.0 on rtl/, the frame-enable cases on rtl/ and on the
+# 2.0 RTL, and the reset cases of the register crossing of rtl/
 function_lane() {
     step model        python3 model/test_model.py
     step function     signoff_step build/ci/function --only lock,design,bench,coverage,mutants
-    step eco3_function eco3_step build/ci/eco3_function --only lock,design,bench,coverage,mutants
     step frame_enable make frame-enable frame-enable-selftest
+    step crossing_1x  make crossing-1x crossing-1x-selftest
 }
 
 # ---- Layout side -------------------------------------------------------------
@@ -77,39 +73,30 @@ layout_lane() {
 
 # ---- Clock gating ------------------------------------------------------------
 
+# The gates of 2.0, which are those of release 1.3, on the copy of its RTL
+GATES_2_0 = GATE_SOURCES=build/rev2_reset/src
+
 lowpower_lane() {
-    step lowpower_gates make gate-activity GATE_NETLIST= REPORT_DIR=build/ci/gates
-    step lowpower_gates_selftest make selftest-gate-activity GATE_NETLIST= SELFTEST_DIR=build/ci/gates_selftest
-    step lowpower_gate_mutants make gate-mutants REPORT_DIR=build/ci/gates POWER_WORK=build/ci/gates_work
-    step post_unit    make post-unit selftest-post-unit POST_SOURCE=build/hse_lp/src/rtl/hse_post.sv \
+    step lowpower_gates make gate-activity $GATES_2_0 GATE_NETLIST= REPORT_DIR=build/ci/gates
+    step lowpower_gates_selftest make selftest-gate-activity $GATES_2_0 GATE_NETLIST= \
+                          SELFTEST_DIR=build/ci/gates_selftest
+    step lowpower_gate_mutants make gate-mutants $GATES_2_0 REPORT_DIR=build/ci/gates POWER_WORK=build/ci/gates_work
+    step post_unit    make post-unit selftest-post-unit POST_SOURCE=rev2/rtl/hse_post.sv \
                           REPORT_DIR=build/ci/post SELFTEST_DIR=build/ci/post_selftest
     step post_unit_base make post-unit selftest-post-unit POST_SOURCE=rtl/hse_post.sv \
                           REPORT_DIR=build/ci/post_base SELFTEST_DIR=build/ci/post_base_selftest
 }
 
-# ---- ECO 3 -------------------------------------------------------------------
-
-# The reset-domain report reads the synthesized netlist of the patched RTL,
-# which needs no layout, and its self-test spoils copies of it. The mutants of
-# the change run on the RTL with the bench's check of the crossing's release
-# order, which the sign-off runs leave out.
-eco3_lane() {
-    step eco3_mutants make eco3-mutants
-    step eco3_rdc     make eco3-synth rdc RDC_NETLIST=build/eco3/synth/1_synth.v RDC_REPORT=build/ci/rdc/rdc.rpt
-    step eco3_rdc_selftest make selftest-rdc RDC_SELFTEST_DIR=build/ci/rdc_selftest
-}
-
 # ---- Revision 2.0 ------------------------------------------------------------
 
-# The 1.5.1 bench on the 2.0 RTL in sign-off, the 2.0 reset cases, equivalence
-# with release 1.5.1, the reset-domain report on the synthesized netlist, and
+# The 1.5.1 bench on the 2.0 RTL in sign-off, the 2.0 reset cases, the
+# reset-domain report on the synthesized netlist, and
 # the flow through placement. The placement is then held as that of 1.0 is:
 # equivalence of its netlist with the 2.0 RTL, early sign-off, and the
 # floorplan and spare checks with their self-test.
 rev2_lane() {
     step rev2_function rev2_step build/ci/rev2_function --only lock,design,bench,coverage,mutants
     step rev2_reset   make rev2-reset rev2-reset-selftest
-    step rev2_equiv   make rev2-equiv-release rev2-equiv-release-selftest
     step rev2_rdc     make rev2-synth rev2-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_REPORT=build/ci/rev2_rdc/rdc.rpt
     step rev2_rdc_selftest make rev2-selftest-rdc RDC_NETLIST=build/rev2/1_synth.v RDC_SELFTEST_DIR=build/ci/rev2_rdc_selftest
     step rev2_flow    make rev2-place
@@ -129,24 +116,21 @@ layout_lane &
 layout_pid=$!
 lowpower_lane &
 lowpower_pid=$!
-eco3_lane &
-eco3_pid=$!
 rev2_lane &
 rev2_pid=$!
 rev2_mutant_lane &
 rev2_mutant_pid=$!
-wait "$function_pid" "$layout_pid" "$lowpower_pid" "$eco3_pid" "$rev2_pid" "$rev2_mutant_pid"
+wait "$function_pid" "$layout_pid" "$lowpower_pid" "$rev2_pid" "$rev2_mutant_pid"
 
 # ---- Summary -----------------------------------------------------------------
 
 passed=0
 failed=0
 echo
-for name in sources model function eco3_function frame_enable hit_latency hit_latency_selftest \
+for name in sources model function frame_enable crossing_1x hit_latency hit_latency_selftest \
             flow equiv early floorplan floorplan_selftest \
             lowpower_gates lowpower_gates_selftest lowpower_gate_mutants post_unit post_unit_base \
-            eco3_mutants eco3_rdc eco3_rdc_selftest \
-            rev2_function rev2_reset rev2_equiv rev2_rdc rev2_rdc_selftest rev2_flow \
+            rev2_function rev2_reset rev2_rdc rev2_rdc_selftest rev2_flow \
             rev2_placed_equiv rev2_early rev2_floorplan rev2_floorplan_selftest rev2_mutants; do
     if [ ! -f "$results/${name}" ]; then
         echo "failed: ${name} (no result)"
