@@ -74,7 +74,7 @@ layout_lane() {
 # ---- Clock gating ------------------------------------------------------------
 
 # The gates of 2.0, which are those of release 1.3, on the copy of its RTL
-GATES_2_0 = GATE_SOURCES=build/rev2_reset/src
+GATES_2_0=GATE_SOURCES=build/rev2_reset/src
 
 lowpower_lane() {
     step lowpower_gates make gate-activity $GATES_2_0 GATE_NETLIST= REPORT_DIR=build/ci/gates
