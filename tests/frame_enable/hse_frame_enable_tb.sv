@@ -177,6 +177,7 @@ module hse_frame_enable_tb;
   beat_t  lane_beats [LANES][$];
   longint frame_end_cycle [LANES];
   int     quick_hits [LANES];
+  int     release_hits [$];
   bit     streaming;
   longint last_accept;
   longint releases [$];
@@ -203,8 +204,11 @@ module hse_frame_enable_tb;
       quick_hits[lane]++;
     end
     if (lane == 0) begin
-      if (streaming && hist_cycle - last_accept > STALL_CYCLES)
+      if (streaming && hist_cycle - last_accept > STALL_CYCLES) begin
         releases.push_back(hist_cycle);
+        foreach (quick_hits[other])
+          release_hits.push_back(quick_hits[other]);
+      end
       last_accept = hist_cycle;
     end
   endfunction
@@ -299,6 +303,15 @@ module hse_frame_enable_tb;
       if (quick_hits[lane] != WAITING_HITS)
         fail($sformatf("%s, lane %0d: %0d hits accepted behind the frame-end beat, expected %0d", what,
                        lane, quick_hits[lane], WAITING_HITS));
+  endfunction
+
+  // The same for a release of the sweep, as counted at that release, since
+  // the next frame-end beat may already have been taken when it is checked
+  function automatic void check_waiting_at(input int index);
+    for (int lane = 0; lane < LANES; lane++)
+      if (release_hits[LANES * index + lane] != WAITING_HITS)
+        fail($sformatf("release %0d, lane %0d: %0d hits accepted behind the frame-end beat, expected %0d",
+                       index, lane, release_hits[LANES * index + lane], WAITING_HITS));
   endfunction
 
   // Every beat of the frame was accepted before the write, so the frame is
@@ -420,7 +433,7 @@ module hse_frame_enable_tb;
 
       while (releases.size() <= frame)
         @(posedge hist_clk);
-      check_waiting($sformatf("release %0d", frame));
+      check_waiting_at(frame);
       wait_swap($sformatf("frame %0d", frame));
 
       if (trial_of.exists(frame)) begin
