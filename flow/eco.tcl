@@ -140,14 +140,132 @@ proc place_changed_cells {before} {
     }
 }
 
+# ---- Clock gates -------------------------------------------------------------
+
+# The tree builder can hang a clock gate on a tree buffer far from it, and
+# the gated branch then ends late by the delay of that wire. The cell that
+# takes the clock into each gate (the gate, or the buffer that the builder
+# put before it alone) moves to the nearest tree buffer of the same clock and
+# edge whose output is no later than that of its driver, where the driver
+# lies more than CLOCK_GATE_REACH um away. Both nets are routed again. The
+# arrivals are those before any move, so the reach must pick out single far
+# gates and not a chain of them.
+# Rise and fall arrival of a tree pin, and the clocks that reach it
+proc clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [list [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall] \
+        [lsort [lmap clock [get_property $pin clocks] {get_full_name $clock}]]]
+}
+
+proc distance_um {first second} {
+    lassign [$first getLocation] ax ay
+    lassign [$second getLocation] bx by
+    return [microns [expr {abs($ax - $bx) + abs($ay - $by)}]]
+}
+
+proc reconnect_far_gates {reach} {
+    set block [ord::get_db_block]
+    set tree {}
+    foreach inst [$block getInsts] {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [is_tree_cell [$inst getMaster]] && [$output getNet] ne "NULL" &&
+            [[$inst getMaster] findMTerm GCLK] eq "NULL" && [[$output getNet] getSigType] eq "CLOCK" &&
+            ![string match clkgate_* [$inst getName]]} {
+            lappend tree $inst
+        }
+    }
+    set moved {}
+    foreach gate [$block getInsts] {
+        if {[[$gate getMaster] findMTerm GCLK] eq "NULL"} {
+            continue
+        }
+        set taker $gate
+        set input [$gate findITerm CLK]
+        set driver [[$input getNet] getFirstOutput]
+        if {$driver ne "NULL" && [llength [[$input getNet] getITerms]] == 2 &&
+            [string match clkgate_* [[$driver getInst] getName]]} {
+            set taker [$driver getInst]
+            set input [$taker findITerm A]
+            set driver [[$input getNet] getFirstOutput]
+        }
+        if {$driver eq "NULL" || [distance_um [$driver getInst] $taker] <= $reach} {
+            continue
+        }
+        lassign [clock_arrival $driver] rise fall clocks
+        set best ""
+        set best_distance $reach
+        foreach candidate $tree {
+            set output [$candidate getFirstOutput]
+            if {$candidate eq [$driver getInst] || $candidate eq $taker} {
+                continue
+            }
+            set distance [distance_um $candidate $taker]
+            if {$distance >= $best_distance} {
+                continue
+            }
+            lassign [clock_arrival $output] candidate_rise candidate_fall candidate_clocks
+            if {$candidate_clocks eq $clocks && ($rise < $fall) == ($candidate_rise < $candidate_fall) &&
+                min($candidate_rise, $candidate_fall) <= min($rise, $fall)} {
+                set best $candidate
+                set best_distance $distance
+            }
+        }
+        if {$best eq ""} {
+            continue
+        }
+        set old_net [$input getNet]
+        set new_net [[$best getFirstOutput] getNet]
+        puts [format "clock gate %s: %s from %s (%.0f um) to %s (%.0f um)" [$gate getName] [$taker getName] \
+            [[$driver getInst] getName] [distance_um [$driver getInst] $taker] [$best getName] $best_distance]
+        $input disconnect
+        $input connect $new_net
+        foreach net [list $old_net $new_net] {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+        lappend moved [$taker getName]
+    }
+    return $moved
+}
+
+set gates_moved {}
+if {[info exists ::env(CLOCK_GATE_REACH)] && $::env(CLOCK_GATE_REACH) ne ""} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    set gates_moved [reconnect_far_gates $::env(CLOCK_GATE_REACH)]
+}
+if {[llength $gates_moved] > 0} {
+    foreach {layer adjustment} $::env(GRT_LAYER_ADJUSTMENTS) {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    remove_fillers
+    global_route -start_incremental
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    global_route -end_incremental
+    lassign [detailed_route_round $reports/5_3_eco_gate_violations.rpt 0] markers antennas
+    if {$markers + $antennas > 0} {
+        fail "the route of the moved clock gates left $markers violations and $antennas antenna violations"
+    }
+}
+
 # ---- Routed timing before repair ---------------------------------------------
 
 lassign [measure_design 5_3_eco_before] violations table_before
 set summary [open $reports/5_3_eco.rpt w]
 puts $summary "before repair\n$table_before\n"
 
+if {[llength $gates_moved] > 0} {
+    puts $summary "clock gates moved to a nearer tree buffer: [join $gates_moved {, }]\n"
+}
 if {$violations == 0} {
     puts "ECO: nothing to repair"
+    if {[llength $gates_moved] > 0} {
+        puts $summary "nothing to repair"
+        close $summary
+        save_stage 5_3_eco
+        exit 0
+    }
     puts $summary "nothing to repair, the routed database is kept unchanged"
     close $summary
 

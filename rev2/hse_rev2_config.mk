@@ -27,3 +27,11 @@ export RESULT_SHARED_LEAF = 1
 # from the 1.0 netlist, so the starting utilization is stated and not held to
 # the target
 UTIL_STATED = the outline is that of release 1.5.1, derived from the 1.0 netlist
+
+# ---- Routed ECO --------------------------------------------------------------
+
+# The tree of the mended RTL hung the clock gate of u_post's divide loads on
+# a leaf 611 um away, and that gated branch ended 0.1 ns after every other
+# (skew 0.653 ns on the sign-off parasitics). Gates that far are moved to a
+# nearer tree buffer; the next longest gate wire, 417 um, is left as built.
+export CLOCK_GATE_REACH = 500
