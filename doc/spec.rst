@@ -768,6 +768,14 @@ keeps. The detailed routing stage removes them and fills the gaps with plain fil
 routes for inspection, when a trunk segment off Metal4 and Metal5 is longer than
 TRUNK_PIN_ACCESS (2.0 um). The ECO stage fails when it adds such a segment.
 
+The tree builder can hang a clock gate on a tree buffer far from it, and the
+branch behind the gate then ends late by the delay of that wire. Where
+CLOCK_GATE_REACH is set, the ECO stage moves the cell that takes the clock into
+such a gate (the gate, or the buffer that the builder put before it alone) to
+the nearest tree buffer of the same clock and edge whose output comes no later
+than that of the old driver, routes both nets again, and fails on any router or
+antenna violation left. Revision 2.0 sets a reach of 500 um.
+
 15.6 Checks
 ^^^^^^^^^^^
 
