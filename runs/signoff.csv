@@ -103,14 +103,14 @@ hse_rev2,core_area_um2,4.23277e+06
 hse_rev2,die_area_um2,4.4176e+06
 hse_rev2,excepted_endpoints,5358
 hse_rev2,exceptions,18
-hse_rev2,hold_slack_ns,0.040534
+hse_rev2,hold_slack_ns,0.039208
 hse_rev2,max_delays_ns,26.4
 hse_rev2,period_ns,8.7
-hse_rev2,power_mw,32.6516
-hse_rev2,setup_slack_ns,0.808823
+hse_rev2,power_mw,32.6407
+hse_rev2,setup_slack_ns,0.804809
 hse_rev2,synth_cells,36712
 hse_rev2,timed_endpoints,44087
-hse_rev2,wire_length_um,2.89851e+06
+hse_rev2,wire_length_um,2.89788e+06
 hse_spare,bench_hits_per_kcycle,3136
 hse_spare,bench_peak_hits_per_kcycle,4000
 hse_spare,bench_sweep_cycles,1024
