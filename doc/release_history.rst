@@ -9,8 +9,11 @@ Release History
 -----------
 
 Releases 1.0 to 1.5.1 of Lisieux-HSE are built from the RTL of release 1.0
-in ``rtl/``, with the patches of ``lowpower/`` and ``eco/`` applied to a copy
-where a release needs them. Release 1.1 adds an interrupt bit that reports a
+in ``rtl/`` as it stands at commit cf32e49, with the patches of ``lowpower/``
+and ``eco/`` applied to a copy where a release needs them, and make signoff of
+that commit holds their layouts to their digests. ``rtl/`` has since been
+mended in its frame enable and its register crossing (Interface Specification,
+sections 4.3 and 9.1), and the patches no longer apply to it. Release 1.1 adds an interrupt bit that reports a
 saturated counter, release 1.2 is the same
 function at 125 MHz for the faster product of the line, release 1.3 is the
 function of 1.1 at 115 MHz with its clocks gated, at about two thirds of the

@@ -2760,15 +2760,19 @@ chains of section 24.5 start only from the release.
 ^^^^^^^^^^^^^^^^^^^^^^^^
 
 The RTL takes the 1.5.1 source as whole files and changes hse_cdc, the reset
-of the three registers named in section 24.2, and nothing else. The sign-off
+of the three registers named in section 24.2, the write data register of
+u_ahb (section 24.3, R1) and the frame enable at a frame start with beats
+waiting in the lane FIFOs (Interface Specification, section 4.3), and nothing
+else. The sign-off
 bench of hse_rev2 is the bench of release 1.5.1, unchanged, on the 2.0 RTL and
 netlists; its internal order check of the 1.x crossing (HSE_TB_CROSSING_ORDER)
 is not built. The assertions of hse_cdc check the orders of section 24.3 in
 every run of that bench. 2.0's own reset cases sweep each reset across the
 phases of the two clocks and the cycles of every transfer between them, with a
 simulation model of a first flop that resolves late, and its mutants run
-against both benches. An equivalence run compares the 2.0 RTL with the 1.5.1
-source register by register with both resets inactive.
+against both benches. An equivalence run compares the 2.0 RTL with the RTL of
+release 1.5.1, built at its own commit, register by register with both resets
+inactive.
 
 The layout is a new implementation from the 2.0 netlist on the 1.5.1 outline:
 the floorplan, grid, scan chains and spare cells of sections 12 to 15 and 21,
@@ -2781,14 +2785,14 @@ by hand, and the pins of 1.5.1 in their places and order.
 The 1.5.1 bench passes all twelve of its runs on the 2.0 RTL, in the
 project's runs and in sign-off, and the assertions of hse_cdc hold in each.
 The 2.0 reset cases pass with every latency in its range and both ends of
-each range reached, and 28 of 32 mutants of the new logic are killed, the
-other four listed with what would kill them (run record Revision 2.0, Resets
-of the Register Crossing). The equivalence run finds 158 differing points of
-31,347, all in the crossing's reset logic, its handshake and done staging and
-the read data register without reset (run record Equivalence of the 2.0 RTL
-with Release 1.5.1). The timed simulation of the 2.0 layout is clean at both
-corners under hist_rst_n, both resets and scan mode, and holds the write data
-that a bus master clears at its reset as the listed miss of Design Review
-finding C8 (run record Timed Simulation of the 2.0 Register Crossing). The
-layout and its sign-off are recorded in the run record Revision 2.0, and the
-release runs in the run record Release 2.0.
+each range reached, and 30 of 35 mutants of the new logic are killed, the
+other five listed with what would kill them (run record Revision 2.0, Resets
+of the Register Crossing). The equivalence run finds 208 differing points of
+31,347, all in the crossing's reset logic, its handshake and done staging,
+the read data register without reset, the write data register and the frame
+enable (run record Equivalence of the 2.0 RTL with Release 1.5.1). The timed
+simulation of the 2.0 layout is clean at both corners under hist_rst_n, both
+resets, scan mode and hresetn across a write whose data the bus master clears
+at its reset (run record Timed Simulation of the 2.0 Register Crossing). The
+layout and its sign-off are recorded in the run records Revision 2.0 and
+Revision 2.0, Frame Enable and Write Data, and the release runs in the latter.

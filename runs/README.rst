@@ -378,3 +378,7 @@ before and after the row of hresetn was limited to its destinations. Register
 Crossing of the 1.x RTL under One Reset records the three faults of the 1.x
 crossing under a reset of one domain, their tests before and after the mend,
 and the 1.0 bench, flow and early sign-off on the mended RTL.
+Revision 2.0, Frame Enable and Write Data records the mends of the frame enable
+and of the write data of a hist access, their tests before and after, the new
+2.0 layout with the clock gate that its ECO stage moves, and the release runs
+of that layout.

@@ -8,6 +8,11 @@ Equivalence of the 2.0 RTL with Release 1.5.1
 1. Run
 ------
 
+This record holds the run on the first 2.0 RTL. On the RTL with the write
+data register and the frame-enable mend, against the RTL of release 1.5.1
+built at commit cf32e49 (make release151-src), 31,139 of 31,347 points are
+proven and 208 differ, every one listed in ``rev2/equiv_expected.txt``.
+
 The 2.0 RTL (``rev2/rtl``) was compared with the source of release 1.5.1,
 which is the RTL of ECO 3 in ``build/eco3/src``, register by register. Both
 resets were held inactive (``hresetn`` and ``hist_rst_n`` at 1) and scan was

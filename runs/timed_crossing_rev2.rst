@@ -8,6 +8,10 @@ Timed Simulation of the 2.0 Register Crossing
 1. Runs
 -------
 
+This record holds the runs on the first 2.0 layout. The write data register
+of the run record Revision 2.0, Frame Enable and Write Data closes the listed
+miss C8 below, and that record gives the runs on the new layout.
+
 The timed simulation of the register crossing (Specification, section 23.7)
 was extended to revision 2.0 (Specification, section 24). It ran on the first
 2.0 layout, whose final netlist and hand-off parasitics are read from
