@@ -611,13 +611,14 @@ layout of the run record ECO 3.
 ----------------
 
 Revision 2.0, hse_rev2, is a full-layer revision with the function of release
-1.5.1 (Specification, section 24). For the chip it changes the following, and
-nothing else.
+1.5.1 (Specification, section 24), with the frame enable of Interface
+Specification, section 4.3, and a hist write sent only once its data are held
+in a register. For the chip it changes the following, and nothing else.
 
 - Layers. Every layer is new, base layers included, so the chip orders a full
   mask set and takes the GDS of ``make rev2-handoff``. No spare cell of the
-  release 1.4 base is claimed, and the base of 2.0 holds 3,328 spare cells in
-  150 groups, placed by the plan of the Specification, section 21, from the
+  release 1.4 base is claimed, and the base of 2.0 holds 3,350 spare cells in
+  151 groups, placed by the plan of the Specification, section 21, from the
   2.0 netlist.
 - Abstract. Outline, ports, pin positions, pin order, obstructions, reserved
   tracks and supply pins are those of release 1.5.1, which sign-off's frozen
@@ -639,9 +640,9 @@ nothing else.
   together, with both clocks running, and every effect at the ports in the
   windows of release 1.5.1 is kept. The latencies that move are given in the
   Interface Specification, sections 8.2 and 9.2: the IRQ_STATUS set of a swap
-  comes one hist_clk cycle later, and the first hist access after a reset
-  takes 7 to 10 wait states after hresetn, 5 to 9 after HIST_RESET falls and 5
-  to 11 after both. Each crossing order holds by whole cycles, so the block
+  comes one hist_clk cycle later, and the first hist write after a reset
+  takes 6 to 9 wait states after hresetn, 5 to 8 after HIST_RESET falls and 5
+  to 10 after both, a read one more. Other hist accesses keep 5 to 7. Each crossing order holds by whole cycles, so the block
   needs no timing from the chip's reset route beyond the budgets above.
 - Start state. The toggles of the crossing are cleared only while both resets
   are asserted. From any other start state they settle within three cycles of
