@@ -11,7 +11,7 @@ endif
 
 FRAME_ENABLE_BENCH := tests/frame_enable/hse_frame_enable_tb.sv
 FRAME_ENABLE_WORK  := build/frame_enable
-FRAME_ENABLE_CASES := issue reverse sweep
+FRAME_ENABLE_CASES := forward reverse sweep
 FRAME_ENABLE_JOBS  ?= 4
 
 # The RTL of releases 1.0 on and that of revision 2.0

@@ -474,7 +474,7 @@ module hse_frame_enable_tb;
     real limit_us;
     $timeformat(-9, 1, " ns", 0);
     if (!$value$plusargs("case=%s", case_name))
-      case_name = "issue";
+      case_name = "forward";
     limit_us = 3000.0;
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
@@ -487,7 +487,7 @@ module hse_frame_enable_tb;
 
     start_block();
     case (case_name)
-      "issue":   run_directed(1'b0);
+      "forward": run_directed(1'b0);
       "reverse": run_directed(1'b1);
       "sweep":   run_sweep();
       default:   fail({"no case named ", case_name});
