@@ -108,10 +108,10 @@ reason = "NONSEQ and SEQ transfers are served alike, and WINDOW bits 30 to 26 ar
 # u_cdc. Scan outputs are read only in shift, where both clocks run in phase.
 [[crossing]]
 scheme = "other"
-from   = ["u_ahb.*", "u_cdc.*"]
+from   = ["u_cdc.*"]
 to     = ["scan_out"]
 modes  = ["func"]
-reason = "the last flop of a scan chain, an hclk flop of the AHB unit or the crossing as the stitch by location ends it, drives its scan output, which is read in shift alone"
+reason = "the last flop of a scan chain, an hclk flop of the crossing where the stitch by location ends it, drives its scan output, which is read in shift alone"
 
 [[crossing]]
 scheme = "synchroniser"
