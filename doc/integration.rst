@@ -124,14 +124,14 @@ after the reset while the counters are cleared.
 5. AHB Bus Rules
 ----------------
 
-The block accepts word transfers only. Any other size, an unaligned or
-unmapped address and a write to the result words receive a two-cycle ERROR
-response. A hist register access takes 5 to 7 wait states at the nominal clocks, while the hclk
-registers (IRQ_STATUS, IRQ_ENABLE, LINK_STATUS) answer with none. During a hist
-reset, and until LINK_STATUS.HIST_RESET reads 0, a hist access receives an
-immediate ERROR rather than stalling the bus, so software must poll LINK_STATUS
-and STATUS.INIT_BUSY after a hist reset before it configures the block. irq is an
-active-high level from a register in the hclk domain.
+The block accepts word transfers only. Any other size, an unaligned or unmapped
+address and a write to the result words receive a two-cycle ERROR response. A
+hist register access takes 5 to 7 wait states at the nominal clocks, while the
+hclk registers (IRQ_STATUS, IRQ_ENABLE, LINK_STATUS) answer with none. While
+LINK_STATUS.HIST_RESET reads 1, a hist access receives an immediate ERROR rather
+than stalling the bus, so software must poll LINK_STATUS and STATUS.INIT_BUSY
+after a hist reset before it configures the block. irq is an active-high level
+from a register in the hclk domain.
 
 6. Physical Rules
 -----------------
@@ -645,10 +645,9 @@ in a register. For the chip it changes the following, and nothing else.
   to 10 after both, a read one more. Other hist accesses keep 5 to 7. Each crossing order holds by whole cycles, so the block
   needs no timing from the chip's reset route beyond the budgets above.
 - Start state. The toggles of the crossing are cleared only while both resets
-  are asserted. From any other start state they settle within three cycles of
-  each clock once each reset has been asserted, which each must be after
-  power-up before the first hist access (Interface Specification, section
-  9.3).
+  are asserted. From any other start state the crossing settles once each
+  reset has been asserted after power-up, which each must be before the first
+  hist access (Interface Specification, section 9.3).
 - Timing and power. Setup of hist_clk at the slow corner is +0.660 ns and
   hold at the fast corner +0.020 ns, on a scan input. hist_clk has 1.971 ns of
   insertion and 0.557 ns of skew, hclk 0.472 ns and 0.068 ns. The trace

@@ -114,8 +114,8 @@ is driven from a register. It is 0 while hist_rst_n is asserted and during the
 init pass that follows (section 9). It falls when the FIFO can no longer absorb
 the beats in flight, which happens when another lane wins the same bank for a
 different word, when the lane is blocked after its frame-end beat, and during a
-clear pass. A hit accepted without such a conflict is counted within 7 hist_clk
-cycles.
+clear pass. A bank conflict alone holds hit_ready low for at most 10 cycles in a
+row. A hit accepted without such a conflict is counted within 7 hist_clk cycles.
 
 3.3 Frames
 ^^^^^^^^^^
@@ -180,12 +180,18 @@ FRACTION[3] are sampled at the start. The results are computed from the counters
 as they stand at the start, so they include all earlier frames since the last
 clear. When CLEAR was sampled as 1, the counters read by the sweep are zero
 afterwards. The lanes are released after the last of 1,024 sweep reads, and
-SWEEP_CYCLES then reads 1,024. The results are complete about 1,100 hist_clk
-cycles after the last frame-end beat is accepted, when nothing else is pending.
+SWEEP_CYCLES then reads 1,024. The result words of a sweep are written within 61
+cycles of its last read. The results are complete at most 1,090 hist_clk cycles
+after the last frame-end beat is accepted, when no hit waits for its bank and the
+result words of the previous sweep are written.
 
-FRAME_COUNT counts the frames ended, and WAVE_COUNT gives the waveform ends of
-lane 0 in the last ended frame. Both are updated at the frame end, so they include
-the frame by the time its SWEEP_DONE is raised.
+FRAME_COUNT counts the frames whose sweep has started, and WAVE_COUNT gives the
+waveform ends of lane 0 in the last of them. Both are updated two cycles after the
+sweep starts, so they include the frame by the time its SWEEP_DONE is raised.
+WAVE_COUNT is not held with the result buffers, so it can already give a later
+frame that has ended. A short frame whose beats wait behind the frame-end beats
+ends right after the release, before the swap of the frame before it, and its
+sweep starts just after that swap.
 
 5.2 Result Buffers
 ^^^^^^^^^^^^^^^^^^
@@ -208,16 +214,18 @@ shows as a change of STATUS.FRONT.
 ^^^^^^^^^^^^^^
 
 Writing 1 to CTRL.CLEAR_REQ requests a clear pass, and CLEAR_REQ reads 1 from the
-write until the pass has ended. When no sweep is running or due, the block stops
-the lane FIFO outputs, so that the FIFOs fill and hit_ready falls. It waits until
-the slot map, the crossbar and the bank pipes are empty, writes zero to all
-counters in 512 cycles, and then lets the FIFOs run again. Hits that left their
-FIFO before the stop are cleared. Hits still in a FIFO are counted after the
-clear. A sweep that is running or due finishes first. If the last frame-end
-markers leave the crossbar during the drain, the sweep runs first with the lanes
-still stopped, and the clear follows. The result buffers are not affected, and
-a deferred swap and the drop record (section 8.2) are kept. Clearing HOLD
-during the pass takes a deferred swap as section 5.2 gives. A sweep that runs
+write until the pass has ended. A pass requested during the init pass runs after
+it. When no sweep is running or due, the block stops the lane FIFO outputs, so
+that the FIFOs fill and hit_ready falls. It waits until the slot map, the crossbar
+and the bank pipes are empty, writes zero to all counters in 512 cycles, and then
+lets the FIFOs run again. Hits that left their FIFO before the stop are cleared.
+Hits still in a FIFO are counted after the clear. A sweep that is running or due
+finishes first. With a sweep running or due, the stop comes at its release, so the
+beats waiting behind the frame-end beats are counted after the clear. If the last
+frame-end markers leave the crossbar during the drain, the sweep runs first with
+the lanes still stopped, and the clear follows. The result buffers are not
+affected, and a deferred swap and the drop record (section 8.2) are kept. Clearing
+HOLD during the pass takes a deferred swap as section 5.2 gives. A sweep that runs
 before the pass writes result words and can drop a deferred swap.
 
 6. Result Words
@@ -296,8 +304,8 @@ Address                 Name              Domain  Access  Content
 0x00C                   IRQ_ENABLE        hclk    RW      [0] SWEEP_DONE enable, [1] SATURATED enable,
                                                           [2] DROPPED enable
 0x010                   LINK_STATUS       hclk    RO      [0] HIST_RESET
-0x014                   FRAME_COUNT       hist    RO      Frames ended
-0x018                   WAVE_COUNT        hist    RO      Lane-0 waveform ends in the last ended frame
+0x014                   FRAME_COUNT       hist    RO      Frames whose sweep has started
+0x018                   WAVE_COUNT        hist    RO      Lane-0 waveform ends in the last frame counted
 0x01C                   HIT_COUNT         hist    RO      Hits counted into the histogram
 0x020                   DROP_COUNT        hist    RO      Hits in no enabled window while the frame enable is 1
 0x024                   STALL_COUNT       hist    RO      Cycles with hit_valid[i] = 1 and hit_ready[i] = 0 on
@@ -346,7 +354,8 @@ Bits    Field         Meaning when 1, or value
 3       SWAP_PENDING  A completed back buffer waits for HOLD to clear
 4       FRONT         The result macro that is the front buffer, 0 after a hist reset
 5       FRAME_ENABLE  The frame enable of the current frame
-[11:8]  MARKERS       Bit i is 1 when the frame-end beat of lane i has left the crossbar
+[11:8]  MARKERS       Bit i is 1 from when the frame-end beat of lane i has left the
+                      crossbar until the release
 ======  ============  ===================================================================
 
 7.4 FRACTION and WINDOW
@@ -401,7 +410,8 @@ Hist transfer pending when the hist domain enters reset                ERROR
 
 An ERROR response takes two cycles. In the first, hreadyout is 0 and hresp is
 1. In the second, hreadyout is 1 and hresp is 1. For an ERROR decided at the
-address phase, the first ERROR cycle is the first data-phase cycle. A transfer
+address phase, the first ERROR cycle is the first data-phase cycle. Every ERROR
+of the table but the last row is decided at the address phase. A transfer
 that receives ERROR has no effect. Software must not rely on the number of wait
 states of a hist access.
 
@@ -423,16 +433,16 @@ Bit  Field       Set when
 ===  ==========  ===========================================================================
 
 The bits of a swap are set together at the third or fourth rising edge of hclk
-after the hist_clk edge at which the swap is taken, or at the fifth when the
-first flop of the synchronizer resolves late. In revision 2.0 the count starts
-at the second hist_clk edge after the swap, one hist_clk cycle later. The hclk cycle that ends at that
+after the hist_clk edge at which the swap is taken, or at the fifth when the first
+flop of the synchronizer resolves late. In revision 2.0 the hclk edges are counted
+from the hist_clk edge that follows the swap. The hclk cycle that ends at that
 edge is the setting cycle of the swap. SATURATED and DROPPED are thus set in the
 same hclk cycle as SWEEP_DONE, and a read shows the bits of one swap together,
 except after a hist reset in the setting cycle (section 9.1). A swap that HOLD
-defers sets them at the deferred swap, SATURATED from the words of the buffer
-that it publishes, and a dropped swap sets none of them. A clear pass writes no
-result words and sets none of them. While CTRL.CLEAR is 0, a counter that stays
-at 65,535 sets SATURATED at every swap.
+defers sets them at the deferred swap, SATURATED from the words of the buffer that
+it publishes, and a dropped swap sets none of them. A clear pass writes no result
+words and sets none of them. While CTRL.CLEAR is 0, a counter that stays at 65,535
+sets SATURATED at every swap.
 
 An access meets a set when its data phase is the setting cycle. A write takes
 effect at the edge that ends its data phase, and a read returns the registers as
@@ -527,15 +537,16 @@ mended RTL has been routed yet.
 9.2 Release
 ^^^^^^^^^^^
 
-After hist_rst_n is released, the init pass writes zero to all counter and
-result words, and hit_ready rises 512 to 520 hist_clk cycles after the release.
+After hist_rst_n is released, the init pass writes zero to all counter and result
+words, and hit_ready rises 512 to 520 hist_clk cycles after the release.
 LINK_STATUS.HIST_RESET falls within 3 hclk cycles of the release. Until then a
-hist access receives ERROR, including one in the first hclk cycle after the
-release. From then on hist accesses are served, while STATUS.INIT_BUSY may still
-read 1 and RESULT reads return 0. The register crossing leaves reset up to two
-hclk edges after HIST_RESET falls, so the first hist access after the release
-may take up to four more wait states. A beat presented in the first cycle after
-the release is not accepted, because hit_ready is still 0.
+hist access receives ERROR, including one whose address phase is sampled at the
+first or second hclk edge after the release. From then on hist accesses are
+served, while STATUS.INIT_BUSY may still read 1 and RESULT reads return 0. The
+register crossing leaves reset up to two hclk edges after HIST_RESET falls, so the
+first hist access after the release may take up to four more wait states. A beat
+presented in the first cycle after the release is not accepted, because hit_ready
+is still 0.
 
 After hresetn is released, a transfer in the first hclk cycle is served. The
 register crossing leaves reset just after the second or third hclk edge after
@@ -574,7 +585,9 @@ Both, from the later release        Just after E3 to E7                 5 to 10
 In release 1.4 and earlier, the hist_clk half takes hresetn from an hclk
 register, and a swap taken up to one hist_clk cycle after the first hclk edge
 that samples hresetn at 1 sets none of the bits, one at the next hist_clk edge
-may set none, and a later one sets all. The crossing there is ready at E2.
+may set none, and a later one sets all. The crossing there leaves reset just
+after E2 and takes a request from just after E3, so a hist transfer in the first
+cycles waits up to two more cycles.
 
 9.3 Minimum Length
 ^^^^^^^^^^^^^^^^^^
@@ -583,9 +596,9 @@ Each reset must be held for at least 16 hclk cycles (320 ns), with both clocks
 running. The same minimum applies when both are asserted, together or
 overlapping.
 
-After power-up, each reset must have been asserted at least once, together or
-one after the other, before the first hist access, because a hist access after
-hresetn alone can otherwise wait until hist_rst_n is asserted.
+After power-up, each reset must be asserted before the first hist access,
+together or one after the other, because a hist access after hresetn alone can
+otherwise wait until hist_rst_n is asserted.
 
 10. Concurrent Requests
 -----------------------
@@ -675,12 +688,15 @@ The trace workload is the reference for the sustained rate. Each frame holds 16
 waveforms rasterized across 1,024 columns. For each column of a waveform the
 rasterizer sends the hits of the vertical segment from the row of the previous
 column to the row of this one, at least one hit per column, which gives about
-20,000 hits per frame. Column c is sent on lane c mod 4, in increasing column
-order, and each lane sends a waveform-end beat after its part of each waveform
-and a frame-end beat after the 16th. WINDOW[k] is set to FIRST = 32k, LAST = 32k
-+ 31 and ENABLE = 1, so the windows are 32 regions of 32 columns. A sweep runs
-in each frame, and CTRL.CLEAR may take either value because it does not change the
-timing.
+20,000 hits per frame. Waveform w (0 to 15) of frame f (counted from 0) lies at
+row 60 + 9((7w + 3f) mod 16) + (16 + 4(w mod 6)) sin(2 pi (c / (170 + 29w) + 0.13f
++ 0.37w)) of column c, plus noise of -1, 0 or +1 row, limited to 0 to 255 and
+rounded to the nearest row. Column c is sent on lane c mod 4, in increasing column
+order, and each lane ends its part of each waveform with a waveform-end beat,
+which after the 16th waveform is also the frame-end beat. WINDOW[k] is set to
+FIRST = 32k, LAST = 32k + 31 and ENABLE = 1, so the windows are 32 regions of 32
+columns. A sweep runs in each frame, and CTRL.CLEAR may take either value because
+it does not change the timing.
 
 11.2 Peak Workload
 ^^^^^^^^^^^^^^^^^^

@@ -233,7 +233,7 @@ the delay line. Counted from the cycle in which group 0 of a slot enters pass 1,
 the last group enters at cycle 31, S0 is registered at cycle 32 and the thresholds
 take two more cycles, so they are ready at cycle 34. Group 0 reaches the search
 after the delay line and two prefix stages, so a delay of 32 cycles, one slot, is
-enough. Post-processing ends about 60 cycles after the last read. With CLEAR
+enough. Post-processing ends 61 cycles after the last read. With CLEAR
 sampled as 0 the histogram accumulates over frames until software requests a
 clear pass.
 
@@ -876,7 +876,8 @@ failed, as its self-test expects. One added stage gives 7 cycles and passes,
 which is the one cycle of margin that section 5 gives.
 
 The sweep takes 1,024 cycles (8.91 us), and the results of a frame are complete
-about 1,100 cycles after the last frame-end beat is accepted.
+at most 1,090 cycles after the last frame-end beat is accepted, when no hit waits
+for its bank.
 
 16.6 Static IR Drop
 ^^^^^^^^^^^^^^^^^^^
@@ -2740,9 +2741,9 @@ Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET     
 Swap window after hresetn             None set at the first two hist_clk edges   None set up to the last hist_clk edge
                                       after hresetn rises, none or all at the    before hresetn rises, none or all at the
                                       third                                      first after it, all later
-Start state                           Either reset clears both halves            The pairs settle within three cycles of
-                                                                                 each clock once each reset has come, and
-                                                                                 both resets together clear them
+Start state                           Either reset clears both halves            The pairs settle once each reset has been
+                                                                                 asserted after power-up, and both resets
+                                                                                 together clear them
 ====================================  =========================================  =========================================
 
 24.6 Minimum Reset Length

@@ -263,6 +263,6 @@ ERROR at every gap, and the windows read back as the bench expected, so the
 ports keep their rules. The assertion is stricter than the reset order that
 the specification allows, and it stays as it is. No run of ``make rev2-reset``
 asserts hist_rst_n that soon after hresetn with the assertions on. The
-Integration Notes say that the toggles settle from any start state within
-three cycles of each clock, which holds only once both resets have come, as
-section 5 shows.
+Integration Notes of that run said that the toggles settle from any start
+state within three cycles of each clock, which holds only once both resets
+have come, as section 5 shows.
