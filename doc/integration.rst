@@ -648,11 +648,11 @@ in a register. For the chip it changes the following, and nothing else.
   are asserted. From any other start state the crossing settles once each
   reset has been asserted after power-up, which each must be before the first
   hist access (Interface Specification, section 9.3).
-- Timing and power. Setup of hist_clk at the slow corner is +0.660 ns and
-  hold at the fast corner +0.020 ns, on a scan input. hist_clk has 1.971 ns of
-  insertion and 0.557 ns of skew, hclk 0.472 ns and 0.068 ns. The trace
-  workload takes 32.98 mW at the typical corner (release 1.5.1: 32.33 mW), and
-  the static IR drop is 0.05% per rail.
+- Timing and power. Setup of hist_clk at the slow corner is +0.805 ns and
+  hold at the fast corner +0.039 ns, on a scan input. hist_clk has 1.983 ns of
+  insertion and 0.586 ns of skew, hclk 0.450 ns and 0.088 ns. The trace
+  workload takes 32.64 mW at the typical corner (release 1.5.1: 32.33 mW), and
+  the static IR drop is 0.06% per rail.
 
 The figures of this section come from the sign-off run of
 ``signoff/hse_rev2.toml`` and from ``make rev2-reports`` on the layout of the
