@@ -22,6 +22,44 @@ set band [dbu 20.0]
 
 # ---- Flops -------------------------------------------------------------------
 
+# Inverters between the clock root and a flop, through buffers and clock gates
+proc clock_inversions {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    set inversions 0
+    for {set depth 0} {$depth < 64 && [llength [$net getBTerms]] == 0} {incr depth} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            break
+        }
+        set cell [$driver getInst]
+        set inputs {}
+        set gate_clock ""
+        foreach iterm [$cell getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            lappend inputs $iterm
+            if {[[$iterm getMTerm] getName] eq "CLK"} {
+                set gate_clock $iterm
+            }
+        }
+        if {[[$cell getMaster] findMTerm GCLK] ne "NULL" && $gate_clock ne ""} {
+            set net [$gate_clock getNet]
+        } elseif {[llength $inputs] == 1} {
+            if {[string match *_inv_* [[$cell getMaster] getName]]} {
+                incr inversions
+            }
+            set net [[lindex $inputs 0] getNet]
+        } else {
+            break
+        }
+    }
+    return $inversions
+}
+
+# A flop on the falling edge forms a domain of its own. Its lockup latch holds
+# the bit of the flop before it through the high phase, so that it shifts
+# exactly once a cycle.
 set flops {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP_CELL)} {
@@ -30,7 +68,11 @@ foreach inst [$block getInsts] {
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend flops [list $inst $x $y [flop_root $inst] [is_first_stage $inst]]
+    set root [flop_root $inst]
+    if {[clock_inversions $inst] % 2} {
+        append root "(falling)"
+    }
+    lappend flops [list $inst $x $y $root [is_first_stage $inst]]
 }
 set total [llength $flops]
 if {$total < $chain_count} {
@@ -89,22 +131,66 @@ set roots [lsort -command {apply {{a b} {
 }}} [dict keys $domains]]
 set main_root [lindex $roots 0]
 
+proc median_chain {items} {
+    set median_x [lindex $items [expr {[llength $items] / 2}] 1]
+    set chain 0
+    while {$chain < $::chain_count - 1 && $median_x > [lindex $::strip_edges $chain]} {
+        incr chain
+    }
+    return $chain
+}
+
+proc take_quota {chain root count} {
+    if {$count >= [lindex $::quota $chain]} {
+        fail "clock $root has $count flops, more than chain $chain can take"
+    }
+    lset ::quota $chain [expr {[lindex $::quota $chain] - $count}]
+}
+
 # Every other clock goes whole into the chain of the strip that holds its
 # median flop, so that only that chain changes clock, and only once
 set quota $sizes
 set extra {}
+set extra_chain {}
+set falling_roots [lsearch -all -inline -glob [lrange $roots 1 end] *(falling)]
 foreach root [lrange $roots 1 end] {
+    if {$root in $falling_roots} {
+        continue
+    }
     set items [lsort -integer -index 1 [dict get $domains $root]]
-    set median_x [lindex $items [expr {[llength $items] / 2}] 1]
-    set chain 0
-    while {$chain < $chain_count - 1 && $median_x > [lindex $strip_edges $chain]} {
-        incr chain
-    }
-    if {[llength $items] >= [lindex $quota $chain]} {
-        fail "clock $root has [llength $items] flops, more than chain $chain can take"
-    }
-    lset quota $chain [expr {[lindex $quota $chain] - [llength $items]}]
+    set chain [median_chain $items]
+    take_quota $chain $root [llength $items]
     dict lappend extra $chain $root
+    dict set extra_chain $root $chain
+}
+
+# The falling-edge flops of a clock go just ahead of its rising-edge flops,
+# with no lockup latch between them, so that no chain ends on one. Those of
+# the main clock start a chain.
+set head {}
+foreach root $falling_roots {
+    set base [string range $root 0 end-9]
+    set items [lsort -integer -index 1 [dict get $domains $root]]
+    if {[dict exists $extra_chain $base]} {
+        set chain [dict get $extra_chain $base]
+        set roots_here [dict get $extra $chain]
+        dict set extra $chain [linsert $roots_here [lsearch -exact $roots_here $base] $root]
+    } else {
+        set chain [median_chain $items]
+        dict lappend head $chain $root
+    }
+    take_quota $chain $root [llength $items]
+}
+
+# The first stage of a synchronizer must feed its second stage alone, so no
+# clock's part of a chain ends on one, before a lockup latch or the scan output
+proc end_on_later_stage {chain items} {
+    for {set i [expr {[llength $items] - 1}]} {$i >= 0} {incr i -1} {
+        if {![lindex $items $i 4]} {
+            return [concat [lreplace $items $i $i] [list [lindex $items $i]]]
+        }
+    }
+    fail "chain $chain has only first synchronizer stages of [lindex $items 0 3] at the end of its part"
 }
 
 # The main clock fills the rest of each chain, strip by strip
@@ -113,30 +199,19 @@ set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
     set count [lindex $quota $chain]
-    set order [u_order [lrange $main_items $start [expr {$start + $count - 1}]]]
-    incr start $count
-    if {[dict exists $extra $chain]} {
-        foreach root [dict get $extra $chain] {
+    set order {}
+    if {[dict exists $head $chain]} {
+        foreach root [dict get $head $chain] {
             set order [concat $order [u_order [dict get $domains $root]]]
         }
     }
-
-    # A chain must not end on the first stage of a synchronizer
-    set last_root [lindex $order end 3]
-    for {set i [expr {[llength $order] - 1}]} {$i >= 0} {incr i -1} {
-        set item [lindex $order $i]
-        if {[lindex $item 3] ne $last_root} {
-            set i -1
-            break
-        }
-        if {![lindex $item 4]} {
-            break
+    set order [concat $order [end_on_later_stage $chain [u_order [lrange $main_items $start [expr {$start + $count - 1}]]]]]
+    incr start $count
+    if {[dict exists $extra $chain]} {
+        foreach root [dict get $extra $chain] {
+            set order [concat $order [end_on_later_stage $chain [u_order [dict get $domains $root]]]]
         }
     }
-    if {$i < 0} {
-        fail "chain $chain has only first synchronizer stages at its end"
-    }
-    set order [concat [lreplace $order $i $i] [list [lindex $order $i]]]
     lappend chains $order
 }
 
@@ -204,7 +279,8 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
         lassign $item inst x y root
 
         # Lockup latch, open while the clock of the last flop is low
-        if {$previous ne "" && $root ne [lindex $previous 3]} {
+        if {$previous ne "" && $root ne [lindex $previous 3] &&
+            ![string match *(falling) [lindex $previous 3]]} {
             set source [lindex $previous 0]
             set name "scan_lockup_${chain}_${chain_lockups}"
             set latch [odb::dbInst_create $block $lockup_master $name]
