@@ -9,7 +9,7 @@ endif
 
 CROSSING_BENCH = tests/crossing_1x/hse_crossing_tb.sv
 CROSSING_WORK  = build/crossing_1x
-CROSSING_TESTS = hresetn_cut link_status done_skew
+CROSSING_TESTS = hresetn_cut link_status done_skew link_fall read_skew
 
 # $(call crossing_sim,TEST,RTL_FOLDER) runs one test on the RTL files of
 # design.json, taken from RTL_FOLDER in place of rtl/

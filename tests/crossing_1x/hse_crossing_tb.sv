@@ -114,13 +114,46 @@ module hse_crossing_tb;
   logic        edge_hresp;
   logic [31:0] edge_hrdata;
   realtime     hclk_rise;
+  int          hclk_count;
+
+  // HIST_RESET as the Interface Specification, sections 9.1 and 9.2, gives
+  // it: 1 from the assertion of hist_rst_n, and 0 from just after the second
+  // hclk edge after its release, which comes after edge hist_release_edge.
+  // It is kept just before and just after each edge.
+  int          hist_release_edge;
+  int          ahb_release_edge;
+  bit          hist_reset_before;
+  bit          hist_reset_after;
 
   always @(posedge hclk) begin
-    hclk_rise      = $realtime;
-    edge_hresetn   <= hresetn;
-    edge_hreadyout <= hreadyout;
-    edge_hresp     <= hresp;
-    edge_hrdata    <= hrdata;
+    hclk_rise          = $realtime;
+    hclk_count++;
+    edge_hresetn      <= hresetn;
+    edge_hreadyout    <= hreadyout;
+    edge_hresp        <= hresp;
+    edge_hrdata       <= hrdata;
+    hist_reset_before  = hist_reset_after || hist_rst_n !== 1'b1;
+    hist_reset_after   = hist_rst_n !== 1'b1 || hclk_count - hist_release_edge <= 1;
+  end
+
+  // The crossing leaves reset just after the second hclk edge after the later
+  // release, and link_ready rises at the third
+  bit ready_watch;
+  bit ready_before;
+  int ready_rises;
+  int ready_wrong;
+
+  always @(posedge hclk) begin
+    #0.1;
+    if (ready_watch && dut.u_cdc.link_ready === 1'b1 && !ready_before) begin
+      ready_rises++;
+      if (hclk_count - (hist_release_edge > ahb_release_edge ? hist_release_edge : ahb_release_edge) != 3) begin
+        ready_wrong++;
+        fault($sformatf("link_ready rose at edge E%0d after the later release, not E3",
+                        hclk_count - (hist_release_edge > ahb_release_edge ? hist_release_edge : ahb_release_edge)));
+      end
+    end
+    ready_before = dut.u_cdc.link_ready === 1'b1;
   end
 
   // ---------------------------------------------------------------------------
@@ -350,7 +383,8 @@ module hse_crossing_tb;
 
     repeat (17) @(posedge hclk);
     #(RELEASE_NS);
-    hresetn = 1'b1;
+    ahb_release_edge = hclk_count;
+    hresetn          = 1'b1;
 
     if (response == ERROR) begin
       fault({what, ": ERROR before the cut"});
@@ -384,6 +418,7 @@ module hse_crossing_tb;
       window_value[k] = '0;
     end
     wait_link_up("bring-up");
+    ready_watch = 1'b1;
 
     // Every moment of the first eight cycles of a write, then of a read, with the
     // pair's parity alternating from one moment to the next
@@ -396,7 +431,9 @@ module hse_crossing_tb;
       $display("note: %0d %s cases, offsets 0 to %.1f ns in %.1f ns steps", cases, write ? "write" : "read",
                8.0 * HCLK_PERIOD_NS - step, step);
     end
+    ready_watch = 1'b0;
     $display("note: %0d requests the transfers did not make, %0d taken while busy", stray_requests, busy_requests);
+    $display("note: link_ready rose %0d times, %0d of them at another edge than E3", ready_rises, ready_wrong);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -584,6 +621,324 @@ module hse_crossing_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Test: LINK_STATUS polled through the release of hist_rst_n
+  // ---------------------------------------------------------------------------
+
+  localparam logic [11:0] ADDR_FRACTION = 12'h040;
+
+  typedef struct {
+    bit          write;
+    bit          link;
+    logic [11:0] addr;
+    logic [31:0] data;
+  } transfer_t;
+
+  // Pairs of back-to-back transfers: a LINK_STATUS read, then a hist access
+  // whose address phase is sampled at the edge that ends the read. A read of
+  // 1 must be followed by ERROR, and a read of 0 by OKAY unless hist_rst_n
+  // was asserted in between. A read must return HIST_RESET as it stands just
+  // after the edge that samples it, and a hist access must end with ERROR
+  // where HIST_RESET stood 1 just before that edge, and else with OKAY unless
+  // hist_rst_n asserts before its end. The pairs go on until the hist access
+  // is served after the last release.
+  int  hist_assertions;
+  int  model_misses;
+  int  releases_left;
+  int  pair_kind;
+  int  pairs;
+  int  ones_then_okay;
+  int  zeros_then_error;
+  int  ones_read;
+
+  always @(negedge hist_rst_n) begin
+    hist_assertions++;
+  end
+
+  function automatic transfer_t pair_transfer(input bit link, input int kind);
+    transfer_t transfer;
+    transfer.link  = link;
+    transfer.write = 1'b0;
+    transfer.data  = '0;
+    if (link) begin
+      transfer.addr = ADDR_LINK_STATUS;
+    end else if (kind == 0) begin
+      transfer.addr = ADDR_FRACTION + 12'(4 * $urandom_range(3));
+    end else if (kind == 1) begin
+      transfer.addr  = ADDR_FRACTION + 12'(4 * $urandom_range(3));
+      transfer.write = 1'b1;
+      transfer.data  = $urandom;
+    end else begin
+      transfer.addr = ADDR_STATUS;
+    end
+    return transfer;
+  endfunction
+
+  task automatic drive_address(input bit valid, input transfer_t transfer);
+    hsel   = valid;
+    htrans = valid ? 2'b10 : 2'b00;
+    haddr  = transfer.addr;
+    hwrite = transfer.write;
+  endtask
+
+  task automatic poll_pairs(input string what);
+    transfer_t address_transfer;
+    transfer_t data_transfer;
+    bit        address_valid;
+    bit        data_valid;
+    bit        link_value;
+    bit        link_done;
+    bit        served;
+    bit        data_expect;
+    int        data_edge;
+    int        data_assertions;
+    int        link_assertions;
+    int        cycles;
+
+    @(posedge hclk);
+    #(DRIVE_NS);
+    address_transfer = pair_transfer(1'b1, pair_kind);
+    address_valid    = 1'b1;
+    data_valid       = 1'b0;
+    link_done        = 1'b0;
+    served           = 1'b0;
+    drive_address(1'b1, address_transfer);
+
+    for (cycles = 0; cycles < 4000 && (address_valid || data_valid); cycles++) begin
+      @(posedge hclk);
+      #0.2;
+      if (!edge_hreadyout) begin
+        continue;
+      end
+
+      // The data phase in progress ends at this edge
+      if (data_valid) begin
+        if (data_transfer.link) begin
+          if (edge_hresp) begin
+            fault($sformatf("%s: LINK_STATUS read ended ERROR", what));
+          end
+          link_value = edge_hrdata[0];
+          link_done  = 1'b1;
+          ones_read += link_value;
+          if (link_value !== data_expect) begin
+            model_misses++;
+            fault($sformatf("%s: LINK_STATUS sampled at edge E%0d after the release read %0d, HIST_RESET stood %0d",
+                            what, data_edge - hist_release_edge, link_value, data_expect));
+          end
+        end else begin
+          pairs++;
+          if (data_expect && !edge_hresp) begin
+            model_misses++;
+            fault($sformatf("%s: hist access of 0x%03h sampled at edge E%0d after the release ended OKAY, HIST_RESET stood 1",
+                            what, data_transfer.addr, data_edge - hist_release_edge));
+          end
+          if (!data_expect && edge_hresp && hist_assertions == data_assertions) begin
+            model_misses++;
+            fault($sformatf("%s: hist access of 0x%03h sampled at edge E%0d after the release ended ERROR, HIST_RESET stood 0",
+                            what, data_transfer.addr, data_edge - hist_release_edge));
+          end
+          if (link_done && link_value && !edge_hresp) begin
+            ones_then_okay++;
+            fault($sformatf("%s: LINK_STATUS read 1, and the hist access of 0x%03h after it ended OKAY",
+                            what, data_transfer.addr));
+          end
+          if (link_done && !link_value && edge_hresp && hist_assertions == link_assertions) begin
+            zeros_then_error++;
+            fault($sformatf("%s: LINK_STATUS read 0, and the hist access of 0x%03h after it ended ERROR",
+                            what, data_transfer.addr));
+          end
+          if (!edge_hresp && releases_left == 0) begin
+            served = 1'b1;
+          end
+          link_done = 1'b0;
+        end
+      end
+
+      // The address phase in progress was sampled at this edge
+      data_transfer   = address_transfer;
+      data_valid      = address_valid;
+      data_expect     = data_transfer.link ? hist_reset_after : hist_reset_before;
+      data_edge       = hclk_count;
+      data_assertions = hist_assertions;
+      if (data_valid && data_transfer.link) begin
+        link_assertions = hist_assertions;
+      end else if (data_valid) begin
+        expect_request(data_transfer.write, data_transfer.addr, data_transfer.data);
+      end
+      address_valid = !served;
+      if (address_valid) begin
+        address_transfer = pair_transfer(!data_transfer.link, pair_kind);
+      end
+      #(DRIVE_NS - 0.2);
+      drive_address(address_valid, address_transfer);
+      hwdata = (data_valid && data_transfer.write) ? data_transfer.data : $urandom;
+    end
+    if (address_valid || data_valid) begin
+      fault($sformatf("%s: hist access not served within %0d cycles", what, cycles));
+    end
+  endtask
+
+  // hist_rst_n is held 17 hclk cycles and released at a random moment
+  // between two edges, with the first pair sampled one to three edges before
+  // the release. Every fourth round asserts hist_rst_n again in the cycle
+  // after HIST_RESET falls. Every third round resets both domains, and the
+  // pairs start up to three cycles after hresetn rises.
+  task automatic reset_round(input int round);
+    bit    again;
+    bit    both;
+    real   phase;
+    string what;
+
+    again     = (round % 4) == 3;
+    both      = (round % 3) == 2;
+    pair_kind = (round / 4) % 3;
+    phase     = 0.01 * $urandom_range(1, 1999);
+    what      = $sformatf("round %0d (%s, %s%s, release %.2f ns after an edge)", round,
+                          pair_kind == 0 ? "FRACTION read" : pair_kind == 1 ? "FRACTION write" : "STATUS read",
+                          both ? "both resets" : "hist_rst_n", again ? ", asserted again" : "", phase);
+    releases_left = again ? 2 : 1;
+
+    @(posedge hclk);
+    #(DRIVE_NS + 1.0);
+    hist_rst_n = 1'b0;
+    if (both) begin
+      hresetn = 1'b0;
+    end
+    fork
+      begin
+        if (both) begin
+          repeat (RESET_CYCLES + 1) @(posedge hclk);
+          #(RELEASE_NS);
+          hresetn = 1'b1;
+          repeat ($urandom_range(0, 2)) @(posedge hclk);
+        end else begin
+          repeat (RESET_CYCLES + 1 - 3 - $urandom_range(0, 2)) @(posedge hclk);
+        end
+        poll_pairs(what);
+      end
+      begin
+        repeat (RESET_CYCLES + 1 + (both ? 3 : 0)) @(posedge hclk);
+        #(phase);
+        releases_left     = again ? 1 : 0;
+        hist_release_edge = hclk_count;
+        hist_rst_n        = 1'b1;
+        if (again) begin
+          repeat (2) @(posedge hclk);
+          #(0.01 * $urandom_range(1, 1999));
+          hist_rst_n = 1'b0;
+          repeat (RESET_CYCLES + 1) @(posedge hclk);
+          #(0.01 * $urandom_range(1, 1999));
+          releases_left     = 0;
+          hist_release_edge = hclk_count;
+          hist_rst_n        = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  task automatic test_link_fall();
+    int rounds;
+    rounds = 48;
+    void'($value$plusargs("rounds=%d", rounds));
+    wait_link_up("bring-up");
+    link_watch  = 1'b1;
+    ready_watch = 1'b1;
+    for (int round = 0; round < rounds; round++) begin
+      reset_round(round);
+    end
+    link_watch  = 1'b0;
+    ready_watch = 1'b0;
+    $display("note: %0d rounds, %0d pairs, %0d LINK_STATUS reads of 1", rounds, pairs, ones_read);
+    $display("note: %0d responses other than HIST_RESET gave, link_ready rose %0d times, %0d of them at another edge than E3",
+             model_misses, ready_rises, ready_wrong);
+    $display("note: read 1 then OKAY %0d times, read 0 then ERROR %0d times, hrdata moved off an edge inside an OKAY read %0d times",
+             ones_then_okay, zeros_then_error, link_moves_in_read);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Test: hist read acknowledged as hist_rst_n asserts, with delays
+  // ---------------------------------------------------------------------------
+
+  // The RTL asserts HIST_RESET and clears the hist_clk half of the crossing at
+  // once. In a layout either can come first. The bench holds hist_reset_seen
+  // at 0, or the clear of the hist_clk half at 1, for GATE_LAG_NS after the
+  // assertion, and asserts hist_rst_n lead ns before the hclk edge at which
+  // u_ahb takes the read's acknowledge.
+  int read_order;
+
+  always @(negedge hist_rst_n) begin
+    if (read_order == 1) begin
+      force dut.u_cdc.hist_reset_seen = 1'b0;
+      #(GATE_LAG_NS);
+      release dut.u_cdc.hist_reset_seen;
+    end else if (read_order == 2) begin
+      force dut.u_cdc.hist_side_rst_n = 1'b1;
+      #(GATE_LAG_NS);
+      release dut.u_cdc.hist_side_rst_n;
+    end
+  end
+
+  task automatic test_read_skew();
+    response_t   response;
+    logic [31:0] rdata;
+    logic [15:0] value;
+    logic [11:0] addr;
+    int          waits;
+    int          points;
+    int          okay;
+    int          error;
+    int          wrong;
+    real         lead;
+    string       what;
+    wait_link_up("bring-up");
+    points = 0;
+    okay   = 0;
+    error  = 0;
+    wrong  = 0;
+
+    for (int order = 1; order <= 2; order++) begin
+      for (int step = -8; step <= 12; step++) begin
+        lead  = 0.05 * step;
+        what  = $sformatf("%s late by %.2f ns, hist_rst_n %.2f ns before the edge of the acknowledge",
+                          order == 1 ? "HIST_RESET" : "the clear of the hist half", GATE_LAG_NS, lead);
+        addr  = ADDR_FRACTION + 12'(4 * (step & 3));
+        value = 16'($urandom_range(1, 16'hFFFF));
+        write_word(addr, {16'h0, value}, what);
+
+        read_order = order;
+        fork
+          ahb_word(1'b0, addr, 32'h0, response, rdata, waits);
+          begin
+            do begin
+              @(negedge hclk);
+            end while (!(dut.u_cdc.host_done === 1'b1 && dut.u_ahb.state === 3'b010));
+            #(HCLK_PERIOD_NS / 2.0 - lead);
+            hist_rst_n = 1'b0;
+          end
+        join
+        points++;
+        if (response == ERROR) begin
+          error++;
+        end else if (response == OKAY && rdata[15:0] === value) begin
+          okay++;
+        end else begin
+          wrong++;
+          fault($sformatf("%s: read of 0x%03h ended %s with %08h, the register held %04h", what, addr,
+                          response.name(), rdata, value));
+        end
+
+        repeat (RESET_CYCLES + 1) @(posedge hclk);
+        #(RELEASE_NS);
+        hist_rst_n = 1'b1;
+        read_order = 0;
+        wait_link_up(what);
+      end
+    end
+    $display("note: %0d points in two orders, %.2f ns apart, from 0.40 ns after to 0.60 ns before the edge",
+             points, GATE_LAG_NS);
+    $display("note: %0d OKAY with the register's data, %0d ERROR, %0d other", okay, error, wrong);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Sequence
   // ---------------------------------------------------------------------------
 
@@ -609,6 +964,24 @@ module hse_crossing_tb;
     link_moves       = 0;
     link_moves_in_read = 0;
     skew_on          = 1'b0;
+    read_order       = 0;
+    hist_assertions  = 0;
+    releases_left    = 0;
+    pair_kind        = 0;
+    pairs            = 0;
+    ones_then_okay   = 0;
+    zeros_then_error = 0;
+    ones_read        = 0;
+    model_misses     = 0;
+    hclk_count       = 0;
+    hist_release_edge = -100;
+    ahb_release_edge = -100;
+    hist_reset_before = 1'b1;
+    hist_reset_after = 1'b1;
+    ready_watch      = 1'b0;
+    ready_before     = 1'b0;
+    ready_rises      = 0;
+    ready_wrong      = 0;
     expect_write     = 1'b0;
     expect_addr      = '0;
     expect_wdata     = '0;
@@ -621,6 +994,8 @@ module hse_crossing_tb;
       "hresetn_cut": test_hresetn_cut();
       "link_status": test_link_status();
       "done_skew":   test_done_skew();
+      "link_fall":   test_link_fall();
+      "read_skew":   test_read_skew();
       default: begin
         $display("CANNOT RUN: unknown test '%s'", test);
         $finish;
