@@ -491,6 +491,7 @@ module hse
   logic        host_done;
   logic        link_ready;
   logic        hist_reset_seen;
+  logic        hist_reset_held;
   logic        sweep_done_hclk;
 
   hse_ahb u_ahb (
@@ -515,6 +516,7 @@ module hse
     .host_done       (host_done),
     .link_ready      (link_ready),
     .hist_reset_seen (hist_reset_seen),
+    .hist_reset_held (hist_reset_held),
     .sweep_done_hclk (sweep_done_hclk)
   );
 
@@ -533,6 +535,7 @@ module hse
     .host_done       (host_done),
     .link_ready      (link_ready),
     .hist_reset_seen (hist_reset_seen),
+    .hist_reset_held (hist_reset_held),
     .sweep_done_hclk (sweep_done_hclk),
     .reg_req         (reg_req),
     .reg_write       (reg_write),

@@ -27,6 +27,7 @@ module hse_ahb (
   input  logic        host_done,
   input  logic        link_ready,
   input  logic        hist_reset_seen,
+  input  logic        hist_reset_held,
   input  logic        sweep_done_hclk
 );
 
@@ -230,21 +231,13 @@ module hse_ahb (
   // ---------------------------------------------------------------------------
 
   logic [31:0] local_data;
-  logic        link_status;
-
-  // HIST_RESET rises without a clock, so a read takes it from this register,
-  // loaded at the edge that starts the data phase. A late resolution of the
-  // register settles long before the output budget of hrdata.
-  always_ff @(posedge hclk) begin
-    link_status <= hist_reset_seen;
-  end
 
   always_comb begin
     local_data = '0;
     case (data_addr)
       ADDR_IRQ_STATUS[11:2]:  local_data[0] = irq_status;
       ADDR_IRQ_ENABLE[11:2]:  local_data[0] = irq_enable;
-      ADDR_LINK_STATUS[11:2]: local_data[0] = link_status;
+      ADDR_LINK_STATUS[11:2]: local_data[0] = hist_reset_held;
       default:                local_data    = '0;
     endcase
   end

@@ -19,6 +19,7 @@ module hse_cdc (
   output logic        host_done,
   output logic        link_ready,
   output logic        hist_reset_seen,
+  output logic        hist_reset_held,
   output logic        sweep_done_hclk,
 
   output logic        reg_req,
@@ -98,14 +99,39 @@ module hse_cdc (
 
   assign hist_side_rst_n = scan_mode ? (hresetn & hist_rst_sync_n) : hist_host_run;
 
-  hse_reset_sync u_hist_running (
-    .clk        (hclk),
-    .rst_n      (hist_rst_n),
-    .scan_mode  (scan_mode),
-    .rst_sync_n (hist_running)
-  );
+  // HIST_RESET rises at the assertion of hist_rst_n. The release passes a
+  // first flop on the rising edge of hclk and a second on the falling edge,
+  // and hist_reset_held takes it at the next rising edge, where HIST_RESET
+  // falls. So HIST_RESET changes at a rising edge or with the assertion, and
+  // hist_reset_held, which LINK_STATUS reads, holds its value from the edge
+  // that starts a data phase to the next, where an assertion shows.
+  logic hist_run_first;
+  logic hist_run_second;
 
-  assign hist_reset_seen = ~hist_running;
+  always_ff @(posedge hclk or negedge hist_rst_n) begin
+    if (!hist_rst_n) begin
+      hist_run_first <= 1'b0;
+    end else begin
+      hist_run_first <= 1'b1;
+    end
+  end
+
+  always_ff @(negedge hclk or negedge hist_rst_n) begin
+    if (!hist_rst_n) begin
+      hist_run_second <= 1'b0;
+    end else begin
+      hist_run_second <= hist_run_first;
+    end
+  end
+
+  // Scan mode hands the raw reset on, as the reset synchronizers do
+  assign hist_running = scan_mode ? hist_rst_n : hist_run_second;
+
+  always_ff @(posedge hclk) begin
+    hist_reset_held <= ~hist_running;
+  end
+
+  assign hist_reset_seen = ~hist_running | (hist_reset_held & ~scan_mode);
 
   // ---------------------------------------------------------------------------
   // Host half (hclk)
@@ -241,12 +267,18 @@ module hse_cdc (
     if (!hist_side_rst_n) begin
       busy       <= 1'b0;
       ack_toggle <= 1'b0;
-      held_rdata <= '0;
     end else if (reg_req) begin
       busy       <= 1'b1;
     end else if (busy && reg_ack) begin
       busy       <= 1'b0;
       ack_toggle <= ~ack_toggle;
+    end
+  end
+
+  // No reset, so that hist_rst_n can't clear the data of a read whose
+  // acknowledge u_ahb takes at the edge at which HIST_RESET rises
+  always_ff @(posedge hist_clk) begin
+    if (busy && reg_ack) begin
       held_rdata <= reg_rdata;
     end
   end
