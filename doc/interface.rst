@@ -514,11 +514,10 @@ starts by E4. A hist write cut by hresetn takes effect whole or not at all,
 also where the bus master clears HWDATA at its reset.
 
 In release 1.4 and earlier, HIST_RESET rises at the assertion of hist_rst_n,
-and a pending hist transfer ends with ERROR. The bits of a swap in flight are
-lost there, and a hist_rst_n that asserts in the setting cycle may leave each
-of the three bits set or not. A pending hist read can there end OKAY with
-cleared data where hist_rst_n asserts within the routed delays of an hclk
-edge at which its acknowledge is seen.
+and a pending hist transfer ends with ERROR, unless its acknowledge is seen at
+the hclk edge at which HIST_RESET rises, where it may end OKAY, a read with
+its data. The bits of a swap in flight are lost there, and a hist_rst_n that
+asserts in the setting cycle may leave each of the three bits set or not.
 
 The layouts of releases 1.0 to 1.4 also show the following effects. The 1.x
 RTL has since been mended against them, as its simulations show (run record
@@ -530,6 +529,8 @@ mended RTL has been routed yet.
   reset clears both flops of the sweep-done synchronizer without a clock.
 * hrdata of a LINK_STATUS read changes at the assertion of hist_rst_n, inside
   the last cycle of the read.
+* A pending hist read can end OKAY with cleared data where hist_rst_n asserts
+  within the routed delays of an hclk edge at which its acknowledge is seen.
 * A hist write cut by hresetn can take effect with part of its address and
   data cleared, and the clear of the request toggle can reach the register
   block as a second request.

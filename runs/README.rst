@@ -377,7 +377,9 @@ check, and Revision 2.0, Crossing Row of the Bus Reset the crossings check
 before and after the row of hresetn was limited to its destinations. Register
 Crossing of the 1.x RTL under One Reset records the three faults of the 1.x
 crossing under a reset of one domain, their tests before and after the mend,
-and the 1.0 bench, flow and early sign-off on the mended RTL.
+and the 1.0 bench, flow and early sign-off on the mended RTL, and then the
+late LINK_STATUS at the fall of HIST_RESET and the read data cleared by
+hist_rst_n, with the change of the scan stitch that their mend needed.
 Revision 2.0, Frame Enable and Write Data records the mends of the frame enable
 and of the write data of a hist access, their tests before and after, the new
 2.0 layout with the clock gate that its ECO stage moves, and the release runs

@@ -197,10 +197,9 @@ switched by scan_mode, and scan_mode is constant in each mode.
 * No layout of the mended RTL was routed or signed off in full, so the
   crossings, slack and timed simulation checks of sign-off did not run on it,
   and the 1.0 layout of ``rtl/`` no longer equals its release digest.
-* A pending hist read can still end OKAY with cleared data where hist_rst_n
+* A pending hist read could still end OKAY with cleared data where hist_rst_n
   asserts within the routed delays of the hclk edge at which its acknowledge
-  is seen, because HIST_RESET still rises without a clock in the 1.x RTL, as
-  the locked bench requires.
+  is seen. It was mended later (section 7).
 * The ECO patches no longer apply to ``rtl/``. Revision 2.0 takes the 1.5.1
   bench from ``make bench-151-src``, whose bench files and design description
   equal, byte for byte, those that the ECO chain gave at commit 6a66b16. On
@@ -212,3 +211,115 @@ switched by scan_mode, and scan_mode is constant in each mode.
   low-power gate checks, the equivalence of 2.0 with release 1.5.1, the release
   lanes and digest check of make signoff, and the frozen abstract of the 2.0
   sign-off, which reads the ECO 3 layout.
+
+7. LINK_STATUS at the Fall of HIST_RESET and Read Data at hist_rst_n
+---------------------------------------------------------------------
+
+Two faults remained in ``rtl/`` after the mend above. Both break rules of the
+Interface Specification and were mended there at commit 799a8cd.
+
+======  ==========================================  ==================================================
+Fault   Rule                                        Cause at commit 2672949
+======  ==========================================  ==================================================
+2d      A read returns the registers as they stand  LINK_STATUS was read from a register loaded from
+        in the data phase, and a hist access right  hist_reset_seen at every hclk edge, so a read
+        after a read of 1 receives ERROR (sections  sampled at the edge where HIST_RESET falls
+        8.1, 8.2 and 9.2)                           returned 1, and the access after it was served
+2e      A pending hist read ends OKAY with its      hist_rst_n cleared held_rdata without a clock, so
+        data or ERROR (section 9.1)                 the clear could reach u_ahb.read_data before
+                                                    HIST_RESET reached u_ahb.state
+======  ==========================================  ==================================================
+
+The register of 2d can only return the value that HIST_RESET takes at the
+edge that starts the data phase if it is loaded from the first synchronizer
+flop. A register beside the second flop did that in simulation, but the
+crossings check of sign-off on the placed netlist failed it, because the
+first stage then feeds two flops. In the mend the second flop takes the
+release on the falling edge of hclk, hist_reset_held takes it at the next
+rising edge, and HIST_RESET is the OR of the two. HIST_RESET still rises at
+the assertion and falls just after the second rising edge after the release,
+or the third where the first flop resolves late, and hist_reset_held, which
+LINK_STATUS reads, equals it over the whole data phase but for an assertion.
+held_rdata lost its reset, as in release 1.5 and revision 2.0.
+
+The falling-edge flop needed two changes to the scan stitch. Put among the
+rising-edge flops of hclk, it shifted in the same cycle as the flop before
+it, and the chain returned its pattern after 1,174 edges for 1,173 flops. At
+the end of a chain behind a lockup latch it left the first stage of
+u_ack_sync before that latch, which the crossings check failed. The stitch
+now puts the falling-edge flops of a clock just ahead of its rising-edge
+flops with no lockup latch between, and no clock's part of a chain ends on a
+first synchronizer stage. The placement of revision 2.0 is the same byte for
+byte with the old and the new stitch.
+
+Two tests were added to ``make crossing-1x``, with their fault patches.
+
+===========  ====================================================================
+Test         What it drives and checks
+===========  ====================================================================
+link_fall    48 rounds of back-to-back pairs, a LINK_STATUS read and then a
+             FRACTION read, a FRACTION write or a STATUS read sampled at the
+             edge that ends it, through a release of hist_rst_n at a random
+             phase. Every third round resets both domains and every fourth
+             asserts hist_rst_n again in the cycle after HIST_RESET falls. A
+             read must return HIST_RESET as it stands just after the edge that
+             samples it, a hist access must end with ERROR where HIST_RESET
+             stood 1 just before that edge and with OKAY otherwise unless
+             hist_rst_n asserts before its end, hrdata may move only at an edge,
+             and link_ready must rise at the third edge after the later release
+read_skew    A FRACTION read with hist_rst_n asserted at 21 moments from 0.40 ns
+             after to 0.60 ns before the hclk edge at which u_ahb takes its
+             acknowledge, with hist_reset_seen held at 0, or the clear of the
+             hist_clk half held off, for 0.5 ns. The read must end ERROR or
+             OKAY with the register's data
+===========  ====================================================================
+
+hresetn_cut also checks that link_ready rises at the third edge after each
+release of hresetn. The results before and after the mend are given in the
+following table.
+
+===========  =============================================  ============================
+Test         Commit 7a9e7c8 (RTL of 2672949)                Commit 799a8cd (mended)
+===========  =============================================  ============================
+link_fall    FAIL, 35 faults: 19 responses other than       passed, 0 faults, link_ready
+             HIST_RESET gave, 16 reads of 1 followed by     at E3 in all 48 rounds
+             OKAY
+read_skew    FAIL, 9 of 42 points OKAY with 00000000,       passed, 27 OKAY with the
+             hist_rst_n 0.05 to 0.45 ns before the edge     register's data, 15 ERROR
+             with HIST_RESET late
+===========  =============================================  ============================
+
+.. code-block:: text
+
+   FAIL 1473.30 ns: round 1 (FRACTION read, hist_rst_n, release 14.96 ns after an edge): LINK_STATUS sampled at edge E2 after the release read 1, HIST_RESET stood 0
+   FAIL 1613.30 ns: round 1 (FRACTION read, hist_rst_n, release 14.96 ns after an edge): LINK_STATUS read 1, and the hist access of 0x044 after it ended OKAY
+   FAIL 7313.30 ns: HIST_RESET late by 0.50 ns, hist_rst_n 0.05 ns before the edge of the acknowledge: read of 0x044 ended OKAY with 00000000, the register held bdac
+
+A trial that returned the old register ANDed with the live flag passed the
+pairs but failed link_fall with hrdata moving inside an OKAY read 7 times,
+where hist_rst_n asserted again in the data phase of a read sampled at E2.
+The self-test passes for all five tests. The link_fall patch, HIST_RESET on
+two rising-edge flops with the late register, gives 35 faults, and the
+read_skew patch, held_rdata in the reset, gives 9.
+
+On the mended RTL the locked bench passed 16 of 16 in sign-off (lock,
+design, bench, coverage and mutants), with lines 99.806%, branches 99.517%,
+and mutants 96.7% of all and 85.0% of control. The survivors are busy stuck
+at 1 and swap_pending never reset, as before, and two new samples of the
+control mutants: 97, hist_run_first never reset, and 107, the scan bypass of
+u_host_side_reset inverted. A hand-made copy of each fails ``make
+crossing-1x``: 97 with 19 faults of link_fall (HIST_RESET falls at E1), 107
+with link_ready rising at E1 in link_fall (60 times) and hresetn_cut (3,202
+times). The flow through detailed placement gave a worst setup slack of
++0.83 ns, and the half-cycle paths from the falling-edge flop have more than
+7 ns of slack. The placed netlist was proved equivalent to the RTL, early
+sign-off passed, and the crossings check of ``signoff/hse.toml`` passed 8 of 8
+on the placed netlist, run by hand with that netlist in place of the final
+one. The shift simulation passed on the placed chains (8 chains, 2,354 edges),
+the four-state reset simulation on the synthesized netlist, and the floorplan
+check and its self-test.
+
+The mend was not laid out beyond detailed placement. The clock of the
+falling-edge flop passes an inverter that synthesis put there, which the
+clock tree of a routed 1.x layout would have to take, and the timed
+simulation of the crossings was not run on it.
