@@ -17,8 +17,8 @@ mended there.
 Fault   Rule                                        Cause in the 1.0 RTL
 ======  ==========================================  ==================================================
 2a      A hist transfer cut by hresetn gets no      u_host_side_reset cleared req_toggle and the held
-        response and takes effect whole or not at  fields at the assertion, while the hist_clk half
-        all, and no other request reaches the       took hresetn from host_reset_q up to one hclk cycle
+        response and takes effect whole or not      fields at the assertion, while the hist_clk half
+        at all, and no other request reaches the    took hresetn from host_reset_q up to one hclk cycle
         register block (sections 9.1 and 10)        later, so u_req_sync passed the toggle's return to
                                                     0 as a new request with the cleared fields
 2b      hrdata is valid in the last cycle of an     LINK_STATUS was read live from u_hist_running,
