@@ -642,8 +642,9 @@ in a register. For the chip it changes the following, and nothing else.
   Interface Specification, sections 8.2 and 9.2: the IRQ_STATUS set of a swap
   comes one hist_clk cycle later, and the first hist write after a reset
   takes 6 to 9 wait states after hresetn, 5 to 8 after HIST_RESET falls and 5
-  to 10 after both, a read one more. Other hist accesses keep 5 to 7. Each crossing order holds by whole cycles, so the block
-  needs no timing from the chip's reset route beyond the budgets above.
+  to 10 after both, and the first read 7 to 10, 5 to 9 and 5 to 11. Other
+  hist accesses keep 5 to 7. Each crossing order holds by whole cycles, so the
+  block needs no timing from the chip's reset route beyond the budgets above.
 - Start state. The toggles of the crossing are cleared only while both resets
   are asserted. From any other start state the crossing settles once each
   reset has been asserted after power-up, which each must be before the first

@@ -567,21 +567,20 @@ still clears the drop record, so the drops before it are never reported.
 In revision 2.0 the register crossing leaves no reset of one domain behind
 a toggle, so its readiness after each release is given by the table below,
 over all phases of the two clocks and both outcomes of each first
-synchronizer flop. The wait states count the first hist write whose address
-phase comes as early as the release allows, and a read in its place takes one
-more. A swap taken at or before the
-last hist_clk edge before hresetn rises at the block sets none of its bits,
-one taken at the first edge after it sets them unless the synchronizer of
-hresetn resolves late, and a later one sets them all.
+synchronizer flop. The wait states count the first hist write, or the first
+hist read, whose address phase comes as early as the release allows, which
+after hist_rst_n is the first cycle in which HIST_RESET reads 0. A swap taken
+at or before the last hist_clk edge before hresetn rises at the block sets
+none of its bits, one taken at the first edge after it sets them unless the
+synchronizer of hresetn resolves late, and a later one sets them all.
 
-==================================  ==================================  ===============================
-Release                             Crossing ready (hclk edges)         Wait states of the first access
-==================================  ==================================  ===============================
-hresetn, edge E0                    Just after E3 or E4                 6 to 9
-hist_rst_n                          Just after E3 to E6                 5 to 8, from the first cycle in
-                                                                        which HIST_RESET reads 0
-Both, from the later release        Just after E3 to E7                 5 to 10
-==================================  ==================================  ===============================
+==================================  ===========================  ===========  ==========
+Release                             Crossing ready (hclk edges)  First write  First read
+==================================  ===========================  ===========  ==========
+hresetn, edge E0                    Just after E3 or E4          6 to 9       7 to 10
+hist_rst_n                          Just after E3 to E6          5 to 8       5 to 9
+Both, from the later release        Just after E3 to E7          5 to 10      5 to 11
+==================================  ===========================  ===========  ==========
 
 In release 1.4 and earlier, the hist_clk half takes hresetn from an hclk
 register, and a swap taken up to one hist_clk cycle after the first hclk edge

@@ -2739,11 +2739,13 @@ Swap to IRQ_STATUS                    Third or fourth hclk edge after the       
                                       fifth
 Hist write cut by hresetn             Taken whole or not at all                  The same, by R1
 Crossing ready after hresetn          Just after E2 or E3, link_ready one edge   link_ready just after E3 or E4, and the
-                                      later                                      first write takes 6 to 9 wait states
+                                      later                                      first write takes 6 to 9 wait states,
+                                                                                 the first read 7 to 10
 Crossing ready after hist_rst_n       Up to two hclk edges after HIST_RESET      link_ready just after E3 to E6, and the
                                       falls                                      first write after HIST_RESET falls
-                                                                                 takes 5 to 8 wait states, or 5 to 10
-                                                                                 after both resets, a read one more
+                                                                                 takes 5 to 8 wait states and the first
+                                                                                 read 5 to 9, or 5 to 10 and 5 to 11
+                                                                                 after both resets
 Swap window after hresetn             None set at the first two hist_clk edges   None set up to the last hist_clk edge
                                       after hresetn rises, none or all at the    before hresetn rises, none or all at the
                                       third                                      first after it, all later

@@ -106,9 +106,9 @@ First ERROR cycle of a pending hist access     hclk    E3     E4     early / lat
 link_ready after the hresetn release edge      hclk    E3     E4     early / late
 link_ready after hist_rst_n rises              hclk    E3     E6     early / late
 link_ready after the later of both releases    hclk    E3     E7     early / late
-Wait states, first access after hresetn        hclk    7      10     early / late
-Wait states, first access after HIST_RESET     hclk    5      9      early / late
-Wait states, first access after both           hclk    5      11     random / random
+Wait states, first write after hresetn         hclk    6      9      early / late
+Wait states, first write after HIST_RESET      hclk    5      8      early / late
+Wait states, first write after both            hclk    5      10     early / random
 IRQ_STATUS set after the swap edge             hclk    E3     E5     early / late
 First swap that sets its bits after hresetn    hist    H1     H2     early / late
 =============================================  ======  =====  =====  ========================
@@ -118,9 +118,11 @@ flip, and then at the third or fourth hclk edge after the swap edge, or the
 fifth with a late first flop. A swap at the hist_clk edge H1 after hresetn
 rises at the block sets its bits where the first flop of the hresetn sampler
 resolves at once, and one at H2 or later always does. A swap at H0 or earlier
-sets none. The wait states after both resets and after HIST_RESET reach their
-least figure only with some first flops late: a late HIST_RESET sampler lets
-the first access start nearer to link_ready.
+sets none. The most wait states come only where some first flops resolve late,
+and the most after both resets only in the runs that draw them at random. A
+copy of the latency runs with a read in place of each first write, made at
+commit 2672949 outside the project's tests, gave the first read 7 to 10, 5 to
+9 and 5 to 11 wait states, with both ends of each range reached.
 
 4. Resets One at a Time
 -----------------------
