@@ -28,11 +28,12 @@ timed-crossing-rev2-lane:
 	@$(MAKE) --no-print-directory -k -j 2 SDF_PARASITICS=handoff sdf-crossing-rev2 sdf-phases-rev2 selftest-sdf-crossing-rev2
 
 # The reset cases, mutants and equivalence of the 2.0 RTL against release
-# 1.5.1, and the frame-enable cases of the 2.0 and 1.0 RTL, on four cores.
-# Each self-test reads what its check left, so they run one after another and
-# not in the lanes' job slots.
+# 1.5.1, the frame-enable cases of the 2.0 and 1.0 RTL, and the reset cases of
+# the 1.x register crossing, on four cores. Each self-test reads what its
+# check left, so they run one after another and not in the lanes' job slots.
 REV2_RTL_CHECKS = rev2-reset rev2-reset-selftest rev2-mutants rev2-mutants-selftest \
-                  rev2-equiv-release rev2-equiv-release-selftest frame-enable frame-enable-selftest
+                  rev2-equiv-release rev2-equiv-release-selftest frame-enable frame-enable-selftest \
+                  crossing-1x crossing-1x-selftest
 
 rev2-rtl-lane:
 	@status=0; for check in $(REV2_RTL_CHECKS); do \
