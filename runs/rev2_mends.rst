@@ -127,6 +127,14 @@ printed the following line.
 
     SIGNOFF PASS hse_rev2: 32 passed; not applicable: levels, faults
 
+The release runs were made again from a clean checkout of commit d43e237,
+after the scan stitch changed for the falling-edge flop of the 1.x crossing
+(run record Register Crossing of the 1.x RTL under One Reset, section 7).
+``make signoff`` ended with exit status 0 in 96 minutes, and the release run,
+in a checkout of its own after ``make rev2-handoff release151-layout``, ended
+in 24 minutes. Both printed the line above, the record check held the same 18
+figures, and every figure of the table below came out the same.
+
 The run within make signoff included the kit's extra DRC rules, and its DRC
 check ended 88 minutes after the run began. The release run leaves them out
 for a block of over 10,000 cells. The record check held 18 of 18 figures to
