@@ -336,11 +336,13 @@ new transfer to it is accepted until the hclk side has seen its release, and
 such a transfer receives an immediate ERROR instead of wait states.
 HIST_RESET rises at the assertion of hist_rst_n and falls at a rising hclk
 edge, after a first synchronizer flop on the rising edge and a second on the
-falling edge. LINK_STATUS reads a register that takes, at each rising edge,
-the value that HIST_RESET then holds, so a read returns the value that decides
-the access after it, and hrdata stays still where hist_rst_n asserts within
-the read. The read data of the crossing has no reset, so a read whose
-acknowledge is seen as hist_rst_n asserts ends OKAY with its data or ERROR.
+falling edge. LINK_STATUS reads a register loaded at each rising edge with the
+value that HIST_RESET holds after that edge, so a read of 1 is followed by
+ERROR. A read returns the value that decides the access after it, unless
+hist_rst_n asserts within the read, which then returns the value from before
+the assertion with hrdata still. The read data of the crossing has no reset,
+so a read whose acknowledge is seen as hist_rst_n asserts ends OKAY with its
+data or ERROR.
 
 10. Resets
 ----------
