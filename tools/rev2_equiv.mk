@@ -11,7 +11,8 @@
 # synthesized with the project's script.
 REV2          := build/rev2
 REV2_RTL_DIR  ?= rev2/rtl
-REV2_RTL       = $(patsubst rtl/%,$(REV2_RTL_DIR)/%,$(RTL_FILES)) $(REV2_RTL_DIR)/hse_reset_sample.sv
+REV2_RTL       = $(filter $(wildcard $(REV2_RTL_DIR)/*.sv),$(patsubst rtl/%,$(REV2_RTL_DIR)/%,$(RTL_FILES))) \
+                 $(REV2_RTL_DIR)/hse_reset_sample.sv
 REV2_EXPECTED ?= rev2/equiv_expected.txt
 REV2_EQ       ?= $(REV2)/eqcheck_release
 REV2_WORDS    := $(REV2)/release/1_synth_words.v
