@@ -4,6 +4,7 @@
     "rtl/hse_pkg.sv",
     "rtl/hse_sync.sv",
     "rtl/hse_reset_sync.sv",
+    "rtl/hse_reset_status.sv",
     "rtl/hse_clock_gate.sv",
     "rtl/hse_count_ram.sv",
     "rtl/hse_result_ram.sv",

@@ -102,7 +102,7 @@ hse_result_buf                                 1      Ping-pong control, result 
 hse_regs                                       1      Configuration, status, counters and windows in hist_clk              4,482
 hse_ahb                                        1      AHB-Lite subordinate in hclk                                         254
 hse_cdc                                        1      Register handshake, interrupt and reset status crossings             271
-hse_reset_sync and top level                   1      Reset synchronizer, clock gate, synchronizers and glue               886
+hse_reset_sync, hse_reset_status, top level    1      Reset synchronizers, clock gate, synchronizers and glue              886
 Total                                                                                                                      43,589
 =============================================  =====  ===================================================================  ======
 
@@ -336,13 +336,13 @@ new transfer to it is accepted until the hclk side has seen its release, and
 such a transfer receives an immediate ERROR instead of wait states.
 HIST_RESET rises at the assertion of hist_rst_n and falls at a rising hclk
 edge, after a first synchronizer flop on the rising edge and a second on the
-falling edge. LINK_STATUS reads a register loaded at each rising edge with the
-value that HIST_RESET holds after that edge, so a read of 1 is followed by
-ERROR. A read returns the value that decides the access after it, unless
-hist_rst_n asserts within the read, which then returns the value from before
-the assertion with hrdata still. The read data of the crossing has no reset,
-so a read whose acknowledge is seen as hist_rst_n asserts ends OKAY with its
-data or ERROR.
+falling edge (hse_reset_status). LINK_STATUS reads a register loaded at each
+rising edge with the value that HIST_RESET holds after that edge, so a read of
+1 is followed by ERROR. A read returns the value that decides the access after
+it, unless hist_rst_n asserts within the read, which then returns the value
+from before the assertion with hrdata still. The read data of the crossing has
+no reset, so a read whose acknowledge is seen as hist_rst_n asserts ends OKAY
+with its data or ERROR.
 
 10. Resets
 ----------

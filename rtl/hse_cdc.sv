@@ -38,7 +38,6 @@ module hse_cdc (
   logic host_side_rst_n;
   logic host_receive_rst_n;
   logic hist_side_rst_n;
-  logic hist_running;
 
   // hresetn reaches the crossing through hclk registers rather than from the
   // port, whose 9 ns input delay leaves no room in the bound of a crossing.
@@ -99,39 +98,16 @@ module hse_cdc (
 
   assign hist_side_rst_n = scan_mode ? (hresetn & hist_rst_sync_n) : hist_host_run;
 
-  // HIST_RESET rises at the assertion of hist_rst_n. The release passes a
-  // first flop on the rising edge of hclk and a second on the falling edge,
-  // and hist_reset_held takes it at the next rising edge, where HIST_RESET
-  // falls. So HIST_RESET changes at a rising edge or with the assertion, and
-  // hist_reset_held, which LINK_STATUS reads, holds its value from the edge
-  // that starts a data phase to the next, where an assertion shows.
-  logic hist_run_first;
-  logic hist_run_second;
-
-  always_ff @(posedge hclk or negedge hist_rst_n) begin
-    if (!hist_rst_n) begin
-      hist_run_first <= 1'b0;
-    end else begin
-      hist_run_first <= 1'b1;
-    end
-  end
-
-  always_ff @(negedge hclk or negedge hist_rst_n) begin
-    if (!hist_rst_n) begin
-      hist_run_second <= 1'b0;
-    end else begin
-      hist_run_second <= hist_run_first;
-    end
-  end
-
-  // Scan mode hands the raw reset on, as the reset synchronizers do
-  assign hist_running = scan_mode ? hist_rst_n : hist_run_second;
-
-  always_ff @(posedge hclk) begin
-    hist_reset_held <= ~hist_running;
-  end
-
-  assign hist_reset_seen = ~hist_running | (hist_reset_held & ~scan_mode);
+  // HIST_RESET rises at the assertion of hist_rst_n and falls at a rising
+  // edge. hist_reset_held, which LINK_STATUS reads, is its value after each
+  // rising edge.
+  hse_reset_status u_hist_running (
+    .clk        (hclk),
+    .rst_n      (hist_rst_n),
+    .scan_mode  (scan_mode),
+    .reset_seen (hist_reset_seen),
+    .reset_held (hist_reset_held)
+  );
 
   // ---------------------------------------------------------------------------
   // Host half (hclk)

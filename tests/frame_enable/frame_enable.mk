@@ -19,9 +19,9 @@ FRAME_ENABLE_DIR_rtl  := rtl
 FRAME_ENABLE_DIR_rev2 := rev2/rtl
 FRAME_ENABLE_LABELS   := rtl rev2
 
-# The files of an RTL folder: those of design.json in its order, then the
-# folder's other files
-frame_enable_files = $(patsubst rtl/%,$(1)/%,$(RTL_FILES)) \
+# The files of an RTL folder: those of design.json that it holds, in their
+# order, then the folder's other files
+frame_enable_files = $(filter $(wildcard $(1)/*.sv),$(patsubst rtl/%,$(1)/%,$(RTL_FILES))) \
     $(filter-out $(patsubst rtl/%,$(1)/%,$(RTL_FILES)),$(sort $(wildcard $(1)/*.sv)))
 
 # ---- Runs --------------------------------------------------------------------
