@@ -379,7 +379,9 @@ Crossing of the 1.x RTL under One Reset records the three faults of the 1.x
 crossing under a reset of one domain, their tests before and after the mend,
 and the 1.0 bench, flow and early sign-off on the mended RTL, and then the
 late LINK_STATUS at the fall of HIST_RESET and the read data cleared by
-hist_rst_n, with the change of the scan stitch that their mend needed.
+hist_rst_n, with the change of the scan stitch that their mend needed, and
+the move of the HIST_RESET synchronizer into a wrapper with the runs that show
+the behaviour unchanged.
 Revision 2.0, Frame Enable and Write Data records the mends of the frame enable
 and of the write data of a hist access, their tests before and after, the new
 2.0 layout with the clock gate that its ECO stage moves, and the release runs

@@ -323,3 +323,59 @@ The mend was not laid out beyond detailed placement. The clock of the
 falling-edge flop passes an inverter that synthesis put there, which the
 clock tree of a routed 1.x layout would have to take, and the timed
 simulation of the crossings was not run on it.
+
+8. HIST_RESET Synchronizer behind a Wrapper
+-------------------------------------------
+
+The mend of section 7 wrote the HIST_RESET synchronizer into hse_cdc: the two
+flops, the scan bypass and the register that LINK_STATUS reads. Every other
+synchronizer of ``rtl/`` is an instance of a wrapper, as the requirements ask.
+At commit 0016e6b these lines moved, unchanged in function, into the wrapper
+hse_reset_status, instantiated as ``u_cdc.u_hist_running``. Its flops are
+stage (rising edge), released (falling edge) and reset_held. The crossings
+that the crossings check of ``signoff/hse.toml`` lists pass through hse_sync
+or hse_reset_sync elsewhere, so no other synchronizer had to move. The fault
+patch of link_fall now changes hse_reset_status in place of hse_cdc. The
+makefiles that take the files of design.json from the 2.0 RTL folder now take
+only those that the folder holds, since hse_reset_status has no 2.0 copy, and
+the lists that they give for it are the same as before.
+
+The change is one of structure, and the following runs show the behaviour
+unchanged. Figures at 0016e6b come from the runs of section 7 and from a
+checkout of 0016e6b run beside this one.
+
+==========================================  =====================================================
+Run                                         Result
+==========================================  =====================================================
+``make crossing-1x``                        5 of 5 passed, every log the same byte for byte as
+                                            at 0016e6b
+``make crossing-1x-selftest``               Each test fails on its patch, as at 0016e6b:
+                                            hresetn_cut 1,256 faults, link_status 30, done_skew
+                                            5, link_fall 35, read_skew 9. The logs match those
+                                            of 0016e6b but for the line numbers of the
+                                            assertions of hse_cdc in the hresetn_cut log
+Equivalence of hse_cdc before and after     212 of 212 points proven (Yosys, both clocks and the
+                                            asynchronous resets as logic of a global clock,
+                                            flops paired by name with the old two renamed). The
+                                            same run on a copy whose second stage takes the
+                                            rising edge fails with 1 point unproven
+1.0 bench in sign-off (lock, design,        16 of 16 passed, lines 99.806%, branches 99.517%,
+bench, coverage, mutants)                   mutants 96.7% of all and 90.0% of control
+Flow through detailed placement             Worst setup slack +0.74 ns (+0.83 ns at 0016e6b), in
+                                            u_sweep_pass1, away from the change
+Placed netlist against the RTL              Proved equivalent
+Early sign-off on the placed DEF            4 passed
+Crossings check on the placed netlist       8 of 8 passed (by hand, the placed DEF in place of
+                                            the final one)
+Shift and reset simulations                 8 chains, 2,354 edges; 1,590 samples, 14 reads
+Floorplan check and self-test               Passed
+``make frame-enable`` and self-test         6 of 6 passed on ``rtl/`` and the 2.0 RTL, and the
+                                            6 spoiled copies failed
+==========================================  =====================================================
+
+The equivalence of the two hse_cdc versions was run by hand with open tools
+outside the repository and is no part of CI. With the file set changed,
+sign-off drew a new mutant sample. Its survivors are 15 (busy stuck at 1),
+108 (swap_pending never reset) and 106, the scan bypass of
+u_host_side_reset inverted, which is the change of survivor 107 of
+section 7. Only the flow through placement was run, as in section 7.
