@@ -14,6 +14,7 @@ parser.add_argument("--from-dir", required=True, help="folder of those sources")
 parser.add_argument("--to-dir", required=True, help="folder of the grade's copy")
 parser.add_argument("--period", type=float, help="hist_clk period of the grade, ns; the function's own if not given")
 parser.add_argument("--add-file", action="append", default=[], help="RTL file that the copy adds, in its folder")
+parser.add_argument("--drop-file", action="append", default=[], help="RTL file that the copy lacks, in its folder")
 args = parser.parse_args()
 
 design = json.load(open(args.design))
@@ -28,6 +29,11 @@ def moved(path):
 
 design["files"] = [moved(path) for path in design["files"]]
 design["files"] += [args.to_dir.rstrip("/") + "/" + path for path in args.add_file]
+for path in args.drop_file:
+    dropped = args.to_dir.rstrip("/") + "/" + path
+    if dropped not in design["files"]:
+        sys.exit(f"design_json: {dropped} is not among the files to drop it from")
+    design["files"].remove(dropped)
 design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
 
 # The bench and the sign-off of the design run at the grade's period
