@@ -338,7 +338,12 @@ or hse_reset_sync elsewhere, so no other synchronizer had to move. The fault
 patch of link_fall now changes hse_reset_status in place of hse_cdc. The
 makefiles that take the files of design.json from the 2.0 RTL folder now take
 only those that the folder holds, since hse_reset_status has no 2.0 copy, and
-the lists that they give for it are the same as before.
+the lists that they give for it are the same as before. The description of
+the 1.5.1 bench, which revision 2.0 takes, is made from design.json and now
+leaves the new file out. It is the same byte for byte as at 0016e6b. A first
+CI run without that step failed the five steps that read the 2.0 copy of the
+bench (the 2.0 reset cases and mutants, and the three steps of the clock-gate
+activity), each because it could not read hse_reset_status in that copy.
 
 The change is one of structure, and the following runs show the behaviour
 unchanged. Figures at 0016e6b come from the runs of section 7 and from a
