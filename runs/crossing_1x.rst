@@ -344,6 +344,10 @@ leaves the new file out. It is the same byte for byte as at 0016e6b. A first
 CI run without that step failed the five steps that read the 2.0 copy of the
 bench (the 2.0 reset cases and mutants, and the three steps of the clock-gate
 activity), each because it could not read hse_reset_status in that copy.
+CI on a fresh clone of aee9eeb then passed 27 of 27 steps in 11 minutes, and
+make signoff on a clean clone of it exited 0 in 93 minutes: SIGNOFF PASS for
+hse_rev2 (32 passed), the three release digests equal, every report passed,
+and the 2.0 figures unchanged (setup +0.805 ns, hold +0.039 ns, 32.64 mW).
 
 The change is one of structure, and the following runs show the behaviour
 unchanged. Figures at 0016e6b come from the runs of section 7 and from a
